@@ -1,0 +1,271 @@
+=======================
+Linsang-MSD interface
+=======================
+
+Conventions
+===========
+
+Link ``l = 2i + j`` is link ``j`` of IM ``i``. MM port ``p = 2m + k`` is accept port ``k`` of MM ``m``. Vectors are
+index-major: the field of link ``l`` in ``im_desc`` is ``im_desc[48l +: 48]``, and the field of port ``p`` in
+``mm_link`` is ``mm_link[20p +: 20]``. All signals are active high except the resets. Every ``clk`` port is registered
+at its edge of the die, and its budget counts from the mean clock arrival at the port registers. Edges E0 to E7 are
+those of the pipeline table in the specification (doc/plan.rst).
+
+Ports
+=====
+
+Input modules (north edge, clk)
+-------------------------------
+
+===========  =====  ===  =======================================================================  ==============
+Port         Width  Dir  Meaning                                                                  Budget (func)
+===========  =====  ===  =======================================================================  ==============
+im_valid     16     in   link ``l`` offers a descriptor                                           in 420 ps
+im_desc      768    in   descriptor of link ``l`` at ``[48l +: 48]``                              in 420 ps
+im_ready     16     out  link ``l`` accepts; a transfer happens at an edge with valid and ready   out 380 ps
+===========  =====  ===  =======================================================================  ==============
+
+``im_ready`` is registered one edge after the allocator's token and does not depend on ``im_valid``. An IM may hold
+``im_valid`` and change the descriptor while ``im_ready`` is low.
+
+Middle modules (south edge, clk)
+--------------------------------
+
+=============  =====  ===  ====================================================================  ==============
+Port           Width  Dir  Meaning                                                               Budget (func)
+=============  =====  ===  ====================================================================  ==============
+mm_valid       16     out  port ``p`` carries a dispatch                                         out 380 ps
+mm_desc        768    out  the descriptor, unchanged, at ``[48p +: 48]``                         out 380 ps
+mm_src         64     out  link that sent it, at ``[4p +: 4]``                                   out 380 ps
+mm_copy        128    out  OMs that get a copy at once, at ``[8p +: 8]``, a subset of fanout     out 380 ps
+mm_link        320    out  link word, at ``[20p +: 20]``                                         out 380 ps
+mm_link_valid  16     out  the link word is valid                                                out 380 ps
+mm_rel_valid   8      out  MM ``m`` must send a copy of a held cell                              out 380 ps
+mm_rel_ptr     160    out  pointer of that cell, at ``[20m +: 20]``                              out 380 ps
+mm_rel_class   64     out  its class, at ``[8m +: 8]``                                           out 380 ps
+mm_rel_src     32     out  its source link, at ``[4m +: 4]``                                     out 380 ps
+mm_rel_om      24     out  the OM that gets the copy, at ``[3m +: 3]``                           out 380 ps
+mm_credit      16     in   bits ``2m``, ``2m+1``: one cell each has left the buffer of MM ``m``   in 400 ps
+=============  =====  ===  ====================================================================  ==============
+
+Data outputs have no meaning while their valid is low.
+
+Output modules (east edge, clk)
+-------------------------------
+
+=========  =====  ===  ============================================================================  ==============
+Port       Width  Dir  Meaning                                                                       Budget (func)
+=========  =====  ===  ============================================================================  ==============
+om_credit  64     in   bit ``8m+o``: OM ``o`` returns one copy slot to the pool of MM ``m``          in 520 ps
+=========  =====  ===  ============================================================================  ==============
+
+APB (west edge, pclk)
+---------------------
+
+===========  =====  ===  ==========================================  =============
+Port         Width  Dir  Meaning                                     Budget (func)
+===========  =====  ===  ==========================================  =============
+apb_paddr    12     in   byte address, bits [1:0] ignored            in 5 ns
+apb_psel     1      in   APB3 select                                 in 5 ns
+apb_penable  1      in   APB3 enable                                 in 5 ns
+apb_pwrite   1      in   write                                       in 5 ns
+apb_pwdata   32     in   write data                                  in 5 ns
+apb_prdata   32     out  read data                                   out 5 ns
+apb_pready   1      out  access ends                                 out 5 ns
+apb_pslverr  1      out  access ends with an error                   out 5 ns
+===========  =====  ===  ==========================================  =============
+
+Clocks, resets and test
+-----------------------
+
+===========  =====  ===  ===========  ==========================================================  ===================
+Port         Width  Dir  Edge         Meaning                                                     Budget
+===========  =====  ===  ===========  ==========================================================  ===================
+clk          1      in   south, mid   core clock, 952 ps in func, 5 ns in shift
+rst_n        1      in   south, mid   core reset, low active, asynchronous                        952 ps max (func)
+pclk         1      in   west         APB clock, 10 ns in func, 5 ns in shift, asynchronous
+presetn      1      in   west         APB reset, low active, asynchronous                         952 ps max (func)
+scan_en      1      in   west         scan shift enable, 0 in func                                476 ps, 2 ns shift
+test_mode    1      in   west         test mode: clock gates open, resets from their ports        476 ps, 2 ns shift
+scan_in      17     in   west         chains 0 to 15 on clk, chain 16 on pclk                     see below
+scan_out     17     out  west         chains 0 to 15 on clk, chain 16 on pclk                     see below
+===========  =====  ===  ===========  ==========================================================  ===================
+
+In func the scan ports of chains 0 to 15 have 476 ps on clk and those of chain 16 have 5 ns on pclk. In shift every
+port has 2 ns each way.
+
+Formats
+=======
+
+Descriptor
+----------
+
+The descriptor on ``im_desc`` is passed to ``mm_desc`` unchanged.
+
+======  =======  ==============================================================================
+Field   Bits     Meaning
+======  =======  ==============================================================================
+ptr     [19:0]   cell pointer in the IM buffer
+fanout  [27:20]  bit ``o`` for OM ``o``; all zero is allowed and gives a dispatch with no copy
+class   [35:28]  queue of the IM; link ``j`` must carry ``class[0] == j``
+tag     [47:36]  not interpreted
+======  =======  ==============================================================================
+
+Link word
+---------
+
+``mm_link`` is ``{5'b0, seq[14:0]}``. ``seq`` is the number of the cell in its queue (source IM and class), counted from
+0 after the queue was last cleared and wrapping at 2^15. ``mm_link_valid`` is 1 when the queue was updated: the class
+matched the link and the fanout matched the fanout that the queue holds (or the queue was empty). Otherwise the cell is
+dispatched with ``mm_link_valid`` low, has no place in the queue order, and sets a sticky bit in ``ERROR``. The MM
+keeps the link word with the cell and passes it with every copy, and an OM delivers the cells of one queue in ``seq``
+order.
+
+Copy and release
+----------------
+
+``mm_copy[o]`` set means MM ``m`` sends a copy to OM ``o`` at once and one credit of ``(m, o)`` is used. Every OM in
+``fanout & ~mm_copy`` gets its copy later by a release. A release on ``mm_rel_*`` of MM ``m`` names the held cell by
+``(mm_rel_src, mm_rel_ptr)``, with its class, and the OM in ``mm_rel_om``. It uses one credit of ``(m, o)``. The MM sends
+that copy and frees the cell after all its copies are sent, returning a ``mm_credit`` pulse.
+
+Each OM of a cell's fanout gets exactly one copy, either in ``mm_copy`` or by one release, provided credits return.
+Releases of one MM toward one OM follow the dispatch order on that MM (port 0 before port 1 in one cycle). A release of
+a cell comes at least three cycles after its dispatch. MM ``m`` releases at most once every two cycles, and MMs ``2k``
+and ``2k+1`` never release in the same cycle.
+
+Credits
+-------
+
+``mm_credit`` and ``om_credit`` are pulses, each counted once per cycle in which it is high. They are sampled at E0 and
+counted at E1. The environment returns no more ``mm_credit`` pulses for MM ``m`` than cells dispatched to it, and no
+more ``om_credit`` pulses for ``(m, o)`` than copies sent to OM ``o`` from MM ``m`` plus the initial pool of 32.
+Credits count only for cells dispatched since the last core reset.
+
+Register map
+============
+
+Byte addresses, 32-bit registers, unused bits read 0. Registers in the pclk domain answer with no wait state. Core
+accesses cross to the core and wait for its answer.
+
+=================  ============================  ==========  ======  =====================================================
+Address            Name                          Access      Domain  Fields
+=================  ============================  ==========  ======  =====================================================
+0x000              ID                            RO          pclk    0x4D534401
+0x004              STATUS                        RO          pclk    [0] core ready, synchronized; [1] configuration
+                                                                     transfer pending or in progress
+0x010              LEVEL_SHIFT                   RW          pclk    [2:0] level shift, default 4
+0x020 + 4m         CAPACITY[m]                   RW          pclk    [9:0] cells counted for MM ``m``, default 256
+0x040              QUEUE_CMD                     WO          core    [2:0] IM, [10:3] class, [16] 1 clear, 0 read
+0x044              QUEUE_DATA_LO                 RO          pclk    [31:0] of the old word of the last queue command
+0x048              QUEUE_DATA_HI                 RO          pclk    [63:32] of that word
+0x100 + 4m         OCCUPANCY[m]                  RO          core    [9:0] occupancy counter of MM ``m``
+0x200 + 4(8m+o)    CREDIT[m][o]                  RO          core    [5:0] credit counter of MM ``m`` toward OM ``o``
+0x300 + 4m         RESIDUE[m]                    RO          core    [6:0] span, [20:16] queued entries
+0x320              ERROR                         RO, W1C     core    [15:0] class error per link, [31:16] fanout
+                                                                     mismatch per link
+=================  ============================  ==========  ======  =====================================================
+
+Rules that the map alone does not give:
+
+* A write to LEVEL_SHIFT or CAPACITY completes at once, sets STATUS[1], and is sent to the core with the whole
+  configuration afterwards. The core uses a value from the cycle after it loads the transfer.
+* A QUEUE_CMD write ends when the lane has read the word (and cleared it for a clear), and the old word is then in
+  QUEUE_DATA. Reading QUEUE_CMD returns 0 and does not reach the core. The queue word layout is valid [63], head
+  [62:43], tail [42:23], seq [22:8] (the next sequence number) and fanout [7:0].
+* A counter read returns the counter value of the cycle in which the core serves the access.
+* Writing 1 to an ERROR bit clears it. An error in the same cycle as its clear stays set.
+* Writes to read-only registers and accesses to unmapped addresses complete with no wait state and no error. Reads
+  of unmapped addresses return 0.
+* While the core is not ready, every core access ends with ``apb_pslverr`` and read data 0, and no command is carried
+  out.
+* CAPACITY[m] must not exceed the cells that MM ``m`` can hold. Lowering it below the occupancy stops grants to that
+  MM until the occupancy falls.
+* A queue is cleared only when none of its cells is left in the switch, since the OMs cannot tell a restart of the
+  sequence from a wrap. This is also how the fanout of a queue is changed.
+
+Resets at the ports
+===================
+
+The reset flop of a domain asserts two or three edges after its reset port falls and releases two or three edges after
+it rises. R is the edge at which the reset flop asserts, and X the edge at which it releases.
+
+=======================  ===========================================================================================
+Port                     Behaviour
+=======================  ===========================================================================================
+im_ready                 low from cycle R (combinational AND with the reset flop); a descriptor sampled at R is
+                         discarded at R+1 with the core state; low after X until the banks are cleared (128 cycles),
+                         a configuration transfer has been loaded and a token is handed out
+mm_valid, mm_rel_valid   low from R+1 until the first dispatch or release after X
+mm_credit, om_credit     not counted from R+1 to X; counted from the first cycle after X
+apb_pready, apb_pslverr  low from the cycle in which the pclk reset flop asserts; an access in progress is abandoned
+apb_prdata               0 after an APB reset until the first read
+core accesses            end with ``apb_pslverr`` from the time STATUS[0] shows the core not ready until it shows it
+                         ready again; an access already sent to the core when it resets ends with ``apb_pslverr``
+configuration registers  take their defaults at an APB reset; the core keeps the values it holds until the next
+                         configuration write or core reset
+scan_out                 0 in the RTL before the chains are stitched
+=======================  ===========================================================================================
+
+A core reset is a reset of the whole switch: the IMs, MMs and OM credit logic reset with the core, so nothing in the
+switch expects the descriptors that the reset discards, and no credit from before the reset arrives.
+
+First cycle after each reset
+----------------------------
+
+=================================  ==================================================================================
+Access                             Outcome
+=================================  ==================================================================================
+IM transfer, first edge with       accepted and dispatched 7 cycles later with ``mm_link_valid`` 1 and ``seq`` 0, the
+``im_ready`` high after X (core)   counters at their reset values (occupancy 0, credit 32)
+APB core access after X (core)     ``apb_pslverr`` until STATUS[0] reads 1, then served normally
+APB access in the first cycle      pclk registers answer with defaults at once; a core access waits until the
+after an APB reset                 synchronizers show the core's state, and is then served, or ends with
+                                   ``apb_pslverr`` if the core is not ready
+configuration write after an       stored and sent; the core uses it once STATUS[1] reads 0
+APB reset
+=================================  ==================================================================================
+
+Meeting requests
+================
+
+Where requests meet on one address or resource the outcome is as follows. Where it says "free", the testbench must
+accept either order and check only the stated invariant.
+
+==========================================  ===================================================================
+Case                                        Outcome
+==========================================  ===================================================================
+APB queue command and the lane on the       ordered: the command runs in a slot where the lane holds no
+same bank                                   descriptor; the old word is the word after every descriptor of that
+                                            link accepted before the slot, and descriptors after it see the
+                                            result. Which descriptors come before the slot is free.
+several lanes choose one MM in one cycle    at most two are placed on it, by a rotating priority (free); the
+                                            others are placed on other counted MMs in the same cycle; every
+                                            accepted descriptor appears on exactly one MM port exactly 7 cycles
+                                            after it was accepted
+which accept port of an MM a descriptor     free
+takes
+two descriptors on one MM, one credit       port ``2m`` takes the copy, port ``2m+1`` leaves that OM to the
+left toward an OM                           residue engine
+credit return and a grant on one counter    both apply at the same edge; a credit sampled at E0 is used by
+in one cycle                                copy decisions from cycle 1 and by flags from E2
+release and port copies on one credit       both apply at the same edge; a release is chosen only at a credit of
+counter                                     5 or more, so it never takes a credit that the ports need
+the two MMs of one residue macro            alternate cycles, MM ``2k`` in the first cycle after X; they never
+                                            release in the same cycle
+insert and release of one entry             ordered: an entry can be released from the cycle after its write,
+                                            and its row is written again only after all its copies are
+                                            released and the head has passed it
+cells of one queue on different MMs or      delivery order at the OM is free; the OM restores it from ``seq``
+from the residue engine
+transfer at the edge a reset asserts        accepted at R and discarded at R+1 (core); an APB access completing
+                                            at R ends normally, and none completes after R
+APB core access and a core reset            ends with ``apb_pready`` and correct data if the core answered
+                                            before the reset, otherwise with ``apb_pslverr``
+configuration transfer and an APB core      the APB access is sent first
+access
+ERROR bit set and cleared in one cycle      the bit stays set
+CAPACITY write and grants in flight         grants decided on the old value are not revoked
+two links of one IM on one bank             not possible with two lanes; with one lane the two links take
+(LANES = 1)                                 turns, one per cycle
+==========================================  ===================================================================

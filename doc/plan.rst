@@ -1,0 +1,584 @@
+==========================
+Linsang-MSD specification
+==========================
+
+Design
+======
+
+Linsang-MSD is the multicast dispatcher of a buffered three-stage Clos switch of 12.8 Tb/s, with 32 ports of 400G and
+256-byte cells. The switch has eight input modules (IM), eight middle modules (MM) and eight output modules (OM), and
+each IM and MM keeps a shared cell buffer. The dispatcher is one flat block, ``msd``, placed in the channel between the
+IM and MM buffer rows.
+
+Each IM offers two 48-bit cell descriptors per cycle. For each descriptor the dispatcher chooses one MM, tells that MM
+which OMs may take a copy at once, and keeps the rest of the fanout in a residue engine that releases the missing
+copies as OM credits return. It also keeps, per IM, the state of 256 multicast queues, and gives each dispatched cell a
+sequence number in its queue so that the OMs can restore queue order across MMs.
+
+The core runs on ``clk`` at 1.05 GHz (952 ps) and the configuration port on ``pclk`` at 100 MHz, asynchronous to it.
+The block is built on ASAP7 cut to seven metals.
+
+Rates
+-----
+
+The line rate is 12.8 Tb/s over 2,048-bit cells, or 6.25 G cells/s. At 1.05 GHz that is 5.95 cells per cycle. The
+dispatcher takes 16 descriptors per cycle, a speedup of 16 / 5.95 = 2.69. With one lane per IM (``LANES`` = 1) it takes
+8 per cycle, a speedup of 1.34. One OM serves four ports, 1.6 Tb/s, which is 0.74 cells per cycle.
+
+Descriptor and queue word
+=========================
+
+A descriptor has four fields.
+
+======  =======  ===================================================================
+Field   Bits     Meaning
+======  =======  ===================================================================
+ptr     [19:0]   cell pointer in the IM buffer
+fanout  [27:20]  one bit per OM
+class   [35:28]  multicast queue of the IM (256 queues)
+tag     [47:36]  owned by the IM and MM, carried unchanged
+======  =======  ===================================================================
+
+Link ``j`` of IM ``i`` (link ``l = 2i + j``) carries only classes with ``class[0] == j``. Queue state is held in two banks
+per IM, one 128x64 two-port macro each, so bank ``b`` holds class ``c`` with ``c[0] == b`` at row ``c[7:1]``. With two
+lanes per IM, lane ``j`` serves link ``j`` and bank ``j``.
+
+=========  =======  ========================================================
+Field      Bits     Meaning
+=========  =======  ========================================================
+valid      [63]     the queue has a chain since its last clear
+head       [62:43]  pointer of the first cell since the last clear
+tail       [42:23]  pointer of the last cell
+seq        [22:8]   sequence number for the next cell, wraps at 2^15
+fanout     [7:0]    fanout of the queue, fixed between clears
+=========  =======  ========================================================
+
+All cells of a queue have the same fanout between two clears, so each OM of the fanout receives all cells of the
+queue and the sequence numbers it sees have no gaps. A pointer can be reused by the IM while an older cell with the same
+pointer is still in the switch, which is why the OMs order by sequence number and not by pointer.
+
+Units
+=====
+
+Macros, the clock gate and the synchronizers sit behind wrappers (``msd_rf_128x64``, ``msd_rf_64x64``, ``msd_icg``,
+``msd_sync``, ``msd_reset_sync``). ``NL = 8 * LANES`` is the number of pick lanes.
+
+==================  ======  =====================================================================================
+Unit                Count   Function
+==================  ======  =====================================================================================
+msd_in_port         16      link register, registered ``im_ready`` gated by the token, core readiness and reset
+msd_pick_lane       NL      view registers, own marks, cover check, least-occupied pick, class check, queue
+                            operation, descriptor stages and the lane bus
+msd_queue_state     8       two banks, read-modify-write with bypass, sweep after reset
+msd_alloc           1       accept tokens, three placement rounds, grants per MM port
+msd_mm_port         8       two 16:1 selects of the lane buses, output registers, residue insert request
+msd_mm_counters     8       occupancy and OM credit counters, exact copy decision, flags for the broadcast
+msd_residue         8       insert queue, ring table of 64 entries, copy release
+msd_residue_ram     4       one 64x64 macro shared by MMs ``2k`` and ``2k+1``
+msd_csr             1       APB slave, configuration shadows, counter reads, queue commands, sticky errors
+==================  ======  =====================================================================================
+
+Dispatch pipeline
+=================
+
+Edges are counted from E0, the edge at which a link register samples a descriptor (``im_valid & im_ready``). Cycle
+``k`` lies between Ek and Ek+1. A latency runs from the edge that samples a value at an input port to the edge that
+samples its result, at the MM or in the pick register.
+
+=====  ===========  ====================================================================================
+Edge   Unit         Registered at this edge
+=====  ===========  ====================================================================================
+E-3    alloc        flags of all MMs (space, residue space, level), from the counters of E-4
+E-2    alloc        token for the lane, and the counted set K of the allocation slot
+E-1    in_port      ``im_ready`` register (token and core ready)
+E0     in_port      link register samples the descriptor
+E1     lane         pick, cover mask, request, descriptor stage 1, own mark. The bank macro samples the
+                    read address
+E2     queue_state  new queue word, link (sequence number, valid), old word
+E2     alloc        the NL requests, with K of their slot
+E3     alloc        round 1
+E3     lane         link into the descriptor stage
+E3     queue_state  macro write of the new word
+E4     alloc        round 2
+E5     alloc        round 3, grants per MM port (valid, source lane)
+E5     lane         bundle register (descriptor, link, link valid, source link) drives the lane bus
+E6     mm_port      ``mm_*`` output registers, counters (occupancy, credits), residue insert
+E7     MM           the MM samples ``mm_*``
+=====  ===========  ====================================================================================
+
+The dispatch latency is 7 cycles for each descriptor, against the bound of 7, because collisions are resolved by
+placement and do not stall the pipeline. The bundle is complete at E3 and waits in the lane's stages until E5, then
+crosses the die during cycle 5. If placed timing needs a relay register on a lane bus, the lane launches the bundle one
+edge earlier and the relay takes the place of the last stage, so no cycle is added.
+
+An MM credit sampled at E0 is counted at E1. The flags computed from the counter are registered in each lane's view at
+E2 and used by the pick registered at E3, so the credit latency is 3 cycles against the bound of 3, and the loop is
+3 + 7 = 10 cycles, the loop the MM buffers reserve for. The same credit reaches the allocator flags at E2 and a token at
+E3.
+
+Picks
+-----
+
+Each lane registers the broadcast view of the eight MMs every cycle: a 4-bit level, ``space``, ``rspace`` and one
+``credit_ok`` bit per OM, 14 bits per MM and 112 bits in all. In cycle 0 it adds its own marks to the levels
+(``min(15, level + marks)``) and forms
+
+``cover[m] = space[m] & rspace[m] & ((fanout & ~credit_ok[m]) == 0)``.
+
+The pick is the least effective level in ``cover``. If ``cover`` is empty it is the least level among MMs with space and
+residue space, and if there is none, the least level overall. Ties go to the first MM at or after
+``(lane + rotation) mod 8``, where the 3-bit rotation counter is shared, so lanes with equal views spread over the
+accept ports. The cover check, the pick over eight 4-bit levels and the mark all complete in cycle 0, so the
+lane's next pick sees its mark. The pick only steers. Safety rests on the counted set of the allocator and on the copy decision at the
+MM port.
+
+Tokens and allocation
+---------------------
+
+The allocator registers the flags of all MMs at E-3. The counted set is ``K = {m : space[m] & rspace[m]}``, and
+``min(NL, 2|K|)`` tokens are handed to lanes that have no queue access pending (``qa_hold``), by a rotating priority.
+A lane raises ``im_ready`` only with a token, so the requests of a slot cannot outnumber its ``2|K|`` accept ports,
+and each accepted descriptor is placed. K travels with the slot and meets the requests at E2.
+
+The requests are placed in three parallel rounds, one per cycle.
+
+1. Round 1 (cycle 2). A request whose first choice is in K competes for the two ports of that MM, with a rotating
+   priority over the lanes.
+2. Round 2 (cycle 3). Each loser takes the least-occupied MM of its cover mask that is in K and has a free port (ties
+   by MM index from a rotating start). An MM takes at most its free ports, by a rotating priority.
+3. Round 3 (cycle 4). The remaining losers, in rotating lane order, take the remaining free ports in order of level,
+   least-occupied first: the ``n``-th loser takes the ``n``-th free port.
+
+A descriptor placed outside its cover mask gets the copies that the credits allow and leaves the rest to the residue
+engine of its MM. A serial reassignment of up to 14 losers would be about 70 gates in series, which is why placement
+uses three rounds and the dispatch latency is 7.
+
+Queue state
+===========
+
+For a descriptor that passes the class check the lane issues a dispatch operation in cycle 0. The bank macro samples
+the read address at E1, the old word is formed in cycle 1, the new word and the link are registered at E2, and the
+macro writes the new word at E3. The update rules are:
+
+===============================  =========================================  ===================  ===============
+Old word                         New word                                   ``mm_link``          link valid
+===============================  =========================================  ===================  ===============
+valid clear                      valid, head = tail = ptr, seq = 1, fanout  sequence 0           1
+valid, fanout equal              tail = ptr, seq + 1 (wraps)                old seq              1
+valid, fanout differs            unchanged (no write)                       no meaning           0, sticky error
+===============================  =========================================  ===================  ===============
+
+A descriptor whose ``class[0]`` differs from its link is dispatched without a queue operation, with link valid low and a
+sticky class error for the link. ``mm_link`` is ``{5'b0, sequence}``. Since head is set only when valid was clear,
+wrapping the sequence number cuts no chain.
+
+The macro returns the old word when a row is read and written at the same edge. Back-to-back operations on one queue
+are therefore served by a bypass from the two words still in flight, youngest first: the word registered at the last
+edge, then the word that the macro wrote at the last edge. A word written two edges before the read is in the macro.
+
+Queue commands from APB (read or clear of one word) run as operations in the lane pipeline, through the same bypass.
+The csr asserts ``qa_hold``, the allocator withholds that lane's tokens, the link register empties two cycles later,
+and the lane issues the command in a cycle where it holds no descriptor. A read returns the old word and writes
+nothing. A clear returns the old word and writes zero, so the next descriptor of the queue starts a new chain with
+sequence 0. The OMs cannot tell a restart from a wrap, so software clears a queue only when none of its cells is left
+in the switch, which is also how the fanout of a queue is changed.
+
+After each core reset both banks write zero to their 128 rows (128 cycles) before the core reports ready.
+
+MM port and copy decision
+=========================
+
+In cycle 5 each MM port selects the bundles of its two granted lanes (16:1 each), and its counters decide the copies
+from the exact credit counters, port 0 first:
+
+``copy0[o] = valid0 & fanout0[o] & (credit[m][o] >= 1)``
+
+``copy1[o] = valid1 & fanout1[o] & (credit[m][o] >= 1 + copy0[o])``
+
+At E6 the port registers ``mm_valid``, ``mm_desc``, ``mm_src``, ``mm_copy``, ``mm_link`` and ``mm_link_valid``, and the
+counters take the copies. If ``fanout & ~copy`` is not empty the cell is pushed into the insert queue of the MM's
+residue engine with that mask and ``{src, class, ptr}``. A descriptor with an empty fanout is dispatched with no copy
+and no residue entry. No credit counter can go below zero by construction, and the view's ``credit_ok`` only steers.
+
+Counters, windows and reserves
+==============================
+
+Each MM has, in flops at its port, an occupancy counter (10 bits, reset 0) and eight credit counters ``credit[m][o]``
+(6 bits, reset ``CREDIT_POOL`` = 32). At each edge
+
+``occupancy += grants - mm_credit``, and ``credit[m][o] += om_credit - copies - releases``.
+
+The flags are combinational from the counter registers:
+
+==============  =============================================================
+Flag            Set while
+==============  =============================================================
+level           ``min(15, occupancy >> level_shift)``, ``level_shift`` 4
+space           ``occupancy + SPACE_RESERVE <= capacity``, capacity 256
+credit_ok[o]    ``credit[m][o] >= CREDIT_RESERVE``
+release_ok[o]   ``credit[m][o] >= RELEASE_MIN``
+rspace          ``queued <= 1`` and ``span + queued <= 60``
+==============  =============================================================
+
+A flag registered at edge ``Et`` shows the counter updates up to ``Et-1``. The window of a flag is the set of counter
+updates that a decision on it cannot see but must allow for. The reserves below follow from the edges of the
+pipeline table.
+
+MARK_WINDOW = 6
+---------------
+
+A pick of cycle ``s`` uses the view registered at ``Es``, which shows updates up to ``Es-1``. Its grant reaches the
+counters at ``Es+6``. A later pick of cycle ``t`` sees that update only if ``t - 1 >= s + 6``. The picks of cycles
+``s+1`` to ``s+6`` do not, so the lane keeps the mark of each pick for 6 cycles, and a mark count per MM runs from 0
+to 6.
+
+CREDIT_RESERVE = 18
+-------------------
+
+A pick of cycle 0 sees credit updates up to E-1, and its copies are taken at E6. The unseen updates are those at E0 to
+E6, seven edges. At each edge an MM takes at most two port copies toward one OM, and a residue engine releases at most
+once every second edge, so at most 4 times in 7 edges. The worst case is 2 x 7 + 4 = 18 copies, the pick's own
+included, so a covering pick that wins its first choice is copied in full while ``credit >= 18``. The reserve is a
+steering figure: with a smaller one a covered cell can only land in the residue engine and cannot drive a counter
+below zero. Each OM credit pool (32) must be larger than 18.
+
+SPACE_RESERVE = 20
+------------------
+
+The allocator registers its flags at E-3 from counters updated up to E-4, and the grant of that slot updates the
+occupancy at E6. Unseen are the grants at E-3 to E6, ten edges, at most two per MM per edge. Take any edge U at which a
+grant is counted at MM ``m``: its slot counted ``m`` from the counter at U-10, where ``occupancy + 20 <= capacity``, and
+at most 20 grants reach ``m`` at U-9 to U. Credits only lower the count, so the occupancy cannot exceed the capacity.
+The reserve is 2 x 10 = 20.
+
+RELEASE_MIN = 5
+---------------
+
+A residue engine chooses its release in the cycle before its read turn, from the counter of that cycle (cycle T-1),
+and takes the credit at the edge that ends the read turn (T+1). The edge T in between can take two port copies, and
+the edge T+1 two port copies and the release. The engine's previous release was taken at T-1 and is in the counter.
+The choice therefore needs ``2 + 2 + 1 = 5`` credits, and with it the port copies, decided from the counter of cycle
+T (at least 3), do not lose the last credits to a release.
+
+Residue space
+-------------
+
+Residue inserts follow the same ten edges as the grants, so up to 20 cells can enter the insert queue of one MM after
+its ``rspace`` was registered. The write port drains one entry every second cycle, 5 in ten edges, as long as the ring
+has room. The queue of 16 entries does not overflow if
+
+``queued + 20 - min(5, 64 - span) <= 16``.
+
+With ``queued = 0`` this needs ``span <= 60``, and with ``queued = 1`` it needs ``span <= 59``. With two or more
+entries queued it cannot hold, since at most 5 leave. Hence ``rspace = (queued <= 1) & (span + queued <= 60)``. If the
+queue empties inside the window, the count restarts from zero with fewer pushes left, and the bound still holds.
+
+Credit rate
+-----------
+
+``om_credit`` returns at most one credit per MM and OM per cycle, so the sustained copy rate from one MM to one OM is
+one per cycle. An OM drains 0.74 cells per cycle in all, so the return rate does not limit the switch, and bursts of
+two copies per cycle are covered by the pool and the residue engine.
+
+Residue engine
+==============
+
+Each MM has a residue engine with an insert queue of 16 entries (32-bit data and 8-bit mask), and a ring table of 64
+entries with head and tail. The masks of the ring are flops. The data word ``{src[3:0], class[7:0], ptr[19:0]}`` of
+entry ``e`` is row ``e`` of the MM's half of the shared 64x64 macro, bits [31:0] for MM ``2k`` and [63:32] for MM
+``2k+1``, selected by the write mask.
+
+The macro has one write port and one read port. Both serve MM ``2k`` in one cycle and MM ``2k+1`` in the next, on a
+phase flop that starts at 0 for MM ``2k`` after reset. In its turn an engine:
+
+* writes the oldest queued cell to row ``tail``, sets its mask and pops it, if the queue holds one and ``span < 64``;
+* takes the release that it chose in the cycle before: the oldest entry from head (circularly) whose mask holds the
+  chosen OM. The credit is taken at the end of the turn, the row is read and the mask bit cleared.
+
+The release is chosen round robin over OMs that have a pending entry and ``release_ok``. The cycle after the read, the
+macro data is registered on ``mm_rel_valid``, ``mm_rel_ptr``, ``mm_rel_class``, ``mm_rel_src`` and ``mm_rel_om``. The
+head advances by one entry per cycle over entries whose mask is empty, and ``span = tail - head``. An entry becomes
+visible to the release search at the edge that sets its mask, and a row is written again only after the head has
+passed it.
+
+A silent output module
+----------------------
+
+The dispatcher gives no isolation between outputs. If one OM returns no credits, the credit of each MM toward it falls
+to zero and stays there, each cell whose fanout includes it leaves an entry in a residue engine, the rings fill, and
+``rspace`` clears at all MMs. K is then empty, no token is handed out, and all links stop. Traffic resumes when the
+OM returns credits. A token without residue space could not guarantee placement, which is why tokens keep this
+condition.
+
+Resets
+======
+
+``rst_n`` (core) and ``presetn`` (APB) each pass the ``msd_reset_sync`` of their domain: two flops sample the raw port,
+so assertion and release are both synchronous, and a third flop (the reset flop) drives the domain's reset tree. All
+other flops reset synchronously, since no ASAP7 scan flop has an asynchronous reset. The handshake outputs
+(``im_ready``, ``apb_pready``, ``apb_pslverr``) are ANDed with the reset flop, so they are low in the cycle in which it
+asserts, and no transfer is accepted while the logic behind a port is in reset. In ``test_mode`` the reset flop is
+bypassed by the raw port.
+
+A core reset is a reset of the whole switch. The IMs, MMs and the OM credit logic are reset with it, so the counters'
+reset values (empty MMs, full credit pools) are true, and no credit for a cell dispatched before the reset arrives
+afterwards. The counters count credits from the first cycle after the core reset flop releases, so a credit that
+arrives then is a protocol error of the environment.
+
+=========================  ==============================================================================================
+Event                      Behaviour
+=========================  ==============================================================================================
+core reset asserts         ``im_ready`` falls in the cycle the reset flop asserts; a descriptor sampled at that edge is
+                           discarded with the rest of the core state at the next edge; pending queue commands are lost
+core reset releases        banks sweep 128 rows; the core takes a configuration transfer that starts after the reset;
+                           ``core_ready`` rises when both are done; tokens and ``im_ready`` follow
+APB access, core not       a core access ends with ``apb_pslverr`` and read data 0; pclk registers answer as usual
+ready
+APB reset asserts          ``apb_pready`` and ``apb_pslverr`` fall with the pclk reset flop; an access in progress is
+                           abandoned; the core keeps running
+APB reset releases         APB registers read their defaults; the core keeps the configuration it holds and nothing is
+                           sent until the next configuration write or the next core reset
+=========================  ==============================================================================================
+
+After a core reset alone the core would otherwise run on default settings while APB reads back programmed ones, so the
+APB side sends its whole configuration while it sees the core not ready, and the core counts only a transfer whose
+request rises after its reset. After an APB reset alone the registers read defaults while the core runs on the old
+values, until software writes them again.
+
+Clock-domain crossings
+======================
+
+All traffic between ``pclk`` and ``clk`` uses one four-phase handshake with a two-flop ``msd_sync`` on the request
+(pclk to clk) and on the acknowledge (clk to pclk). The transfer data (a configuration of 83 bits, or a core access of
+address, data and direction) is loaded before the request rises and held until the acknowledge, and the answer
+(status and 64 bits) is held while the acknowledge is high. Both are qualified by the handshake. The core acts on a
+rising synchronized request only, and its previous-request flop resets to 1, so a request that is high across a core
+reset makes no event and is answered with an error once the synchronizer shows it. ``core_ready`` crosses to pclk
+through a two-flop synchronizer that resets to 1 on the pclk side. The held transfer data has no reset, so an APB reset
+does not change what the core may still load. A configuration write completes at once on the pclk side and is sent
+afterwards. All crossing paths are bounded to 952 ps without a hold check.
+
+Modes, scan and clock gating
+============================
+
+=====  ===============  ===============  ==============================================================
+Mode   clk              pclk             Held by case analysis
+=====  ===============  ===============  ==============================================================
+func   952 ps           10 ns            ``test_mode`` = 0, ``scan_en`` = 0
+shift  5 ns (200 MHz)   5 ns (200 MHz)   ``test_mode`` = 1, ``scan_en`` = 1
+=====  ===============  ===============  ==============================================================
+
+Full scan uses 17 chains: chains 0 to 15 on ``clk`` and chain 16 on ``pclk``, so no chain crosses a clock. Scan flops
+replace the flops after the floorplan, and the chains are stitched by location after global placement into lengths
+as near equal as the placement allows. A synchronizer's first stage is followed in its chain by its own second stage,
+so its output feeds nothing else, and no chain ends on a first stage. ``scan_in`` and ``scan_out`` are on the west edge,
+and the RTL ties ``scan_out`` low until stitching.
+
+Wide registers that load on a valid are clock gated through ``msd_icg`` (ICGx1_ASAP7_75t_R): the lane's descriptor
+stages and the insert-queue entries. View registers and counters load each cycle and are not gated. The test enable of
+all gates is ``test_mode``, so all gates are open in shift.
+
+Sizing parameter
+================
+
+``LANES`` is the number of pick lanes per IM, 2 as planned and 1 accepted.
+
+====================  =================================  =================================================
+Item                  LANES = 2                          LANES = 1
+====================  =================================  =================================================
+pick lanes            16, lane ``j`` of IM ``i`` on      8, lane ``i`` serves both links of IM ``i``
+                      link ``2i + j`` and bank ``j``
+tokens                to the lane of each link           lane ``i``'s token to link ``2i + phase``, phase
+                                                         toggles every cycle
+queue ports           one per bank                       one port, bank ``class[0]``
+MM port select        16:1                               8:1
+lane buses            16                                 8
+throughput            16 per cycle, speedup 2.69         8 per cycle, speedup 1.34
+====================  =================================  =================================================
+
+Residue engines, counters and MM output registers do not scale with lanes, so one lane saves less than the 40% that
+the requirements expect, nearer 30% by estimate. The first synthesis of each setting records both cell counts in
+runs/.
+
+Floorplan
+=========
+
+Outline
+-------
+
+==========================  =====================================  ================
+Item                        Area (um2)                             Source
+==========================  =====================================  ================
+16 queue macros             16 x 8.36 x 33.6 = 4,494               LEF
+4 residue macros            4 x 8.36 x 28.0 = 936                  LEF
+standard cells              12,000 (about 80,000 cells)            estimate
+core at 56% utilization     (12,000 + 5,430) / 0.56 = 31,125       estimate
+==========================  =====================================  ================
+
+At 5:1 the core is ``sqrt(5 x 31,125) = 395`` um by 79 um, and is cut into eight slices of 49.4 um. Slice ``i`` serves
+IM ``i`` on the north edge and MM ``i`` on the south edge. The first synthesis fixes the outline, and the floorplan run
+records the cell area and utilization in runs/.
+
+Bands and macros
+----------------
+
+======  ==============  ==========================================================================================
+Band    Height (um)     Contents
+======  ==============  ==========================================================================================
+north   33.6            two queue macros per slice, link registers, lanes, queue logic; 60% utilization at most
+middle  17.4            bundle stages (E2 to E5), allocator at the centre, csr core side at the west
+south   28.0            residue macros, MM ports, counters, residue engines
+======  ==============  ==========================================================================================
+
+The queue macros (8.36 x 33.6 um) sit flush with the north edge at the two edges of each slice, with pins toward the
+slice centre. The macro pins are on the west side of the LEF, so the right macro of a slice is placed R0 and the left
+one mirrored (MY), and neighbouring slices put theirs back to back. The residue macros (8.36 x 28 um) sit flush with the
+south edge at the centres of slices 1, 3, 5 and 7. The macro in slice ``2k+1`` serves MM ``2k+1`` of its own slice
+and MM ``2k`` of the slice to its west. No vertical cut crosses macros in both bands. The macros obstruct M1 to M4 over their whole area and have their supply pins on M4.
+
+In the north band each slice has ``49.4 x 33.6 - 2 x 280.9 = 1,098`` um2 between its macros. At 60% that leaves 659 um2
+of cells per slice for two link registers, two lanes and the queue logic, so the descriptor stages of the lanes from E2
+on go to the middle band.
+
+Pins
+----
+
+======  ===================================================  ====================================================
+Edge    Ports                                                Placement
+======  ===================================================  ====================================================
+north   ``im_*`` (800)                                       link ``2i + j`` in slice ``i``, between its macros
+south   ``mm_*``, ``mm_credit`` (1,616), ``clk``, ``rst_n``  MM ``m`` in slice ``m``, clear of the residue macro;
+                                                             ``clk`` and ``rst_n`` at the middle
+east    ``om_credit`` (64)                                   below the north band, since the macro there blocks M4
+west    ``apb_*``, ``pclk``, ``presetn``, scan (119)         below the north band
+======  ===================================================  ====================================================
+
+Track budget per cut
+--------------------
+
+Each lane bus reaches all eight MM ports, and the broadcast reaches all lanes, so both run the full length, and M4
+and M6 are the horizontal layers for such wires. The technology LEF gives M4 a pitch of 0.048 um and M6 a pitch of
+0.064 um (M2 is left to the cells). A cut near the centre carries:
+
+=======================================  =======  ==========================================================
+Wires                                    Count    Note
+=======================================  =======  ==========================================================
+16 lane buses of 73 bits                 1,168    48 desc, 20 link, link valid, 4 src
+broadcast                                112      14 bits per MM
+requests                                 192      12 bits per lane (valid, first choice, cover mask)
+tokens                                   16
+grants                                   80       5 bits per MM port
+OM credits                               32       bits of MMs 0 to 3, which lie west of the cut
+total                                    1,600
+=======================================  =======  ==========================================================
+
+Five bits of each link word are constant zero and the source link of a lane bus is a constant of the lane, so synthesis
+leaves 64 routed bits per bus and about 1,460 wires. The csr adds its configuration (83 bits) and read data, which must
+be reduced per slice before it crosses the cut to stay near 100 more wires.
+
+=========================  ========================  ============================  =========
+Cut                        M4 tracks                 M6 tracks (15% straps)        Total
+=========================  ========================  ============================  =========
+no macro                   79 / 0.048 = 1,645        79 / 0.064 x 0.85 = 1,049     2,694
+queue macro column         45.4 / 0.048 = 945        1,049                         1,994
+residue macro column       51.0 / 0.048 = 1,062      1,049                         2,111
+=========================  ========================  ============================  =========
+
+The centre lies between the macros of slices 3 and 4, so it is a queue macro column, and the demand there is about 80%
+of its 1,994 tracks (73% after constant removal) before local wiring. The first global route must report this cut's
+demand and overflow, and runs/ keeps the record. M6 straps below their 15% cap return their tracks to the budget.
+
+Metal stack and power grid
+==========================
+
+The build derives a seven-metal technology from the installed kit by removing M8, M9, V7 and V8 with their vias,
+tracks and RC, and nothing else, so the kit's DRC and LVS decks apply unchanged. Signals route on M2 to M7.
+
+=====  ===========  =====================================  ============
+Layer  Direction    Use                                    Strap share
+=====  ===========  =====================================  ============
+M1     vertical     cell rails (followpins)                rails
+M2     horizontal   cell rails, local signals              rails
+M3     vertical     signals                                none
+M4     horizontal   signals, macro supply pins             none
+M5     vertical     straps over the core and the macros    15% at most
+M6     horizontal   straps                                 15% at most
+M7     vertical     straps, the block's supply pins        30% at most
+=====  ===========  =====================================  ============
+
+The chip grid lands on the M7 straps, which are the block's supply pins. Each macro connects its M4 supply pins to M5
+straps that cross it. The static drop must stay at or below 3% of the supply on each rail (21 mV at the typical 0.7 V),
+with 1.0 mW for each of the 20 macros. This is the block's share of the chip's drop budget, since drops of the levels
+add. The project's script reports strap share per layer, and sign-off reports the drop. Both are recorded in
+runs/, and power and drop are estimates because the macros have typical-only models.
+
+Clock plan
+==========
+
+The ``clk`` pin is at the middle of the south edge. Its tree spans 395 um, at most about 200 um along the long axis
+and 79 um across, and serves the flops (about 17,000 by estimate), the clock gates and the 40 clock pins of the 20
+macros. The macro clock pins (``rclk``, ``wclk``) are on the pin side of each macro near its north end. The tree runs a
+trunk along the middle band with a branch per slice into each band.
+
+Port registers (link registers and ``im_ready`` in the north band, ``mm_*`` output registers and the credit input
+registers in the south band) must arrive within 30 ps of their mean clock arrival, or 5% of the period (47.6 ps). The
+clock tree aims at 30 ps, which meets both. The ``pclk`` tree is small and confined to the west end. Insertion delay and
+skew come from clock tree synthesis and are recorded in runs/.
+
+Constraints by mode
+===================
+
+Port budgets count from the mean clock arrival at the port registers. Drivers are BUFx4_ASAP7_75t_R and loads 4 fF. Both
+modes derate cells and nets by 5%, and the macros, which have only a typical view, by 10%. Uncertainty is 30 ps for
+setup and 8 ps for hold on both clocks, and hold also closes at the fast corner.
+
+=========================================  ==============  ================  ============================================
+Ports                                      func            shift             Margin in func
+=========================================  ==============  ================  ============================================
+``im_valid``, ``im_desc`` in               420 ps          2 ns              502 ps to a link register at the edge
+``im_ready`` out                           380 ps          2 ns              542 ps from the register and the reset AND
+``mm_*`` out                               380 ps          2 ns              542 ps from the output registers
+``mm_credit`` in                           400 ps          2 ns              522 ps to the counters of the slice
+``om_credit`` in                           520 ps          2 ns              402 ps, up to 370 um to slice 0
+``apb_*``                                  5 ns            2 ns              on pclk
+``scan_en``, ``test_mode``, scan 0 to 15   476 ps          2 ns              held by case analysis in func
+``scan_in[16]``, ``scan_out[16]``          5 ns (pclk)     2 ns (pclk)
+``rst_n``, ``presetn``                     952 ps max      2 ns              asynchronous in func
+=========================================  ==============  ================  ============================================
+
+The margins subtract the budget and the setup uncertainty from the period, and leave the register's setup time
+and skew to the path. The ``om_credit`` path is the longest input path. A credit counted one cycle late is
+conservative, so a relay register at the east edge would change no reserve if placed timing asks for one.
+
+Timing exceptions, each with its reason in the constraint file: the two resets are bounded to 952 ps from their ports
+without a hold check, and all paths between ``clk`` and ``pclk`` are bounded to 952 ps without a hold check, because
+they cross through the handshake above.
+
+Verification
+============
+
+The reference model and this specification come before the RTL, and the self-checking testbench is written from
+them. Each run prints ``FIGURE dispatch_latency`` and ``FIGURE credit_latency``, the largest seen in that run counted
+as in the pipeline section. The workload run prints ``FIGURE descriptors_per_cycle`` over a steady window of at least
+2,000 cycles. The credit and residue protocol is model-checked in Murphi (model/): a model of the messages between the
+dispatcher, two MMs and two OMs, and a model of the counter pipeline with its windows and reserves. The testbench's
+tests and the models' coverage of the review findings are listed in design_review.rst.
+
+====================  ========================================  =========================================
+Target                Limit                                     Recorded by
+====================  ========================================  =========================================
+clk                   952 ps at SS, 0.63 V, 100 C               sign-off timing, runs/
+hold                  0 ps at FF                                sign-off timing, runs/
+shift                 clk and pclk at 5 ns                      sign-off timing, runs/
+throughput            16 descriptors per cycle                  workload run of the testbench
+dispatch latency      7 cycles                                  every testbench run
+credit latency        3 cycles                                  every testbench run
+IR drop               3% per rail                               sign-off, runs/ (estimate)
+strap share           M5, M6 15%, M7 30%                        the project's script, runs/
+SLVT share            28% of cells                              the project's script, runs/
+top layer             M7, no shape above                        sign-off and the project's script
+utilization           56% at floorplan, north band 60%          the project's floorplan script, runs/
+====================  ========================================  =========================================
+
+No figure in this document is measured. Areas, cell counts, power and drop are estimates, and timing through the
+macros rests on their typical-only models.
