@@ -1,0 +1,458 @@
+module msd_csr
+  import msd_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic                         pclk,
+  input  logic                         prst_n,
+  input  logic [11:0]                  apb_paddr,
+  input  logic                         apb_psel,
+  input  logic                         apb_penable,
+  input  logic                         apb_pwrite,
+  input  logic [31:0]                  apb_pwdata,
+  output logic [31:0]                  apb_prdata,
+  output logic                         apb_pready,
+  output logic                         apb_pslverr,
+
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         clear_done,
+  input  logic [MMS*OCC_W-1:0]         occupancy,
+  input  logic [MMS*OMS*CREDIT_W-1:0]  credit,
+  input  logic [MMS*7-1:0]             residue_span,
+  input  logic [MMS*5-1:0]             residue_queued,
+  input  logic [LINKS-1:0]             err_class,
+  input  logic [LINKS-1:0]             err_fanout,
+  input  logic [IMS*LANES*WORD_W-1:0]  qs_word,
+  input  logic [IMS*LANES-1:0]         qs_done,
+  output logic [IMS*LANES-1:0]         qa_req,
+  output logic [IMS*LANES-1:0]         qa_hold,
+  output logic [1:0]                   qa_op,
+  output logic [CLASS_W-1:0]           qa_class,
+  output logic [MMS*OCC_W-1:0]         capacity,
+  output logic [2:0]                   level_shift,
+  output logic                         core_ready
+);
+
+  localparam int NL = IMS * LANES;
+  localparam int LANE_W = $clog2(NL);
+  localparam int SPAN_W = 7;
+  localparam int QUEUED_W = 5;
+  localparam int SHIFT_W = 3;
+  localparam int CONFIG_W = MMS * OCC_W + SHIFT_W;
+  localparam logic [31:0] ID_VALUE = 32'h4D534401;
+
+  // word addresses (byte address >> 2)
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_STATUS = 10'h001;
+  localparam logic [9:0] ADDR_LEVEL_SHIFT = 10'h004;
+  localparam logic [6:0] ADDR_CAPACITY = 7'h01;
+  localparam logic [9:0] ADDR_QUEUE_CMD = 10'h010;
+  localparam logic [9:0] ADDR_QUEUE_DATA_LO = 10'h011;
+  localparam logic [9:0] ADDR_QUEUE_DATA_HI = 10'h012;
+  localparam logic [6:0] ADDR_OCCUPANCY = 7'h08;
+  localparam logic [3:0] ADDR_CREDIT = 4'h2;
+  localparam logic [6:0] ADDR_RESIDUE = 7'h18;
+  localparam logic [9:0] ADDR_ERROR = 10'h0C8;
+
+  // transfer held from pclk to clk, stable while request is high
+  logic                  request;
+  logic                  xfer_config;
+  logic                  xfer_write;
+  logic [9:0]            xfer_address;
+  logic [31:0]           xfer_data;
+  logic [CONFIG_W-1:0]   xfer_settings;
+
+  // answer held from clk to pclk, stable while acknowledge is high
+  logic                  acknowledge;
+  logic                  response_ok;
+  logic [WORD_W-1:0]     response_data;
+
+  // pclk side
+  logic                  acknowledge_sync;
+  logic                  ready_sync;
+  logic [9:0]            word_address;
+  logic                  setup;
+  logic                  complete;
+  logic                  capacity_select;
+  logic                  core_read;
+  logic                  core_write;
+  logic                  core_access;
+  logic                  channel_idle;
+  logic                  start_access;
+  logic                  start_config;
+  logic                  answer;
+  logic                  access_wait;
+  logic                  access_active;
+  logic                  config_active;
+  logic                  config_pending;
+  logic                  pready_reg;
+  logic                  pslverr_reg;
+  logic [31:0]           prdata_reg;
+  logic [31:0]           local_data;
+  logic [SHIFT_W-1:0]    level_shift_setting;
+  logic [OCC_W-1:0]      capacity_setting [MMS];
+  logic [MMS*OCC_W-1:0]  capacity_flat;
+  logic [WORD_W-1:0]     queue_data;
+
+  msd_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b1)
+  ) acknowledge_synchronizer (
+    .clk(pclk),
+    .rst_n(prst_n),
+    .d(acknowledge),
+    .q(acknowledge_sync)
+  );
+
+  msd_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b1)
+  ) ready_synchronizer (
+    .clk(pclk),
+    .rst_n(prst_n),
+    .d(core_ready),
+    .q(ready_sync)
+  );
+
+  // apb decode
+  assign word_address = apb_paddr[11:2];
+  assign setup = apb_psel & !apb_penable;
+  assign complete = apb_psel & apb_penable & apb_pready;
+  assign capacity_select = word_address[9:3] == ADDR_CAPACITY;
+
+  assign core_read = !apb_pwrite & ((word_address[9:3] == ADDR_OCCUPANCY) |
+                                    (word_address[9:6] == ADDR_CREDIT) |
+                                    (word_address[9:3] == ADDR_RESIDUE) |
+                                    (word_address == ADDR_ERROR));
+  assign core_write = apb_pwrite & ((word_address == ADDR_QUEUE_CMD) | (word_address == ADDR_ERROR));
+  assign core_access = core_read | core_write;
+
+  for (genvar m = 0; m < MMS; m++) begin : flatten
+    assign capacity_flat[OCC_W*m +: OCC_W] = capacity_setting[m];
+  end
+
+  // local read data
+  always_comb begin
+    local_data = '0;
+    if (word_address == ADDR_ID) begin
+      local_data = ID_VALUE;
+    end
+    if (word_address == ADDR_STATUS) begin
+      local_data[0] = ready_sync;
+      local_data[1] = config_pending | config_active;
+    end
+    if (word_address == ADDR_LEVEL_SHIFT) begin
+      local_data[SHIFT_W-1:0] = level_shift_setting;
+    end
+    if (capacity_select) begin
+      local_data[OCC_W-1:0] = capacity_setting[word_address[2:0]];
+    end
+    if (word_address == ADDR_QUEUE_DATA_LO) begin
+      local_data = queue_data[31:0];
+    end
+    if (word_address == ADDR_QUEUE_DATA_HI) begin
+      local_data = queue_data[63:32];
+    end
+  end
+
+  // channel arbitration, an apb access goes first
+  assign channel_idle = !request & !acknowledge_sync;
+  assign start_access = access_wait & ready_sync & channel_idle;
+  assign start_config = channel_idle & !access_wait & (config_pending | !ready_sync);
+  assign answer = request & acknowledge_sync;
+
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      request <= 1'b0;
+      access_wait <= 1'b0;
+      access_active <= 1'b0;
+      config_active <= 1'b0;
+      config_pending <= 1'b0;
+      pready_reg <= 1'b0;
+      pslverr_reg <= 1'b0;
+      prdata_reg <= '0;
+      queue_data <= '0;
+    end else begin
+      if (complete) begin
+        pready_reg <= 1'b0;
+        pslverr_reg <= 1'b0;
+      end
+
+      if (setup) begin
+        if (!core_access) begin
+          pready_reg <= 1'b1;
+          prdata_reg <= local_data;
+        end else if (!ready_sync) begin
+          pready_reg <= 1'b1;
+          pslverr_reg <= 1'b1;
+          prdata_reg <= '0;
+        end else begin
+          access_wait <= 1'b1;
+        end
+      end
+
+      // core lost before the access was sent
+      if (access_wait & !ready_sync) begin
+        access_wait <= 1'b0;
+        pready_reg <= 1'b1;
+        pslverr_reg <= 1'b1;
+        prdata_reg <= '0;
+      end
+
+      if (start_access) begin
+        access_wait <= 1'b0;
+        access_active <= 1'b1;
+        request <= 1'b1;
+      end
+
+      if (start_config) begin
+        config_active <= 1'b1;
+        config_pending <= 1'b0;
+        request <= 1'b1;
+      end
+
+      if (answer) begin
+        request <= 1'b0;
+        access_active <= 1'b0;
+        config_active <= 1'b0;
+      end
+
+      if (answer & config_active & !response_ok) begin
+        config_pending <= 1'b1;
+      end
+
+      if (answer & access_active) begin
+        pready_reg <= 1'b1;
+        pslverr_reg <= !response_ok;
+        prdata_reg <= '0;
+        if (response_ok & !xfer_write) begin
+          prdata_reg <= response_data[31:0];
+        end
+        if (response_ok & xfer_write & (xfer_address == ADDR_QUEUE_CMD)) begin
+          queue_data <= response_data;
+        end
+      end
+
+      if (complete & apb_pwrite & ((word_address == ADDR_LEVEL_SHIFT) | capacity_select)) begin
+        config_pending <= 1'b1;
+      end
+    end
+  end
+
+  // configuration registers
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      level_shift_setting <= SHIFT_W'(LEVEL_SHIFT_DEFAULT);
+      for (int m = 0; m < MMS; m++) begin
+        capacity_setting[m] <= OCC_W'(CAPACITY_DEFAULT);
+      end
+    end else if (complete & apb_pwrite) begin
+      if (word_address == ADDR_LEVEL_SHIFT) begin
+        level_shift_setting <= apb_pwdata[SHIFT_W-1:0];
+      end
+      if (capacity_select) begin
+        capacity_setting[word_address[2:0]] <= apb_pwdata[OCC_W-1:0];
+      end
+    end
+  end
+
+  // held transfer data, kept through an apb reset
+  always_ff @(posedge pclk) begin
+    if (start_access) begin
+      xfer_config <= 1'b0;
+      xfer_write <= apb_pwrite;
+      xfer_address <= word_address;
+      xfer_data <= apb_pwdata;
+    end
+    if (start_config) begin
+      xfer_config <= 1'b1;
+      xfer_settings <= {capacity_flat, level_shift_setting};
+    end
+  end
+
+  assign apb_pready = pready_reg & prst_n;
+  assign apb_pslverr = pslverr_reg & prst_n;
+  assign apb_prdata = prdata_reg;
+
+  // clk side
+  logic                  request_sync;
+  logic                  request_previous;
+  logic [1:0]            settle;
+  logic                  rise;
+  logic                  pending;
+  logic                  busy;
+  logic                  serve;
+  logic                  stale;
+  logic                  config_loaded;
+  logic                  queue_command;
+  logic                  error_clear;
+  logic [LANE_W-1:0]     command_lane;
+  logic [LANE_W-1:0]     queue_lane;
+  logic                  queue_done;
+  logic [31:0]           read_data;
+  logic [LINKS-1:0]      error_class;
+  logic [LINKS-1:0]      error_fanout;
+  logic [31:0]           clear_mask;
+
+  // a request high across a core reset gives no rising edge
+  msd_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b1)
+  ) request_synchronizer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(request),
+    .q(request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_previous <= 1'b1;
+      settle <= '0;
+    end else begin
+      request_previous <= request_sync;
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign rise = request_sync & !request_previous;
+  assign serve = request_sync & (rise | pending) & !busy;
+
+  // a request that was high across a core reset is answered with an error once the synchronizer shows it
+  assign stale = settle[1] & request_sync & !acknowledge & !busy & !pending & !rise;
+
+  assign queue_command = xfer_write & (xfer_address == ADDR_QUEUE_CMD);
+  assign error_clear = serve & !xfer_config & core_ready & xfer_write & (xfer_address == ADDR_ERROR);
+
+  if (LANES == 2) begin : two_lanes
+    assign command_lane = {xfer_data[2:0], xfer_data[3]};
+  end else begin : one_lane
+    assign command_lane = xfer_data[2:0];
+  end
+
+  assign queue_done = |(qs_done & qa_req);
+
+  // counter read mux
+  always_comb begin
+    read_data = '0;
+    if (xfer_address[9:3] == ADDR_OCCUPANCY) begin
+      read_data[OCC_W-1:0] = occupancy[OCC_W*xfer_address[2:0] +: OCC_W];
+    end
+    if (xfer_address[9:6] == ADDR_CREDIT) begin
+      read_data[CREDIT_W-1:0] = credit[CREDIT_W*xfer_address[5:0] +: CREDIT_W];
+    end
+    if (xfer_address[9:3] == ADDR_RESIDUE) begin
+      read_data[SPAN_W-1:0] = residue_span[SPAN_W*xfer_address[2:0] +: SPAN_W];
+      read_data[16 +: QUEUED_W] = residue_queued[QUEUED_W*xfer_address[2:0] +: QUEUED_W];
+    end
+    if (xfer_address == ADDR_ERROR) begin
+      read_data = {error_fanout, error_class};
+    end
+  end
+
+  // handshake and queue access
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      busy <= 1'b0;
+      acknowledge <= 1'b0;
+      response_ok <= 1'b0;
+      config_loaded <= 1'b0;
+      qa_req <= '0;
+    end else begin
+      pending <= request_sync & (pending | rise) & !serve;
+
+      if (serve) begin
+        if (xfer_config) begin
+          config_loaded <= 1'b1;
+          response_ok <= 1'b1;
+          acknowledge <= 1'b1;
+        end else if (!core_ready) begin
+          response_ok <= 1'b0;
+          acknowledge <= 1'b1;
+        end else if (queue_command) begin
+          busy <= 1'b1;
+          qa_req <= NL'(1) << command_lane;
+        end else begin
+          response_ok <= 1'b1;
+          acknowledge <= 1'b1;
+        end
+      end
+
+      if (stale) begin
+        response_ok <= 1'b0;
+        acknowledge <= 1'b1;
+      end
+
+      // the answer goes out only if the request that started it is still up
+      if (busy & queue_done) begin
+        busy <= 1'b0;
+        qa_req <= '0;
+        response_ok <= 1'b1;
+        acknowledge <= request_sync & !pending & !rise;
+      end
+
+      if (!request_sync) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  assign qa_hold = qa_req;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_lane <= '0;
+      qa_op <= OP_READ;
+      qa_class <= '0;
+    end else if (serve & !xfer_config & queue_command) begin
+      queue_lane <= command_lane;
+      qa_op <= xfer_data[16] ? OP_CLEAR : OP_READ;
+      qa_class <= xfer_data[10:3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (serve & !xfer_config & !queue_command) begin
+      response_data <= {32'b0, read_data};
+    end
+    if (busy & queue_done) begin
+      response_data <= qs_word[WORD_W*queue_lane +: WORD_W];
+    end
+  end
+
+  // configuration shadows
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level_shift <= SHIFT_W'(LEVEL_SHIFT_DEFAULT);
+      for (int m = 0; m < MMS; m++) begin
+        capacity[OCC_W*m +: OCC_W] <= OCC_W'(CAPACITY_DEFAULT);
+      end
+    end else if (serve & xfer_config) begin
+      {capacity, level_shift} <= xfer_settings;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= clear_done & config_loaded;
+    end
+  end
+
+  // sticky errors
+  assign clear_mask = error_clear ? xfer_data : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_class <= '0;
+      error_fanout <= '0;
+    end else begin
+      error_class <= (error_class & ~clear_mask[15:0]) | err_class;
+      error_fanout <= (error_fanout & ~clear_mask[31:16]) | err_fanout;
+    end
+  end
+
+endmodule
