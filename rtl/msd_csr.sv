@@ -290,6 +290,7 @@ module msd_csr
   logic [LANE_W-1:0]     command_lane;
   logic [LANE_W-1:0]     queue_lane;
   logic                  queue_done;
+  logic [WORD_W-1:0]     queue_word;
   logic [31:0]           read_data;
   logic [LINKS-1:0]      error_class;
   logic [LINKS-1:0]      error_fanout;
@@ -331,7 +332,18 @@ module msd_csr
     assign command_lane = xfer_data[2:0];
   end
 
-  assign queue_done = |(qs_done & qa_req);
+  // the banks' answers cross the die, so they are registered before use
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_done <= 1'b0;
+    end else begin
+      queue_done <= |(qs_done & qa_req);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_word <= qs_word[WORD_W*queue_lane +: WORD_W];
+  end
 
   // counter read mux
   always_comb begin
@@ -418,7 +430,7 @@ module msd_csr
       response_data <= {32'b0, read_data};
     end
     if (busy & queue_done) begin
-      response_data <= qs_word[WORD_W*queue_lane +: WORD_W];
+      response_data <= queue_word;
     end
   end
 
