@@ -155,6 +155,7 @@ module msd
 
   // input ports
   logic [LINKS-1:0]        link_token;
+  logic [LINKS-1:0]        accept;
   logic [LINKS-1:0]        lk_valid;
   logic [LINKS*DESC_W-1:0] lk_desc;
 
@@ -167,12 +168,15 @@ module msd
       .im_ready   (im_ready[link]),
       .token      (link_token[link]),
       .core_ready (core_ready),
+      .accept     (accept[link]),
       .lk_valid   (lk_valid[link]),
       .lk_desc    (lk_desc[DESC_W*link +: DESC_W])
     );
   end
 
   // links to lanes
+  logic [NL-1:0]           lane_accept;
+  logic [NL*DESC_W-1:0]    lane_in_desc;
   logic [NL-1:0]           lane_valid;
   logic [NL*DESC_W-1:0]    lane_desc;
   logic [NL*4-1:0]         lane_link;
@@ -180,6 +184,8 @@ module msd
 
   if (LANES == 2) begin : g_two_lanes
     assign link_token = token;
+    assign lane_accept = accept;
+    assign lane_in_desc = im_desc;
     assign lane_valid = lk_valid;
     assign lane_desc = lk_desc;
     assign err_class = lane_err_class;
@@ -203,6 +209,8 @@ module msd
     for (genvar im = 0; im < IMS; im++) begin : g_im
       assign link_token[2*im] = token[im] & ~phase;
       assign link_token[2*im+1] = token[im] & phase;
+      assign lane_accept[im] = accept[2*im] | accept[2*im+1];
+      assign lane_in_desc[DESC_W*im +: DESC_W] = accept[2*im+1] ? im_desc[DESC_W*(2*im+1) +: DESC_W] : im_desc[DESC_W*2*im +: DESC_W];
       assign lane_valid[im] = lk_valid[2*im] | lk_valid[2*im+1];
       assign lane_desc[DESC_W*im +: DESC_W] = lk_valid[2*im+1] ? lk_desc[DESC_W*(2*im+1) +: DESC_W] : lk_desc[DESC_W*2*im +: DESC_W];
       assign lane_link[4*im +: 4] = {3'(im), lk_valid[2*im+1]};
@@ -237,6 +245,8 @@ module msd
       .clk            (clk),
       .rst_n          (core_rst_n),
       .test_mode      (test_mode),
+      .in_accept      (lane_accept[lane]),
+      .in_desc        (lane_in_desc[DESC_W*lane +: DESC_W]),
       .lk_valid       (lane_valid[lane]),
       .lk_desc        (lane_desc[DESC_W*lane +: DESC_W]),
       .lk_link        (lane_link[4*lane +: 4]),

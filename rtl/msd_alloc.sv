@@ -50,6 +50,19 @@ module msd_alloc
     return {1'b0, sum8[0]} + {1'b0, sum8[1]};
   endfunction
 
+  // sum of eight 2-bit counts as a balanced tree
+  function automatic logic [COUNT_W-1:0] sum_pairs(input logic [1:0] pairs [8]);
+    logic [2:0] sum4 [4];
+    logic [3:0] sum8 [2];
+    for (int i = 0; i < 4; i++) begin
+      sum4[i] = {1'b0, pairs[2*i]} + {1'b0, pairs[2*i+1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      sum8[i] = {1'b0, sum4[2*i]} + {1'b0, sum4[2*i+1]};
+    end
+    return {1'b0, sum8[0]} + {1'b0, sum8[1]};
+  endfunction
+
   // {two or more set, any set} of up to 16 bits as a balanced tree
   function automatic logic [1:0] any_two(input logic [15:0] bits);
     logic [7:0] any2;
@@ -86,23 +99,28 @@ module msd_alloc
     return ~order[pair_bit(j, i)];
   endfunction
 
-  // rotation counter, with its start decoded one cycle ahead
+  // rotation counter, with its start decoded one cycle ahead, and the start of the next cycle for round 3
   logic [3:0]     turn;
   logic [3:0]     turn_next;
+  logic [3:0]     turn_after;
   logic [NL-1:0]  lane_from_start;
+  logic [NL-1:0]  lane_from_next;
   logic [MMS-1:0] mm_from_start;
 
   assign turn_next = turn + 1'b1;
+  assign turn_after = turn + 4'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn <= '0;
       lane_from_start <= '1;
+      lane_from_next <= {{(NL-1){1'b1}}, 1'b0};
       mm_from_start <= '1;
     end else begin
       turn <= turn_next;
       for (int l = 0; l < NL; l++) begin
         lane_from_start[l] <= LANE_W'(l) >= turn_next[LANE_W-1:0];
+        lane_from_next[l] <= LANE_W'(l) >= turn_after[LANE_W-1:0];
       end
       for (int m = 0; m < MMS; m++) begin
         mm_from_start[m] <= 3'(m) >= turn_next[2:0];
@@ -112,19 +130,27 @@ module msd_alloc
 
   assign rotation = turn[2:0];
 
-  // lane order, lane_before[l][j] when lane j comes before lane l
+  // lane order, bit j of lane l set when lane j comes before lane l
+  function automatic logic [15:0] order_before(input logic [NL-1:0] from_start, input int l);
+    logic [15:0] earlier;
+    earlier = '0;
+    for (int j = 0; j < NL; j++) begin
+      if (j < l) begin
+        earlier[j] = from_start[j] | ~from_start[l];
+      end else if (j > l) begin
+        earlier[j] = from_start[j] & ~from_start[l];
+      end
+    end
+    return earlier;
+  endfunction
+
   logic [15:0] lane_before [NL];
+  logic [15:0] lane_before_next [NL];
 
   always_comb begin
     for (int l = 0; l < NL; l++) begin
-      lane_before[l] = '0;
-      for (int j = 0; j < NL; j++) begin
-        if (j < l) begin
-          lane_before[l][j] = lane_from_start[j] | ~lane_from_start[l];
-        end else if (j > l) begin
-          lane_before[l][j] = lane_from_start[j] & ~lane_from_start[l];
-        end
-      end
+      lane_before[l] = order_before(lane_from_start, l);
+      lane_before_next[l] = order_before(lane_from_next, l);
     end
   end
 
@@ -373,12 +399,60 @@ module msd_alloc
     end
   end
 
-  logic [NL-1:0]    lose3;
-  logic [NL-1:0]    placed_r2;
-  logic [3:0]       port_r2 [NL];
-  logic [PORTS-1:0] free_r2;
-  logic [PORTS-1:0] used_r2;
-  logic [PAIRS-1:0] mm_order_r2;
+  // round 2 results and the first adder stages of the round 3 ranks, for the lane order of the next cycle
+  // the counts finish in cycle 4 because a whole count after round 2 would make cycle 3 the longer one
+  logic [NL-1:0]    lose_next;
+  logic [PORTS-1:0] free_next;
+  logic [PORTS-1:0] used_next;
+  logic [1:0]       loser_pair_next [NL][8];
+  logic [1:0]       loser_total_next [8];
+  logic [2:0]       port_quad_next [PORTS][4];
+
+  always_comb begin
+    lose_next = request_r1 & ~placed_r1 & ~win2;
+    for (int m = 0; m < MMS; m++) begin
+      free_next[2*m] = free_r1[2*m] & ~taken2_any[m];
+      free_next[2*m+1] = free_r1[2*m+1] & ~(free_r1[2*m] ? taken2_two[m] : taken2_any[m]);
+      used_next[2*m] = used_r1[2*m] | (free_r1[2*m] & taken2_any[m]);
+      used_next[2*m+1] = used_r1[2*m+1] | (free_r1[2*m+1] & (free_r1[2*m] ? taken2_two[m] : taken2_any[m]));
+    end
+    for (int l = 0; l < NL; l++) begin
+      logic [15:0] earlier;
+      earlier = 16'(lose_next) & lane_before_next[l];
+      for (int i = 0; i < 8; i++) begin
+        loser_pair_next[l][i] = {1'b0, earlier[2*i]} + {1'b0, earlier[2*i+1]};
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      logic [15:0] lost;
+      lost = 16'(lose_next);
+      loser_total_next[i] = {1'b0, lost[2*i]} + {1'b0, lost[2*i+1]};
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      logic [15:0] earlier;
+      for (int q = 0; q < PORTS; q++) begin
+        if (q == p) begin
+          earlier[q] = 1'b0;
+        end else if (q / 2 == p / 2) begin
+          earlier[q] = free_next[q] & (q < p);
+        end else begin
+          earlier[q] = free_next[q] & mm_ahead(mm_order_r1, q / 2, p / 2);
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        port_quad_next[p][i] = 3'(earlier[4*i]) + 3'(earlier[4*i+1]) + 3'(earlier[4*i+2]) + 3'(earlier[4*i+3]);
+      end
+    end
+  end
+
+  logic [NL-1:0]      lose3;
+  logic [NL-1:0]      placed_r2;
+  logic [3:0]         port_r2 [NL];
+  logic [PORTS-1:0]   free_r2;
+  logic [PORTS-1:0]   used_r2;
+  logic [1:0]         loser_pair [NL][8];
+  logic [1:0]         loser_total [8];
+  logic [2:0]         port_quad [PORTS][4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -387,54 +461,41 @@ module msd_alloc
       free_r2 <= '0;
       used_r2 <= '0;
     end else begin
-      lose3 <= request_r1 & ~placed_r1 & ~win2;
+      lose3 <= lose_next;
       placed_r2 <= placed_r1 | win2;
-      for (int m = 0; m < MMS; m++) begin
-        free_r2[2*m] <= free_r1[2*m] & ~taken2_any[m];
-        free_r2[2*m+1] <= free_r1[2*m+1] & ~(free_r1[2*m] ? taken2_two[m] : taken2_any[m]);
-        used_r2[2*m] <= used_r1[2*m] | (free_r1[2*m] & taken2_any[m]);
-        used_r2[2*m+1] <= used_r1[2*m+1] | (free_r1[2*m+1] & (free_r1[2*m] ? taken2_two[m] : taken2_any[m]));
-      end
+      free_r2 <= free_next;
+      used_r2 <= used_next;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < NL; l++) begin
       port_r2[l] <= win2[l] ? {target_index[l], slot2[l]} : port_r1[l];
+      loser_pair[l] <= loser_pair_next[l];
     end
-    mm_order_r2 <= mm_order_r1;
+    loser_total <= loser_total_next;
+    port_quad <= port_quad_next;
   end
 
-  // round 3, remaining losers to the remaining ports in rank order
+  // rank of every remaining loser among the losers, of every free port among the free ports
   logic [COUNT_W-1:0] loser_rank [NL];
   logic [COUNT_W-1:0] port_rank [PORTS];
+  logic [COUNT_W-1:0] loser_count;
 
   always_comb begin
     for (int l = 0; l < NL; l++) begin
-      loser_rank[l] = count_ones(16'(lose3) & lane_before[l]);
+      loser_rank[l] = sum_pairs(loser_pair[l]);
     end
     for (int p = 0; p < PORTS; p++) begin
-      logic [15:0] earlier;
-      for (int q = 0; q < PORTS; q++) begin
-        if (q == p) begin
-          earlier[q] = 1'b0;
-        end else if (q / 2 == p / 2) begin
-          earlier[q] = free_r2[q] & (q < p);
-        end else begin
-          earlier[q] = free_r2[q] & mm_ahead(mm_order_r2, q / 2, p / 2);
-        end
-      end
-      port_rank[p] = count_ones(earlier);
+      port_rank[p] = (COUNT_W'(port_quad[p][0]) + COUNT_W'(port_quad[p][1])) + (COUNT_W'(port_quad[p][2]) + COUNT_W'(port_quad[p][3]));
     end
+    loser_count = sum_pairs(loser_total);
   end
 
-  // final grants per port
-  logic [COUNT_W-1:0] loser_count;
-  logic [NL-1:0]      owner [PORTS];
-  logic [PORTS-1:0]   grant_next;
-  logic [3:0]         grant_lane_next [PORTS];
-
-  assign loser_count = count_ones(16'(lose3));
+  // round 3, remaining losers to the remaining ports in rank order
+  logic [NL-1:0]    owner [PORTS];
+  logic [PORTS-1:0] grant_next;
+  logic [3:0]       grant_lane_next [PORTS];
 
   // the valid bit is taken from the counts, not from the owner vector, to keep it off the lane encoder
   always_comb begin

@@ -8,12 +8,12 @@ module msd_in_port
   output logic              im_ready,
   input  logic              token,
   input  logic              core_ready,
+  output logic              accept,
   output logic              lk_valid,
   output logic [DESC_W-1:0] lk_desc
 );
 
   logic ready_reg;
-  logic accept;
 
   // ready one cycle after the token
   always_ff @(posedge clk) begin

@@ -8,6 +8,8 @@ module msd_pick_lane
   input  logic                     rst_n,
   input  logic                     test_mode,
 
+  input  logic                     in_accept,
+  input  logic [DESC_W-1:0]        in_desc,
   input  logic                     lk_valid,
   input  logic [DESC_W-1:0]        lk_desc,
   input  logic [3:0]               lk_link,
@@ -62,7 +64,31 @@ module msd_pick_lane
     view_credit <= credit_ok;
   end
 
-  // descriptor fields
+  // copy of the fields the pick reads, loaded with the link register
+  // the link register sits at the input pins, far from the pick, so the copy keeps that wire out of the pick loop
+  logic           pick_valid;
+  logic [OMS-1:0] pick_fanout;
+  logic           pick_bank;
+  logic           pick_class_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= in_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_accept) begin
+      pick_fanout <= in_desc[FANOUT_LSB +: OMS];
+      pick_bank <= in_desc[CLASS_LSB];
+    end
+  end
+
+  assign pick_class_ok = pick_bank == lk_link[0];
+
+  // descriptor fields of the link register, for the queue operation and the stages
   logic [OMS-1:0]     fanout;
   logic [CLASS_W-1:0] desc_class;
   logic               class_ok;
@@ -90,7 +116,7 @@ module msd_pick_lane
   always_comb begin
     for (int m = 0; m < MMS; m++) begin
       open[m] = view_space[m] & view_rspace[m];
-      covering[m] = open[m] & ~|(fanout & ~view_credit[OMS*m +: OMS]);
+      covering[m] = open[m] & ~|(pick_fanout & ~view_credit[OMS*m +: OMS]);
     end
   end
 
@@ -158,7 +184,7 @@ module msd_pick_lane
   logic [MARK_W-1:0] mark_raise [MMS];
   logic [MARK_W-1:0] mark_next [MMS];
 
-  assign mark_add = pick & {MMS{lk_valid}};
+  assign mark_add = pick & {MMS{pick_valid}};
 
   // both outcomes are ready before the pick settles, so the pick only selects
   always_comb begin
@@ -194,8 +220,8 @@ module msd_pick_lane
       req_valid <= 1'b0;
       err_class <= 1'b0;
     end else begin
-      req_valid <= lk_valid;
-      err_class <= lk_valid & ~class_ok;
+      req_valid <= pick_valid;
+      err_class <= pick_valid & ~pick_class_ok;
     end
   end
 
