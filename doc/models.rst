@@ -34,12 +34,12 @@ APB, and more than one copy or release per step.
 Pipeline model
 --------------
 
-``model/pipeline.m`` steps one clock edge per rule, with the edges and windows of the contract: allocator flag
+``model/pipeline.m`` steps one clock edge per rule, with the edges and windows of the specification: allocator flag
 register, token, ``im_ready`` register, link register, pick register with marks, allocator request register,
 three allocation results, counter update with the exact copy decision at the port, residue insert, write and read
 turns on alternate cycles, release chosen one cycle ahead at ``RELEASE_MIN``, head advance, and input registers for
 ``mm_credit`` and ``om_credit``. It is scaled down as follows, with the same edge counts and per-edge rates, so the
-reserves keep their contract values.
+reserves keep their specified values.
 
 =====================  ===========  ==============
 Parameter              Design       Model
@@ -90,7 +90,7 @@ with either counter.
 Results
 -------
 
-Both models pass at the contract values. Each check was seen to fail once on a changed constant; ``make -C model
+Both models pass at the specified values. Each check was seen to fail once on a changed constant; ``make -C model
 faults`` repeats all of them. Each counterexample is a directed test in ``tests/cases/``.
 
 ================================  ===================  ===================================  ==================================
