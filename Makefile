@@ -1,0 +1,108 @@
+BUILD := build
+LANES ?= 2
+THREADS := 8
+PLATFORM_DIR := $(BUILD)/platform/asap7_7m
+DESIGN_DIR := $(if $(filter 2,$(LANES)),$(BUILD)/msd,$(BUILD)/msd_lanes$(LANES))
+STAMPS := $(DESIGN_DIR)/stamps
+
+include tools/tools.mk
+
+.PHONY: all platform synth floorplan place cts route picture clean
+all: place picture
+
+# A stage is redone when the content of its inputs changes, since each stamp is named by a hash of them.
+content_hash = $(shell { echo '$(1)'; cat $(2) 2>&1; } | sha256sum | cut -c1-16)
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_SETTINGS := flow/config.mk tools/tools.mk Makefile
+
+PLATFORM_HASH := $(call content_hash,$(FLOW_HOME),flow/platform/seven_metal.py)
+SYNTH_HASH := $(call content_hash,$(PLATFORM_HASH) $(LANES),$(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),$(FLOW_SETTINGS) flow/floorplan.tcl flow/pins.tcl \
+	flow/pdn.tcl flow/scan_swap.tcl)
+PLACE_HASH := $(call content_hash,$(FLOORPLAN_HASH),flow/scan_stitch.tcl flow/place_reports.tcl)
+CTS_HASH := $(call content_hash,$(PLACE_HASH),flow/cts.tcl)
+ROUTE_HASH := $(call content_hash,$(CTS_HASH),)
+PICTURE_HASH := $(call content_hash,$(PLACE_HASH),flow/picture.py)
+
+PLATFORM_STAMP := $(BUILD)/platform/stamp-$(PLATFORM_HASH)
+SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_HASH)
+FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+PLACE_STAMP := $(STAMPS)/place-$(PLACE_HASH)
+CTS_STAMP := $(STAMPS)/cts-$(CTS_HASH)
+ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_HASH)
+PICTURE_STAMP := $(STAMPS)/picture-$(PICTURE_HASH)
+
+platform: $(PLATFORM_STAMP)
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+
+# The platform sets DONT_USE_CELLS after the design's settings, so the list goes on the command line.
+# DFFHQx4 has no scan twin, and RVT is loaded only for the instantiated clock gate and the ports' drivers.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_R
+
+# settings handed to the stock flow
+FLOW_WORK := $(abspath $(DESIGN_DIR)/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/msd/base
+FLOW := $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+	MSD_ROOT=$(CURDIR) MSD_PLATFORM=$(abspath $(PLATFORM_DIR)) MSD_DESIGN=$(abspath $(DESIGN_DIR)) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+$(PLATFORM_STAMP):
+	rm -f $(BUILD)/platform/stamp-*
+	python3 flow/platform/seven_metal.py $(PLATFORM_DIR)
+	touch $@
+
+$(SYNTH_STAMP): $(PLATFORM_STAMP)
+	rm -f $(STAMPS)/synth-*
+	mkdir -p $(DESIGN_DIR)/synth $(STAMPS)
+	$(SYNTH_RUN) $(LANES) $(DESIGN_DIR)/synth.v $(DESIGN_DIR)/synth > $(DESIGN_DIR)/synth/synth.log 2>&1 \
+		|| { tail -30 $(DESIGN_DIR)/synth/synth.log; exit 1; }
+	touch $@
+
+$(FLOORPLAN_STAMP): $(SYNTH_STAMP)
+	rm -f $(STAMPS)/floorplan-* $(STAMPS)/place-* $(STAMPS)/cts-* $(STAMPS)/route-*
+	rm -rf $(FLOW_WORK)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(DESIGN_DIR)/synth.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+	touch $@
+
+$(PLACE_STAMP): $(FLOORPLAN_STAMP)
+	rm -f $(STAMPS)/place-*
+	$(FLOW) do-place
+	for stage in global detailed; do \
+		(cd $(DESIGN_DIR) && PLACE_STAGE=$$stage FLOW_RESULTS=$(FLOW_RESULTS) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+			$(PNR_RUN) $(CURDIR)/flow/place_reports.tcl > place_$$stage.log 2>&1) \
+			|| { tail -30 $(DESIGN_DIR)/place_$$stage.log; exit 1; }; \
+	done
+	grep -h '^timing\|^cells' $(DESIGN_DIR)/place_global.log $(DESIGN_DIR)/place_detailed.log
+	touch $@
+
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -f $(STAMPS)/cts-*
+	$(FLOW) do-cts
+	touch $@
+
+$(ROUTE_STAMP): $(CTS_STAMP)
+	rm -f $(STAMPS)/route-*
+	$(FLOW) do-route
+	touch $@
+
+# picture of the placement, drawn from the placed DEF with KLayout
+picture: $(PICTURE_STAMP)
+
+$(PICTURE_STAMP): $(PLACE_STAMP)
+	rm -f $(STAMPS)/picture-*
+	python3 flow/picture.py $(PLATFORM_DIR) $(DESIGN_DIR)/placed.def $(DESIGN_DIR)/placement.png
+	cp $(DESIGN_DIR)/placement.png doc/placement.png
+	touch $@
+
+clean:
+	rm -rf $(DESIGN_DIR)
+
+-include mk/*.mk

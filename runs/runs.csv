@@ -1,0 +1,15 @@
+run,rtl,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,command,note
+trial-synthesis,first,2,synthesis,4,,,,,17482,121366,make synth,synthesis estimate; sizes the outline
+trial-synthesis,first,1,synthesis,5,,,,,12958,89209,make synth LANES=1,
+trial-placement,first,2,global placement,-51.9,-150.8,9.3,,,20542,135409,make place,func; scan_en held low
+trial-placement,first,2,detailed placement,-36.4,-124.6,9.6,3133,,20548,135484,make place,func; scan_en held low
+trial-placement,second,2,global placement,-88.4,-3108.6,9.0,,,20546,135483,make place,RTL changed under the run
+trial-placement,second,2,detailed placement,-82.3,-961.9,9.0,3331,,20569,135748,make place,RTL changed under the run
+allocator-region,third,2,global placement,-127.2,-12031.2,8.7,,,20784,137032,make place,allocator held to the centre
+allocator-region,third,2,detailed placement,-114.3,-9237.6,8.8,,,20813,137402,make place,allocator held to the centre
+allocator-region,final,2,global placement,-32.8,-273.6,8.7,,,20916,137681,make place,allocator held to the centre
+allocator-region,final,2,detailed placement,-35.5,-907.9,9.1,14212,,20927,137809,make place,allocator held to the centre
+trial-synthesis,final,2,synthesis,6,,,,,17790,123020,make synth,
+trial-synthesis,final,1,synthesis,0,,,,,13229,90042,make synth LANES=1,
+trial-placement,final,2,global placement,-75.9,-985.0,8.6,,,20990,138766,make place,func; scan_en held low
+trial-placement,final,2,detailed placement,-33.4,-335.2,8.7,2914,,21008,138982,make place,func; scan_en held low
