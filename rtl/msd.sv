@@ -70,8 +70,9 @@ module msd
   logic [IMS-1:0]                bank_clear_done;
   logic [MMS*OCC_W-1:0]          capacity;
   logic [2:0]                    level_shift;
-  logic [MMS*OCC_W-1:0]          occupancy;
-  logic [MMS*OMS*CREDIT_W-1:0]   credit;
+  logic [1:0]                    read_kind;
+  logic [5:0]                    read_index;
+  logic [MMS*32-1:0]             mm_read;
   logic [MMS*7-1:0]              residue_span;
   logic [MMS*5-1:0]              residue_queued;
   logic [LINKS-1:0]              err_class;
@@ -102,10 +103,9 @@ module msd
     .clk            (clk),
     .rst_n          (core_rst_n),
     .clear_done     (clear_done),
-    .occupancy      (occupancy),
-    .credit         (credit),
-    .residue_span   (residue_span),
-    .residue_queued (residue_queued),
+    .read_kind      (read_kind),
+    .read_index     (read_index),
+    .mm_read        (mm_read),
     .err_class      (err_class),
     .err_fanout     (err_fanout),
     .qs_word        (qs_word),
@@ -355,7 +355,9 @@ module msd
       .ins_mask       (ins_mask[2*OMS*mm +: 2*OMS])
     );
 
-    msd_mm_counters u_counters (
+    msd_mm_counters #(
+      .MM (mm)
+    ) u_counters (
       .clk               (clk),
       .rst_n             (core_rst_n),
       .mm_credit         (mm_credit_live[2*mm +: 2]),
@@ -370,8 +372,11 @@ module msd
       .space             (space[mm]),
       .credit_ok         (credit_ok[OMS*mm +: OMS]),
       .credit_release_ok (credit_release_ok[OMS*mm +: OMS]),
-      .occupancy         (occupancy[OCC_W*mm +: OCC_W]),
-      .credit            (credit[OMS*CREDIT_W*mm +: OMS*CREDIT_W])
+      .read_kind         (read_kind),
+      .read_index        (read_index),
+      .residue_span      (residue_span[7*mm +: 7]),
+      .residue_queued    (residue_queued[5*mm +: 5]),
+      .read_value        (mm_read[32*mm +: 32])
     );
 
     msd_residue u_residue (

@@ -17,10 +17,9 @@ module msd_csr
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         clear_done,
-  input  logic [MMS*OCC_W-1:0]         occupancy,
-  input  logic [MMS*OMS*CREDIT_W-1:0]  credit,
-  input  logic [MMS*7-1:0]             residue_span,
-  input  logic [MMS*5-1:0]             residue_queued,
+  output logic [1:0]                   read_kind,
+  output logic [5:0]                   read_index,
+  input  logic [MMS*32-1:0]            mm_read,
   input  logic [LINKS-1:0]             err_class,
   input  logic [LINKS-1:0]             err_fanout,
   input  logic [IMS*LANES*WORD_W-1:0]  qs_word,
@@ -71,6 +70,9 @@ module msd_csr
   // pclk side
   logic                  acknowledge_sync;
   logic                  ready_sync;
+  logic                  loaded_sync;
+  logic                  config_loaded;
+  logic                  taken;
   logic [9:0]            word_address;
   logic                  setup;
   logic                  complete;
@@ -107,7 +109,7 @@ module msd_csr
 
   msd_sync #(
     .WIDTH(1),
-    .RESET_VALUE(1'b1)
+    .RESET_VALUE(1'b0)
   ) ready_synchronizer (
     .clk(pclk),
     .rst_n(prst_n),
@@ -115,9 +117,21 @@ module msd_csr
     .q(ready_sync)
   );
 
+  // an apb reset alone must not send the configuration, so the core's own flag asks for it
+  msd_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b1)
+  ) loaded_synchronizer (
+    .clk(pclk),
+    .rst_n(prst_n),
+    .d(config_loaded),
+    .q(loaded_sync)
+  );
+
   // apb decode
   assign word_address = apb_paddr[11:2];
-  assign setup = apb_psel & !apb_penable;
+  // an access whose setup phase fell inside the reset is taken in its access phase
+  assign setup = apb_psel & !taken;
   assign complete = apb_psel & apb_penable & apb_pready;
   assign capacity_select = word_address[9:3] == ADDR_CAPACITY;
 
@@ -159,7 +173,7 @@ module msd_csr
   // channel arbitration, an apb access goes first
   assign channel_idle = !request & !acknowledge_sync;
   assign start_access = access_wait & ready_sync & channel_idle;
-  assign start_config = channel_idle & !access_wait & (config_pending | !ready_sync);
+  assign start_config = channel_idle & !access_wait & (config_pending | !loaded_sync);
   assign answer = request & acknowledge_sync;
 
   always_ff @(posedge pclk) begin
@@ -173,8 +187,14 @@ module msd_csr
       pslverr_reg <= 1'b0;
       prdata_reg <= '0;
       queue_data <= '0;
+      taken <= 1'b0;
     end else begin
+      if (setup) begin
+        taken <= 1'b1;
+      end
+
       if (complete) begin
+        taken <= 1'b0;
         pready_reg <= 1'b0;
         pslverr_reg <= 1'b0;
       end
@@ -284,7 +304,6 @@ module msd_csr
   logic                  busy;
   logic                  serve;
   logic                  stale;
-  logic                  config_loaded;
   logic                  queue_command;
   logic                  error_clear;
   logic [LANE_W-1:0]     command_lane;
@@ -292,6 +311,9 @@ module msd_csr
   logic                  queue_done;
   logic [WORD_W-1:0]     queue_word;
   logic [31:0]           read_data;
+  logic [31:0]           read_value;
+  logic [2:0]            read_stage;
+  logic                  counter_read;
   logic [LINKS-1:0]      error_class;
   logic [LINKS-1:0]      error_fanout;
   logic [31:0]           clear_mask;
@@ -345,21 +367,44 @@ module msd_csr
     queue_word <= qs_word[WORD_W*queue_lane +: WORD_W];
   end
 
-  // counter read mux
+  // counter reads: the MMs register their own value, then the ORed values are registered here
+  assign counter_read = !xfer_config & !xfer_write & (xfer_address != ADDR_ERROR);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_kind <= READ_NONE;
+      read_index <= '0;
+    end else if (serve & counter_read) begin
+      read_index <= xfer_address[5:0];
+      read_kind <= READ_NONE;
+      if (xfer_address[9:3] == ADDR_OCCUPANCY) begin
+        read_kind <= READ_OCCUPANCY;
+      end
+      if (xfer_address[9:6] == ADDR_CREDIT) begin
+        read_kind <= READ_CREDIT;
+      end
+      if (xfer_address[9:3] == ADDR_RESIDUE) begin
+        read_kind <= READ_RESIDUE;
+      end
+    end
+  end
+
   always_comb begin
     read_data = '0;
-    if (xfer_address[9:3] == ADDR_OCCUPANCY) begin
-      read_data[OCC_W-1:0] = occupancy[OCC_W*xfer_address[2:0] +: OCC_W];
+    for (int m = 0; m < MMS; m++) begin
+      read_data = read_data | mm_read[32*m +: 32];
     end
-    if (xfer_address[9:6] == ADDR_CREDIT) begin
-      read_data[CREDIT_W-1:0] = credit[CREDIT_W*xfer_address[5:0] +: CREDIT_W];
-    end
-    if (xfer_address[9:3] == ADDR_RESIDUE) begin
-      read_data[SPAN_W-1:0] = residue_span[SPAN_W*xfer_address[2:0] +: SPAN_W];
-      read_data[16 +: QUEUED_W] = residue_queued[QUEUED_W*xfer_address[2:0] +: QUEUED_W];
-    end
-    if (xfer_address == ADDR_ERROR) begin
-      read_data = {error_fanout, error_class};
+  end
+
+  always_ff @(posedge clk) begin
+    read_value <= read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_stage <= '0;
+    end else begin
+      read_stage <= {read_stage[1:0], serve & counter_read & core_ready};
     end
   end
 
@@ -386,6 +431,8 @@ module msd_csr
         end else if (queue_command) begin
           busy <= 1'b1;
           qa_req <= NL'(1) << command_lane;
+        end else if (counter_read) begin
+          busy <= 1'b1;
         end else begin
           response_ok <= 1'b1;
           acknowledge <= 1'b1;
@@ -398,7 +445,7 @@ module msd_csr
       end
 
       // the answer goes out only if the request that started it is still up
-      if (busy & queue_done) begin
+      if (busy & (queue_done | read_stage[2])) begin
         busy <= 1'b0;
         qa_req <= '0;
         response_ok <= 1'b1;
@@ -427,7 +474,10 @@ module msd_csr
 
   always_ff @(posedge clk) begin
     if (serve & !xfer_config & !queue_command) begin
-      response_data <= {32'b0, read_data};
+      response_data <= {32'b0, error_fanout, error_class};
+    end
+    if (busy & read_stage[2]) begin
+      response_data <= {32'b0, read_value};
     end
     if (busy & queue_done) begin
       response_data <= queue_word;

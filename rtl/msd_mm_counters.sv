@@ -1,6 +1,8 @@
 module msd_mm_counters
   import msd_pkg::*;
-(
+#(
+  parameter int MM = 0
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic [1:0]              mm_credit,
@@ -15,12 +17,16 @@ module msd_mm_counters
   output logic                    space,
   output logic [OMS-1:0]          credit_ok,
   output logic [OMS-1:0]          credit_release_ok,
-  output logic [OCC_W-1:0]        occupancy,
-  output logic [OMS*CREDIT_W-1:0] credit
+  input  logic [1:0]              read_kind,
+  input  logic [5:0]              read_index,
+  input  logic [6:0]              residue_span,
+  input  logic [4:0]              residue_queued,
+  output logic [31:0]             read_value
 );
 
   localparam int LEVEL_MAX = (1 << LEVEL_W) - 1;
 
+  logic [OCC_W-1:0]    occupancy;
   logic [1:0]          mm_credit_reg;
   logic [OMS-1:0]      om_credit_reg;
   logic [CREDIT_W-1:0] credit_count [OMS];
@@ -111,7 +117,21 @@ module msd_mm_counters
     for (int o = 0; o < OMS; o++) begin
       credit_ok[o] = credit_count[o] >= CREDIT_W'(CREDIT_RESERVE);
       credit_release_ok[o] = credit_count[o] >= CREDIT_W'(RELEASE_MIN);
-      credit[o*CREDIT_W +: CREDIT_W] = credit_count[o];
+    end
+  end
+
+  // apb counter read, zero unless the index names this MM
+  always_ff @(posedge clk) begin
+    read_value <= '0;
+    if (read_kind == READ_OCCUPANCY && read_index[2:0] == 3'(MM)) begin
+      read_value[OCC_W-1:0] <= occupancy;
+    end
+    if (read_kind == READ_CREDIT && read_index[5:3] == 3'(MM)) begin
+      read_value[CREDIT_W-1:0] <= credit_count[read_index[2:0]];
+    end
+    if (read_kind == READ_RESIDUE && read_index[2:0] == 3'(MM)) begin
+      read_value[6:0] <= residue_span;
+      read_value[20:16] <= residue_queued;
     end
   end
 

@@ -49,6 +49,12 @@ package msd_pkg;
   localparam int RES_SPAN_LIMIT = 60;
   localparam int RES_QUEUE_LIMIT = 1;
 
+  // counter reads over apb
+  localparam logic [1:0] READ_NONE = 2'd0;
+  localparam logic [1:0] READ_OCCUPANCY = 2'd1;
+  localparam logic [1:0] READ_CREDIT = 2'd2;
+  localparam logic [1:0] READ_RESIDUE = 2'd3;
+
   // scan
   localparam int CHAINS = 17;
 
