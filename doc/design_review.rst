@@ -4,158 +4,246 @@ Linsang-MSD design review
 
 The plan was reviewed twice before design work, each time from the requirements and the plan alone, by working
 concrete cases through it. Findings R1 to R17 come from the first review and S1 to S6 from the second, which examined
-the plan as changed after the first. Every finding was adopted, and the specification (doc/plan.rst) holds the fixes.
-A serious finding breaks function, a bound or a limit. A minor one is a local error or an unstated behaviour.
+the plan as changed after the first. Each of them was adopted, and the specification (doc/plan.rst) holds the fixes.
+S7 and S8 are weaknesses that remain after the second review. They are not fixed, and the specification and the
+interface (doc/interface.rst) state them. T1 and T2 are faults that the testbench found in the APB slave, fixed in the
+RTL. A serious finding breaks function, a bound or a limit. A minor one is a local error or an unstated behaviour.
 
-Tests are runs of the testbench (``+test=NAME``). None of them exists yet, so every test is marked planned. The Murphi
-models in model/ are written and have no recorded result. Run records go to runs/.
+Coverage names testbench runs (``+test=NAME``): workload, random with seeds 1 and 2, silent_om, full_mm, one_mm,
+residue, core_reset, apb_reset, wrap and queue_ops. The reference model checks every run in full, so only the part of
+a run that aims at the finding is given. All eleven runs pass on the RTL of commit 63a9e6f, with dispatch latency 7 and
+credit latency 3 in every run and 16.000 descriptors per cycle in the workload run. The Murphi models and their
+results are in doc/models.rst. Items marked planned have no run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 30 19
+   :widths: 5 30 7 9 25 24
 
    * - ID
      - Failing case
      - Severity
+     - Status
      - Fix, or reason for none
      - Covered by
    * - R1
      - The OM credit bit was set at ``credit >= 6``, but a pick's copy reaches the counter 6 to 7 cycles after its view,
        so with ``credit[3][5] = 20`` and two covered grants a cycle, 26 copies leave against 20 credits.
      - serious
+     - fixed
      - Copies are decided at the MM port from the exact counter. ``CREDIT_RESERVE`` = 18 from the 7-edge window (two
        port copies per edge and four releases), and marks are kept for ``MARK_WINDOW`` = 6 cycles.
-     - planned test r1_hot_om; model/pipeline.m, model/credit.m; counter assertions in msd_mm_counters
+     - silent_om: OM 5 is in every fanout and returns nothing, and no MM may send it more than its pool of 32; the
+       model finds no credit counter below zero in any run. model/pipeline.m, model/credit.m; counter assertions in
+       msd_mm_counters.
    * - R2
      - The covering pick and the first-choice grant had no space test, so a full MM that alone covers a hot OM took
        two cells a cycle past its reserve.
      - serious
+     - fixed
      - The cover check needs space and residue space, and the allocator places only on MMs counted for the token.
        ``SPACE_RESERVE`` = 20 from the 10-edge token window.
-     - planned test r2_full_mm; model/pipeline.m
+     - full_mm: MM 7 at capacity 60 keeps every cell and alone has credit to OM 4; the model holds its occupancy to
+       60, and the run fails unless MM 7 reaches 38 cells. model/pipeline.m.
    * - R3
      - Losers were placed by occupancy alone: with all lanes on MM 3, a loser with fanout {6} lands on MM 5 without
        credit to OM 6 while a covering port at MM 4 goes to another lane.
      - serious
+     - fixed
      - Requests carry the cover mask. Round 2 places losers inside their mask, round 3 places the rest.
-     - planned test r3_one_mm
+     - one_mm: every lane picks MM 3 first, and none of at least 300 descriptors with fanout {6} from links 0 and 9
+       may be placed outside MMs 3 and 4.
    * - R4
      - The shared residue macro had one write address, so two MMs got half an insert a cycle each while two
        residue-bound cells a cycle arrive for 10 cycles after the flag drops, and the insert queue overflows.
      - serious
+     - fixed
      - Both macro ports alternate between the two MMs. Each engine has a 16-entry insert queue, and
        ``rspace = (queued <= 1) & (span + queued <= 60)`` from the 10-edge window.
-     - planned test r4_residue; insert-queue assertion in msd_residue; model/pipeline.m
+     - residue: every MM below the credit reserve toward OM 2 with slow returns, and the run fails unless a residue
+       table reaches 40 entries; the model checks release order, the alternation of the shared macro and the release
+       threshold. Insert-queue assertion in msd_residue; model/pipeline.m.
    * - R5
      - Latency counted from E0 to the load of the output register called 6 what a port-to-port count makes 7, and a
        relay stage made it 8 (loop 11).
      - serious
+     - fixed
      - Latency is counted from sample to sample. With S4 the dispatch latency is 7, the credit latency 3 and the loop
        10. The bundle leaves from the lane's stages, so a bus relay adds no cycle.
-     - dispatch_latency and credit_latency figures in every planned test
+     - dispatch_latency and credit_latency figures of every run: 7 and 3 in all eleven. The model also checks every
+       dispatch at exactly 7 cycles.
    * - R6
      - A cut through a queue macro column and a residue macro left M1 to M4 open for 17 um, 590 tracks of M4 and M6
        for about 1,250 wires.
      - serious
-     - Residue macros sit at slice centres, so no cut crosses macros in both bands. A queue macro column has 1,994
-       tracks for about 1,600 wires (1,460 after constants).
-     - planned global-route congestion record in runs/
+     - fixed
+     - Residue macros sit at slice centres, so no cut crosses macros in both bands. The track budget per cut is
+       checked at the first global route.
+     - Congestion table of runs/trial-placement.rst: the centre cut carries 1,587 nets on M4 and M6 against 2,660
+       free tracks (60%), and no cut is over its capacity.
    * - R7
      - ``im_ready`` from a synchronously reset flop stayed high at the edge after ``rst_n`` fell, and the link register
        dropped a descriptor that the IM counted as sent (likewise ``apb_pready``).
      - serious
+     - fixed
      - Handshake outputs are ANDed with the domain's reset flop. Since S3 that path is an ordinary timed path.
-     - planned test resets
+     - core_reset: two core resets in mid-traffic, with ``im_ready``, ``mm_valid`` and ``mm_rel_valid`` checked low
+       while the core is in reset; apb_reset for ``apb_pready``.
    * - R8
      - Queue macros hold X after power-up and stale words after a reset in mid-traffic, so ``mm_link_valid`` is X.
      - serious
+     - fixed
      - Each bank clears its 128 rows after every core reset before the core is ready. Core accesses end with
        ``apb_pslverr`` until then.
-     - planned test first_cycle; planned four-state reset simulation
+     - core_reset: ``im_ready`` must stay low until the banks are clear, and the first link words after each reset
+       are checked, with a counter read and a queue clear started during the resets; apb_reset for core accesses
+       after an APB reset. The four-state reset simulation is planned.
    * - R9
      - A toggle handshake let a core reset alone acknowledge a write never applied or replay a finished clear, and an
        APB reset alone loaded default settings into the core.
      - serious
+     - fixed
      - Four-phase handshake, the core acts on a rising request only, its previous-request flop resets to 1, held data
        has no reset, and core accesses end with ``apb_pslverr`` while the core is not ready.
-     - planned test resets
+     - apb_reset: APB resets during a queue clear and just after a configuration write; STATUS[1] must read 0 (nothing
+       sent) and the model holds MM 2 to its capacity of 45. core_reset: a counter read and a queue clear in flight across a
+       core reset.
    * - R10
      - The queue count only grew and wrapped after 65,536 descriptors, so head was overwritten and the chain cut.
      - serious
+     - fixed
      - The word has a valid bit and head is set only when valid was clear. The count became the wrapping sequence
        number of S5.
-     - planned test queue_wrap
+     - wrap: every link sends 33,068 cells (2^15 + 300) on one queue, each link word checked, then queue reads and a
+       clear.
    * - R11
      - An APB read-and-clear of a queue word raced the read-modify-write pipeline and lost updates.
      - minor
+     - fixed
      - A queue command runs as a slot of the lane's pipeline through the bypass, with the lane's tokens withheld.
-     - planned test apb_clear
+     - queue_ops (reads and clears of busy queues in traffic) and random; the model checks each returned word against
+       the words the queue held and the link words after the command.
    * - R12
      - A descriptor with ``class[0]`` unequal to its link updated another queue's word.
      - minor
+     - fixed
      - Checked at the lane: dispatched without queue update, link invalid, sticky error.
-     - planned test wrong_class
+     - queue_ops: 20% wrong classes on link 3, ERROR bit 3 read and cleared; random: wrong classes on two links.
    * - R13
      - The pclk chain shifted at 100 MHz against a shift rate of 200 MHz.
      - minor
+     - fixed
      - pclk is 5 ns in shift, in the locked limits and the shift constraints.
-     - sign-off timing in shift, no run recorded
+     - Shift-mode timing at sign-off, planned.
    * - R14
      - A release named its cell by pointer and class, which two IMs can share.
      - minor
+     - fixed
      - Dispatch and release carry the source link (``mm_src``, ``mm_rel_src``), kept in the residue word.
-     - planned test workload (scoreboard keyed by link and pointer)
+     - queue_ops (pointers reused across links) and random; the model keys cells by link and pointer and checks that
+       each release names the oldest entry of its OM.
    * - R15
      - The north strips started near 70% utilization with the bundle stages there.
      - minor
+     - fixed
      - North band at 60% at most, descriptor stages from E2 on in the middle band.
-     - planned per-band utilization from the floorplan script, runs/
+     - Per-band utilization from ``scripts/check_bands.tcl``: the north band measured 60.3% after placement against
+       60%, open (signoff/pending).
    * - R16
      - An OM that returns no credits fills every residue engine and, since tokens need residue space, stops every
        link.
      - minor
+     - accepted
      - None. The requirements ask for no isolation between outputs, and a token without residue space could not
        guarantee placement. The specification states the behaviour.
-     - planned test silent_om
+     - silent_om: every link must stop while OM 5 is silent and restart once it returns its credits.
    * - R17
      - At one lane the saving is nearer 30% than 40%, since residue engines and MM ports do not scale.
      - minor
-     - None. The first synthesis measures both settings.
-     - planned cell counts of both settings in runs/
+     - accepted
+     - None. The synthesis of both settings measures it, and ``LANES`` stays 2 for throughput.
+     - runs/trial-synthesis.rst: 123,040 cells at two lanes and 90,062 at one, 27% fewer.
    * - S1
      - With ORed fanouts, a cell of queue 5 with fanout {1} and the next with fanout {1, 2} linked to it: OM 2 waits
        for a predecessor that it never receives.
      - serious
+     - fixed
      - One fanout per queue between clears. A descriptor whose fanout differs is dispatched like a wrong class: no
        queue update, link invalid, sticky error.
-     - planned test fanout_mismatch
+     - queue_ops: 10% fanout mismatches on link 6 and a queue whose fanout changes without a clear, dispatched without
+       update until it is cleared; ERROR bit 22 read and cleared.
    * - S2
      - After a core reset alone the counters show empty MMs and full credit pools while the MMs still hold cells, so
        returned credits drive the counters below zero.
      - serious
-     - A core reset is a reset of the whole switch (IMs, MMs, OM credit logic), stated in the specification. The
-       testbench resets its MM and OM models with the core.
-     - planned test resets
+     - fixed
+     - A core reset is a reset of the whole switch (IMs, MMs, OM credit logic), stated in the specification. Credits
+       that arrive before the core is ready are dropped.
+     - core_reset: the bench resets its MM and OM models with the core, and the model checks the counters from the
+       reset values on.
    * - S3
      - Asynchronous reset assertion drove running logic, and could give ``apb_pready`` without ``apb_pslverr`` in the
        cycle of a core reset.
      - serious
+     - fixed
      - Both edges of each reset are synchronized, and the handshake outputs are ANDed with the reset flop.
-     - planned test resets; sign-off crossing check of the reset schemes, no run recorded
+     - core_reset and apb_reset exercise the reset logic of the csr: handshake outputs low while their domain is in
+       reset, and ``apb_pslverr`` on core accesses that start while the core is held in reset. The sign-off crossing check is open: on
+       the placed netlist the raw ``rst_n`` reaches 7,860 registers through the mapped test bypass of the core reset
+       synchronizer (signoff/pending).
    * - S4
      - A serial reassignment of up to 14 losers is about 70 gates in series and cannot meet 952 ps.
      - serious
+     - fixed
      - Three parallel rounds, one per cycle. Dispatch latency 7, loop 10, windows and reserves recomputed.
-     - sign-off timing, no run recorded; dispatch_latency figure in every planned test; model/pipeline.m
+     - The allocator rounds in one_mm and workload (16.000 per cycle at latency 7); model/pipeline.m. Round 3 misses
+       by 10.6 ps after detailed placement (runs/trial-placement.rst), open.
    * - S5
      - The link held the old tail pointer. An IM that reuses a pointer while its earlier cell is still in the switch
        makes the OM follow the wrong predecessor and deliver out of order.
      - serious
+     - fixed
      - ``mm_link`` carries the cell's 15-bit sequence number in its queue.
-     - planned test workload (pointers reused, OM model orders by sequence); planned test queue_wrap
+     - wrap (sequence numbers past the wrap) and queue_ops (pointers reused across links); the model checks every
+       ``mm_link``.
    * - S6
      - A core reset alone returned the core to default settings while APB still read back the programmed values.
      - serious
-     - The APB side sends its whole configuration while the core is not ready, and the core is ready only after a
-       transfer that started after its reset.
-     - planned tests resets and first_cycle
+     - fixed
+     - The core clears its loaded flag at the reset, the APB side sends its whole configuration while the pclk copy of
+       that flag reads 0, and the core is ready only after a transfer that started after its reset.
+     - core_reset: MM 6 at capacity 50 keeps every cell and must reach 28 cells after each reset, and the model holds
+       it to 50, which fails unless the capacity is sent again.
+   * - S7
+     - A queue clear restarts the sequence numbers at 0. The OMs cannot tell a restart from a wrap, so cells of the
+       queue still in the switch could be delivered out of order.
+     - minor
+     - open, documented
+     - None in the RTL. Software clears a queue only when none of its cells is in the switch, which is also how the
+       fanout of a queue is changed.
+     - queue_ops and random clear queues in traffic; the model checks that the sequence restarts at 0. OM order is
+       outside the block.
+   * - S8
+     - After an APB reset alone, LEVEL_SHIFT and CAPACITY read their defaults while the core keeps running on the
+       values it holds.
+     - minor
+     - open, documented
+     - None in the RTL. Sending defaults would change the core's settings without a write, so software writes the
+       configuration again after an APB reset.
+     - apb_reset: the registers must read their defaults after the reset while the model holds MM 2 to 45.
+   * - T1
+     - Found by testing. STATUS[0] read 1 for two pclk cycles after power-on while the core was in reset, because the
+       pclk copy of ``core_ready`` reset to 1.
+     - minor
+     - fixed
+     - The pclk copy resets to 0. The configuration resend, which used that copy, now follows the core's own loaded
+       flag, whose pclk copy resets to 1, so an APB reset alone still sends nothing.
+     - Every run: the model checks STATUS[0] against the core's state from power-on. apb_reset for the resend.
+   * - T2
+     - Found by testing. An access started in the first three pclk cycles after ``presetn`` rose, while the reset flop
+       still held the slave, never completed, since the slave took an access only in its setup phase.
+     - serious
+     - fixed
+     - The slave takes an access on ``apb_psel`` whenever it holds none, so such an access is taken in its access
+       phase once the reset ends.
+     - apb_reset: after each APB reset the master starts an access at once, so its setup phase falls while the reset
+       flop still holds the slave, and it must complete.

@@ -140,7 +140,9 @@ Credits
 ``mm_credit`` and ``om_credit`` are pulses, each counted once per cycle in which it is high. They are sampled at E0 and
 counted at E1. The environment returns no more ``mm_credit`` pulses for MM ``m`` than cells dispatched to it, and no
 more ``om_credit`` pulses for ``(m, o)`` than copies sent to OM ``o`` from MM ``m`` plus the initial pool of 32.
-Credits count only for cells dispatched since the last core reset.
+Credits count only for cells dispatched since the last core reset. Both inputs are ANDed with the core's ready flag
+ahead of their input registers, so a pulse sampled while the core is not ready (in reset, or clearing its banks and
+loading its configuration after a reset) is dropped. No cell is then in the switch, so no credit can be owed.
 
 Register map
 ============
@@ -152,8 +154,9 @@ accesses cross to the core and wait for its answer.
 Address            Name                          Access      Domain  Fields
 =================  ============================  ==========  ======  =====================================================
 0x000              ID                            RO          pclk    0x4D534401
-0x004              STATUS                        RO          pclk    [0] core ready, synchronized; [1] configuration
-                                                                     transfer pending or in progress
+0x004              STATUS                        RO          pclk    [0] core ready, synchronized to pclk, 0 in and
+                                                                     after an APB reset; [1] configuration transfer
+                                                                     pending or in progress
 0x010              LEVEL_SHIFT                   RW          pclk    [2:0] level shift, default 4
 0x020 + 4m         CAPACITY[m]                   RW          pclk    [9:0] cells counted for MM ``m``, default 256
 0x040              QUEUE_CMD                     WO          core    [2:0] IM, [10:3] class, [16] 1 clear, 0 read
@@ -173,7 +176,15 @@ Rules that the map alone does not give:
 * A QUEUE_CMD write ends when the lane has read the word (and cleared it for a clear), and the old word is then in
   QUEUE_DATA. Reading QUEUE_CMD returns 0 and does not reach the core. The queue word layout is valid [63], head
   [62:43], tail [42:23], seq [22:8] (the next sequence number) and fanout [7:0].
-* A counter read returns the counter value of the cycle in which the core serves the access.
+* A counter read (OCCUPANCY, CREDIT, RESIDUE) returns the counter's value of the cycle after the core takes the
+  access. The value is registered in its MM and once more in the slave, so the core answers three clk cycles later
+  than it does for ERROR.
+* STATUS[0] is the core's ready flag through a two-flop synchronizer. It reads 0 from an APB reset until two pclk edges
+  after the pclk reset flop releases. After a core reset it falls two pclk edges after the core's flag clears at R+1,
+  three to four clk edges after ``rst_n`` falls, so a core access that starts in between reaches the core and ends with
+  ``apb_pslverr``.
+* The configuration is sent to the core after every core reset, asked for by the core's own loaded flag, and never
+  after an APB reset alone.
 * Writing 1 to an ERROR bit clears it. An error in the same cycle as its clear stays set.
 * Writes to read-only registers and accesses to unmapped addresses complete with no wait state and no error. Reads
   of unmapped addresses return 0.
@@ -197,13 +208,16 @@ im_ready                 low from cycle R (combinational AND with the reset flop
                          discarded at R+1 with the core state; low after X until the banks are cleared (128 cycles),
                          a configuration transfer has been loaded and a token is handed out
 mm_valid, mm_rel_valid   low from R+1 until the first dispatch or release after X
-mm_credit, om_credit     not counted from R+1 to X; counted from the first cycle after X
-apb_pready, apb_pslverr  low from the cycle in which the pclk reset flop asserts; an access in progress is abandoned
-apb_prdata               0 after an APB reset until the first read
-core accesses            end with ``apb_pslverr`` from the time STATUS[0] shows the core not ready until it shows it
-                         ready again; an access already sent to the core when it resets ends with ``apb_pslverr``
+mm_credit, om_credit     pulses sampled from R on are dropped until the core is ready again (banks cleared and
+                         configuration loaded); a pulse counts if the core is ready in the cycle in which it is
+                         sampled
+apb_pready, apb_pslverr  low from the cycle in which the pclk reset flop asserts; an access in progress is abandoned;
+                         an access whose setup phase falls inside the reset is taken in its access phase after it
+apb_prdata               0 after an APB reset until the first access
+core accesses            end with ``apb_pslverr`` while STATUS[0] reads 0, and when they reach the core while it is
+                         not ready; an access that the core has not answered by R ends with ``apb_pslverr``
 configuration registers  take their defaults at an APB reset; the core keeps the values it holds until the next
-                         configuration write or core reset
+                         configuration write or core reset, and nothing is sent after an APB reset alone
 scan_out                 0 in the RTL before the chains are stitched
 =======================  ===========================================================================================
 
@@ -219,9 +233,9 @@ Access                             Outcome
 IM transfer, first edge with       accepted and dispatched 7 cycles later with ``mm_link_valid`` 1 and ``seq`` 0, the
 ``im_ready`` high after X (core)   counters at their reset values (occupancy 0, credit 32)
 APB core access after X (core)     ``apb_pslverr`` until STATUS[0] reads 1, then served normally
-APB access in the first cycle      pclk registers answer with defaults at once; a core access waits until the
-after an APB reset                 synchronizers show the core's state, and is then served, or ends with
-                                   ``apb_pslverr`` if the core is not ready
+APB access in the first cycle      pclk registers answer with defaults at once; a core access ends with
+after an APB reset                 ``apb_pslverr`` at once, since STATUS[0] reads 0 for two pclk edges after the reset;
+                                   core accesses that start later are served normally
 configuration write after an       stored and sent; the core uses it once STATUS[1] reads 0
 APB reset
 =================================  ==================================================================================
@@ -260,6 +274,8 @@ cells of one queue on different MMs or      delivery order at the OM is free; th
 from the residue engine
 transfer at the edge a reset asserts        accepted at R and discarded at R+1 (core); an APB access completing
                                             at R ends normally, and none completes after R
+APB access whose setup phase falls inside   taken in its access phase once the reset ends, and answered as an
+an APB reset                                access in the first cycle after the reset
 APB core access and a core reset            ends with ``apb_pready`` and correct data if the core answered
                                             before the reset, otherwise with ``apb_pslverr``
 configuration transfer and an APB core      the APB access is sent first

@@ -67,13 +67,15 @@ Macros, the clock gate and the synchronizers sit behind wrappers (``msd_rf_128x6
 Unit                Count   Function
 ==================  ======  =====================================================================================
 msd_in_port         16      link register, registered ``im_ready`` gated by the token, core readiness and reset
-msd_pick_lane       NL      view registers, own marks, cover check, least-occupied pick, class check, queue
-                            operation, descriptor stages and the lane bus
+msd_pick_lane       NL      view registers, own copy of the accepted descriptor's valid, fanout and bank bit,
+                            own marks, cover check, least-occupied pick, class check, queue operation,
+                            descriptor stages and the lane bus
 msd_queue_state     8       two banks, read-modify-write with bypass, sweep after reset
 msd_alloc           1       accept tokens, three placement rounds, grants per MM port
 msd_mm_port         8       two 16:1 selects of the lane buses, output registers, residue insert request
-msd_mm_counters     8       occupancy and OM credit counters, exact copy decision, flags for the broadcast
-msd_residue         8       insert queue, ring table of 64 entries, copy release
+msd_mm_counters     8       occupancy and OM credit counters, exact copy decision, flags for the broadcast,
+                            registered value for APB counter reads
+msd_residue         8       insert queue loaded on the grant, ring table of 64 entries, copy release
 msd_residue_ram     4       one 64x64 macro shared by MMs ``2k`` and ``2k+1``
 msd_csr             1       APB slave, configuration shadows, counter reads, queue commands, sticky errors
 ==================  ======  =====================================================================================
@@ -92,6 +94,7 @@ E-3    alloc        flags of all MMs (space, residue space, level), from the cou
 E-2    alloc        token for the lane, and the counted set K of the allocation slot
 E-1    in_port      ``im_ready`` register (token and core ready)
 E0     in_port      link register samples the descriptor
+E0     lane         own copy of the descriptor's valid, fanout and bank bit, on the same condition
 E1     lane         pick, cover mask, request, descriptor stage 1, own mark. The bank macro samples the
                     read address
 E2     queue_state  new queue word, link (sequence number, valid), old word
@@ -99,7 +102,7 @@ E2     alloc        the NL requests, with K of their slot
 E3     alloc        round 1
 E3     lane         link into the descriptor stage
 E3     queue_state  macro write of the new word
-E4     alloc        round 2
+E4     alloc        round 2, with partial sums of round 3's loser and free-port counts
 E5     alloc        round 3, grants per MM port (valid, source lane)
 E5     lane         bundle register (descriptor, link, link valid, source link) drives the lane bus
 E6     mm_port      ``mm_*`` output registers, counters (occupancy, credits), residue insert
@@ -111,6 +114,15 @@ placement and do not stall the pipeline. The bundle is complete at E3 and waits 
 crosses the die during cycle 5. If placed timing needs a relay register on a lane bus, the lane launches the bundle one
 edge earlier and the relay takes the place of the last stage, so no cycle is added.
 
+Two rows of the table are there for timing, and neither changes a port or a latency. The link register sits at the north
+pins, 385 um from the pick in the first trial placement, where the pick loop from it missed by 12.4 ps and round 3 by
+28.5 ps (runs/trial-placement.rst, commit f72130a). The lane therefore loads its own copy of the descriptor's valid,
+fanout and bank bit at E0, on the condition that loads the link register (``im_valid & im_ready``), and the pick of
+cycle 0 reads only lane registers. Round 3 ranks every remaining loser among the losers and every free port among the
+free ports. Counting both in cycle 4 put 15 to 17 gates ahead of the match, so the allocator registers at E4, with the
+results of round 2, the counts of earlier losers per pair of lanes and of earlier free ports per group of four ports.
+Cycle 4 adds these up, matches the ranks and encodes the owner lane.
+
 An MM credit sampled at E0 is counted at E1. The flags computed from the counter are registered in each lane's view at
 E2 and used by the pick registered at E3, so the credit latency is 3 cycles against the bound of 3, and the loop is
 3 + 7 = 10 cycles, the loop the MM buffers reserve for. The same credit reaches the allocator flags at E2 and a token at
@@ -121,16 +133,15 @@ Picks
 
 Each lane registers the broadcast view of the eight MMs every cycle: a 4-bit level, ``space``, ``rspace`` and one
 ``credit_ok`` bit per OM, 14 bits per MM and 112 bits in all. In cycle 0 it adds its own marks to the levels
-(``min(15, level + marks)``) and forms
+(``min(15, level + marks)``) and forms, with the fanout of its own copy,
 
 ``cover[m] = space[m] & rspace[m] & ((fanout & ~credit_ok[m]) == 0)``.
 
 The pick is the least effective level in ``cover``. If ``cover`` is empty it is the least level among MMs with space and
-residue space, and if there is none, the least level overall. Ties go to the first MM at or after
-``(lane + rotation) mod 8``, where the 3-bit rotation counter is shared, so lanes with equal views spread over the
-accept ports. The cover check, the pick over eight 4-bit levels and the mark all complete in cycle 0, so the
-lane's next pick sees its mark. The pick only steers. Safety rests on the counted set of the allocator and on the copy decision at the
-MM port.
+residue space, and if there is none, the least level overall. Ties go to the first MM at or after ``(lane + rotation)
+mod 8``, where the 3-bit rotation counter is shared, so lanes with equal views spread over the accept ports. The cover
+check, the pick over eight 4-bit levels and the mark all complete in cycle 0, so the lane's next pick sees its mark. The
+pick only steers. Safety rests on the counted set of the allocator and on the copy decision at the MM port.
 
 Tokens and allocation
 ---------------------
@@ -138,7 +149,9 @@ Tokens and allocation
 The allocator registers the flags of all MMs at E-3. The counted set is ``K = {m : space[m] & rspace[m]}``, and
 ``min(NL, 2|K|)`` tokens are handed to lanes that have no queue access pending (``qa_hold``), by a rotating priority.
 A lane raises ``im_ready`` only with a token, so the requests of a slot cannot outnumber its ``2|K|`` accept ports,
-and each accepted descriptor is placed. K travels with the slot and meets the requests at E2.
+and each accepted descriptor is placed. K travels with the slot and meets the requests at E2. ``qa_hold`` and
+``core_ready`` come from the csr at the west end, so the allocator registers them twice before use and ranks the lanes
+that may take a token one cycle ahead of the flags.
 
 The requests are placed in three parallel rounds, one per cycle.
 
@@ -147,7 +160,8 @@ The requests are placed in three parallel rounds, one per cycle.
 2. Round 2 (cycle 3). Each loser takes the least-occupied MM of its cover mask that is in K and has a free port (ties
    by MM index from a rotating start). An MM takes at most its free ports, by a rotating priority.
 3. Round 3 (cycle 4). The remaining losers, in rotating lane order, take the remaining free ports in order of level,
-   least-occupied first: the ``n``-th loser takes the ``n``-th free port.
+   least-occupied first: the ``n``-th loser takes the ``n``-th free port. The ranks are summed from the partial counts
+   registered at E4.
 
 A descriptor placed outside its cover mask gets the copies that the credits allow and leaves the rest to the residue
 engine of its MM. A serial reassignment of up to 14 losers would be about 70 gates in series, which is why placement
@@ -176,12 +190,12 @@ The macro returns the old word when a row is read and written at the same edge. 
 are therefore served by a bypass from the two words still in flight, youngest first: the word registered at the last
 edge, then the word that the macro wrote at the last edge. A word written two edges before the read is in the macro.
 
-Queue commands from APB (read or clear of one word) run as operations in the lane pipeline, through the same bypass.
-The csr asserts ``qa_hold``, the allocator withholds that lane's tokens, the link register empties two cycles later,
-and the lane issues the command in a cycle where it holds no descriptor. A read returns the old word and writes
-nothing. A clear returns the old word and writes zero, so the next descriptor of the queue starts a new chain with
-sequence 0. The OMs cannot tell a restart from a wrap, so software clears a queue only when none of its cells is left
-in the switch, which is also how the fanout of a queue is changed.
+Queue commands from APB (read or clear of one word) run as operations in the lane pipeline, through the same bypass. The
+csr asserts ``qa_hold``, the allocator hands that lane no token from the third edge after it, and its link register
+holds no descriptor from the fifth edge at the latest. The lane issues the command in the first cycle in which its link
+register is empty. A read returns the old word and writes nothing. A clear returns the old word and writes zero, so the
+next descriptor of the queue starts a new chain with sequence 0. The OMs cannot tell a restart from a wrap, so software
+clears a queue only when none of its cells is left in the switch, which is also how the fanout of a queue is changed.
 
 After each core reset both banks write zero to their 128 rows (128 cycles) before the core reports ready.
 
@@ -196,8 +210,8 @@ from the exact credit counters, port 0 first:
 ``copy1[o] = valid1 & fanout1[o] & (credit[m][o] >= 1 + copy0[o])``
 
 At E6 the port registers ``mm_valid``, ``mm_desc``, ``mm_src``, ``mm_copy``, ``mm_link`` and ``mm_link_valid``, and the
-counters take the copies. If ``fanout & ~copy`` is not empty the cell is pushed into the insert queue of the MM's
-residue engine with that mask and ``{src, class, ptr}``. A descriptor with an empty fanout is dispatched with no copy
+counters take the copies. If ``fanout & ~copy`` is not empty the cell enters the insert queue of the MM's residue
+engine with that mask and ``{src, class, ptr}``. A descriptor with an empty fanout is dispatched with no copy
 and no residue entry. No credit counter can go below zero by construction, and the view's ``credit_ok`` only steers.
 
 Counters, windows and reserves
@@ -301,6 +315,14 @@ head advances by one entry per cycle over entries whose mask is empty, and ``spa
 visible to the release search at the edge that sets its mask, and a row is written again only after the head has
 passed it.
 
+The insert queue loads its entries at E6 on the grant alone, port 0's at the write pointer and port 1's behind it, so
+the copy decision reaches only the masks and the pointers. The write pointer moves past an entry only if the entry
+leaves copies for the engine. When port 0's fanout was copied in full and port 1 of the same cycle leaves copies, port
+0's slot stays behind as an empty placeholder (mask zero). The write turn pops a placeholder together with the entry
+behind it, so it takes no ring row and no turn. ``queued``, ``rspace`` and the RESIDUE register count real entries only.
+Each placeholder has a real entry directly behind it and leaves with it, so the bound of the residue space section also
+holds for the 16 slots.
+
 A silent output module
 ----------------------
 
@@ -322,28 +344,34 @@ bypassed by the raw port.
 
 A core reset is a reset of the whole switch. The IMs, MMs and the OM credit logic are reset with it, so the counters'
 reset values (empty MMs, full credit pools) are true, and no credit for a cell dispatched before the reset arrives
-afterwards. The counters count credits from the first cycle after the core reset flop releases, so a credit that
-arrives then is a protocol error of the environment.
+afterwards. ``mm_credit`` and ``om_credit`` are ANDed with ``core_ready`` ahead of their input registers, so a pulse
+counts only if the core is ready in the cycle in which it is sampled. A stray return during the bank clear is dropped,
+and none can be owed then, since no cell has been dispatched since the reset.
 
 =========================  ==============================================================================================
 Event                      Behaviour
 =========================  ==============================================================================================
 core reset asserts         ``im_ready`` falls in the cycle the reset flop asserts; a descriptor sampled at that edge is
                            discarded with the rest of the core state at the next edge; pending queue commands are lost
-core reset releases        banks sweep 128 rows; the core takes a configuration transfer that starts after the reset;
-                           ``core_ready`` rises when both are done; tokens and ``im_ready`` follow
+core reset releases        banks sweep 128 rows; the core's loaded flag is clear, so the APB side sends the whole
+                           configuration; ``core_ready`` rises when the sweep and the load are done; tokens and
+                           ``im_ready`` follow; credits are dropped until ``core_ready`` is set
 APB access, core not       a core access ends with ``apb_pslverr`` and read data 0; pclk registers answer as usual
 ready
 APB reset asserts          ``apb_pready`` and ``apb_pslverr`` fall with the pclk reset flop; an access in progress is
-                           abandoned; the core keeps running
-APB reset releases         APB registers read their defaults; the core keeps the configuration it holds and nothing is
-                           sent until the next configuration write or the next core reset
+                           abandoned; STATUS[0] reads 0; the core keeps running
+APB reset releases         APB registers read their defaults; STATUS[0] reads 0 until two pclk edges after the reset
+                           flop releases; an access whose setup phase fell inside the reset is taken in its access
+                           phase; the core keeps the configuration it holds and nothing is sent until the next
+                           configuration write or the next core reset
 =========================  ==============================================================================================
 
-After a core reset alone the core would otherwise run on default settings while APB reads back programmed ones, so the
-APB side sends its whole configuration while it sees the core not ready, and the core counts only a transfer whose
-request rises after its reset. After an APB reset alone the registers read defaults while the core runs on the old
-values, until software writes them again.
+After a core reset alone the core would otherwise run on default settings while APB reads back programmed ones. The
+core therefore clears its own loaded flag at the reset and sets it when it loads a configuration transfer, and the APB
+side sends its whole configuration whenever the pclk copy of that flag reads 0. An APB reset sets the pclk copy to 1,
+so the configuration is sent after every core reset and never after an APB reset alone. The core counts only a
+transfer whose request rises after its reset. After an APB reset alone the registers read defaults while the core runs
+on the old values, until software writes them again (S8 in doc/design_review.rst).
 
 Clock-domain crossings
 ======================
@@ -352,11 +380,36 @@ All traffic between ``pclk`` and ``clk`` uses one four-phase handshake with a tw
 (pclk to clk) and on the acknowledge (clk to pclk). The transfer data (a configuration of 83 bits, or a core access of
 address, data and direction) is loaded before the request rises and held until the acknowledge, and the answer
 (status and 64 bits) is held while the acknowledge is high. Both are qualified by the handshake. The core acts on a
-rising synchronized request only, and its previous-request flop resets to 1, so a request that is high across a core
-reset makes no event and is answered with an error once the synchronizer shows it. ``core_ready`` crosses to pclk
-through a two-flop synchronizer that resets to 1 on the pclk side. The held transfer data has no reset, so an APB reset
-does not change what the core may still load. A configuration write completes at once on the pclk side and is sent
-afterwards. All crossing paths are bounded to 952 ps without a hold check.
+rising synchronized request only. Its request synchronizer and previous-request flop reset to 1, so a request that is
+high across a core reset makes no event and is answered with an error once the synchronizer shows it. The pclk copy of
+the acknowledge also resets to 1, so after an APB reset no transfer starts before the core has dropped an acknowledge
+that it may still hold. The held transfer data has no reset, so an APB reset does not change what the core may still
+load. A configuration write completes at once on the pclk side and is sent afterwards, and a waiting APB access goes
+ahead of it.
+
+Two flags of the core cross to pclk through their own two-flop synchronizers.
+
+=================  ===========  ===================================================================================
+Flag               pclk reset   Use on the pclk side
+=================  ===========  ===================================================================================
+``core_ready``     0            STATUS[0]; a core access that starts while it reads 0 ends with ``apb_pslverr``
+loaded flag        1            the whole configuration is sent while it reads 0
+=================  ===========  ===================================================================================
+
+STATUS[0] therefore reads 0 from an APB reset until two pclk edges after the pclk reset flop releases. After a core
+reset it lags. ``core_ready`` clears at R+1, three to four clk edges after ``rst_n`` falls, and STATUS[0] follows two
+pclk edges later. A core access that reaches the core in between is answered with an error by the core itself.
+
+Counter reads (OCCUPANCY, CREDIT, RESIDUE) are pipelined in the core. When the csr takes the request it registers a
+read select, each MM registers its own value next to its counters at the next edge, and the csr registers the OR of the
+eight values at the edge after. The answer is therefore loaded three clk cycles later than that of an ERROR read, and
+it holds the counter's value of the cycle after the request was taken. Unpipelined, this select ran 615 um and missed
+the 952 ps bound of the crossing by 24.7 ps in the trial placement (runs/trial-placement.rst). The word that a queue
+command returns is likewise registered in the csr before it is held for pclk.
+
+The APB slave takes an access on ``apb_psel`` whenever it holds none, so an access whose setup phase fell inside an
+APB reset is taken in its access phase once the reset ends. All crossing paths are bounded to 952 ps without a hold
+check.
 
 Modes, scan and clock gating
 ============================
@@ -381,7 +434,7 @@ all gates is ``test_mode``, so all gates are open in shift.
 Sizing parameter
 ================
 
-``LANES`` is the number of pick lanes per IM, 2 as planned and 1 accepted.
+``LANES`` is the number of pick lanes per IM. The RTL supports 2 and 1, and the block is built with 2.
 
 ====================  =================================  =================================================
 Item                  LANES = 2                          LANES = 1
@@ -396,9 +449,12 @@ lane buses            16                                 8
 throughput            16 per cycle, speedup 2.69         8 per cycle, speedup 1.34
 ====================  =================================  =================================================
 
-Residue engines, counters and MM output registers do not scale with lanes, so one lane saves less than the 40% that
-the requirements expect, nearer 30% by estimate. The first synthesis of each setting records both cell counts in
-runs/.
+The last trial synthesis gave 123,040 cells at LANES = 2 and 90,062 at LANES = 1, macros included
+(runs/trial-synthesis.rst). One lane saves 27% of the cells rather than the 40% that the requirements expect, since the
+residue engines, counters and MM ports do not scale with lanes. One lane is nearer the estimate of 80,000 cells, but it
+takes 8 descriptors per cycle and cannot meet the 16 per cycle that this specification and its locked goal ask, so
+``LANES`` stays 2. The same record notes that the sign-off run is known to fit the build machine up to about 110,000
+synthesized cells in one level, which two lanes exceed by 12%.
 
 Floorplan
 =========
@@ -406,18 +462,24 @@ Floorplan
 Outline
 -------
 
-==========================  =====================================  ================
-Item                        Area (um2)                             Source
-==========================  =====================================  ================
-16 queue macros             16 x 8.36 x 33.6 = 4,494               LEF
-4 residue macros            4 x 8.36 x 28.0 = 936                  LEF
-standard cells              12,000 (about 80,000 cells)            estimate
-core at 56% utilization     (12,000 + 5,430) / 0.56 = 31,125       estimate
-==========================  =====================================  ================
+The outline was sized from the first trial synthesis at LANES = 2 (runs/trial-synthesis.rst), in place of the earlier
+estimate of 12,000 um2 (about 80,000 cells) and a core of 395 x 79 um.
 
-At 5:1 the core is ``sqrt(5 x 31,125) = 395`` um by 79 um, and is cut into eight slices of 49.4 um. Slice ``i`` serves
-IM ``i`` on the north edge and MM ``i`` on the south edge. The first synthesis fixes the outline, and the floorplan run
-records the cell area and utilization in runs/.
+=============================================  ======================================  ===========================
+Item                                           Area (um2)                              Source
+=============================================  ======================================  ===========================
+16 queue macros                                16 x 8.36 x 33.6 = 4,494                LEF
+4 residue macros                               4 x 8.36 x 28.0 = 936                   LEF
+20 macros, as synthesis counts them            5,320                                   runs/trial-synthesis.rst
+standard cells, first synthesis (121,366)      17,482                                  runs/trial-synthesis.rst
+core at 56% utilization                        (17,482 + 5,320) / 0.56 = 40,718        flow/config.mk
+core on the 2.16 um grid of rows and pins      453.6 x 90.72 = 41,151                  flow/config.mk
+=============================================  ======================================  ===========================
+
+The core is 5:1, 453.6 by 90.72 um, and is cut into eight slices of 56.7 um. Slice ``i`` serves IM ``i`` on the north
+edge and MM ``i`` on the south edge. Cells and macros fill 55.4% of it at the first synthesis and 56.2% at the last
+(17,790 um2 of cells). The scan flops, swapped in after the floorplan, add about 2,100 um2, and the floorplan check
+measures 60.5% against 56 +- 1 (signoff/pending), which is open.
 
 Bands and macros
 ----------------
@@ -426,7 +488,7 @@ Bands and macros
 Band    Height (um)     Contents
 ======  ==============  ==========================================================================================
 north   33.6            two queue macros per slice, link registers, lanes, queue logic; 60% utilization at most
-middle  17.4            bundle stages (E2 to E5), allocator at the centre, csr core side at the west
+middle  29.1            bundle stages (E2 to E5), allocator at the centre, csr core side at the west
 south   28.0            residue macros, MM ports, counters, residue engines
 ======  ==============  ==========================================================================================
 
@@ -434,11 +496,18 @@ The queue macros (8.36 x 33.6 um) sit flush with the north edge at the two edges
 slice centre. The macro pins are on the west side of the LEF, so the right macro of a slice is placed R0 and the left
 one mirrored (MY), and neighbouring slices put theirs back to back. The residue macros (8.36 x 28 um) sit flush with the
 south edge at the centres of slices 1, 3, 5 and 7. The macro in slice ``2k+1`` serves MM ``2k+1`` of its own slice
-and MM ``2k`` of the slice to its west. No vertical cut crosses macros in both bands. The macros obstruct M1 to M4 over their whole area and have their supply pins on M4.
+and MM ``2k`` of the slice to its west. No vertical cut crosses macros in both bands. The macros obstruct M1 to M4 over
+their whole area and have their supply pins on M4. Macro bottom edges lie on a multiple of 0.048 um, which puts every
+macro pin on an M4 track.
 
-In the north band each slice has ``49.4 x 33.6 - 2 x 280.9 = 1,098`` um2 between its macros. At 60% that leaves 659 um2
+In the north band each slice has ``56.7 x 33.6 - 2 x 280.9 = 1,343`` um2 between its macros. At 60% that leaves 806 um2
 of cells per slice for two link registers, two lanes and the queue logic, so the descriptor stages of the lanes from E2
-on go to the middle band.
+on go to the middle band. The north band measured 60.3% after placement against 60% (``scripts/check_bands.tcl``,
+signoff/pending), since a partial placement blockage there was refused by the detailed placer's row check
+(runs/trial-placement.rst).
+
+The allocator is placed freely. A placement region that held its registers at the centre kept the slack the same
+within noise and multiplied the global route overflow by five (runs/allocator-region.rst).
 
 Pins
 ----
@@ -456,9 +525,8 @@ west    ``apb_*``, ``pclk``, ``presetn``, scan (119)         below the north ban
 Track budget per cut
 --------------------
 
-Each lane bus reaches all eight MM ports, and the broadcast reaches all lanes, so both run the full length, and M4
-and M6 are the horizontal layers for such wires. The technology LEF gives M4 a pitch of 0.048 um and M6 a pitch of
-0.064 um (M2 is left to the cells). A cut near the centre carries:
+Each lane bus reaches all eight MM ports, and the broadcast reaches all lanes, so both run the full length on the
+horizontal layers M2, M4 and M6. A cut near the centre carries about:
 
 =======================================  =======  ==========================================================
 Wires                                    Count    Note
@@ -473,20 +541,48 @@ total                                    1,600
 =======================================  =======  ==========================================================
 
 Five bits of each link word are constant zero and the source link of a lane bus is a constant of the lane, so synthesis
-leaves 64 routed bits per bus and about 1,460 wires. The csr adds its configuration (83 bits) and read data, which must
-be reduced per slice before it crosses the cut to stay near 100 more wires.
+leaves 64 routed bits per bus and about 1,460 wires. The csr adds its configuration (83 bits) and the counter read
+data, which each MM reduces to its own registered value.
 
-=========================  ========================  ============================  =========
-Cut                        M4 tracks                 M6 tracks (15% straps)        Total
-=========================  ========================  ============================  =========
-no macro                   79 / 0.048 = 1,645        79 / 0.064 x 0.85 = 1,049     2,694
-queue macro column         45.4 / 0.048 = 945        1,049                         1,994
-residue macro column       51.0 / 0.048 = 1,062      1,049                         2,111
-=========================  ========================  ============================  =========
+The first global route of the two-lane placement (runs/trial-placement.rst, last RTL, layer adjustment 0.25) gives, at
+vertical cuts, the nets whose routing guides cross the cut on a horizontal layer against the tracks there that are free
+of macros and straps:
 
-The centre lies between the macros of slices 3 and 4, so it is a queue macro column, and the demand there is about 80%
-of its 1,994 tracks (73% after constant removal) before local wiring. The first global route must report this cut's
-demand and overflow, and runs/ keeps the record. M6 straps below their 15% cap return their tracks to the budget.
+=====================  ========  =====================  ======================  ==============
+Cut                    x (um)    M2 nets / tracks       M4 + M6 nets / tracks   M4 + M6 used
+=====================  ========  =====================  ======================  ==============
+centre, queue column   229.0     550 / 1,383            1,587 / 2,660           60%
+queue column 1|2       115.6     691 / 1,383            1,536 / 2,660           58%
+queue column 5|6       342.4     400 / 1,383            1,318 / 2,660           50%
+residue, slice 3       200.6     697 / 1,507            1,730 / 2,776           62%
+residue, slice 5       314.0     704 / 1,507            1,664 / 2,776           60%
+open, slice 2          143.9     750 / 2,126            1,770 / 3,360           53%
+open, slice 6          370.7     502 / 2,126            1,105 / 3,360           33%
+=====================  ========  =====================  ======================  ==============
+
+No cut is over its capacity, and the centre cut is near the estimate of 1,460 wires. The overflow (2,914 at that
+route, 3.2% of the die above 100%) lies in the south band beside the residue macro of slice 5, where the ports,
+counters and residue engines of two MMs meet their shared macro, and on M6 in general. M2 carries 400 to 750 of the
+long wires at each cut.
+
+Placement timing
+----------------
+
+Detailed placement of the last placed RTL reaches a worst slack of -33.4 ps (total -335.2 ps) at the slow corner with
+``scan_en`` held low, against the placement goal of -48 ps, and 138,982 cells with 7.2% SLVT (runs/trial-placement.rst).
+Its failing paths are of four kinds:
+
+==========================================  ===========  ===================================================
+Path                                        Slack (ps)   State
+==========================================  ===========  ===================================================
+grant to residue insert queue               -33.4        open; push from the port's E6 registers proposed
+counter read select in the csr              -24.7        pipelined since, not placed again
+pick loop in lane 14                        -14.0        open; pairwise level orders a cycle ahead proposed
+allocator round 3 to ``gnt_lane``           -10.6        open; one-hot grants proposed
+==========================================  ===========  ===================================================
+
+A residue push one cycle later would lengthen the residue window by one cycle, so ``rspace`` and its limits
+(``RES_SPAN_LIMIT``, ``RES_QUEUE_LIMIT``) would be derived again for two more residue-bound cells in flight.
 
 Metal stack and power grid
 ==========================
@@ -515,15 +611,15 @@ runs/, and power and drop are estimates because the macros have typical-only mod
 Clock plan
 ==========
 
-The ``clk`` pin is at the middle of the south edge. Its tree spans 395 um, at most about 200 um along the long axis
-and 79 um across, and serves the flops (about 17,000 by estimate), the clock gates and the 40 clock pins of the 20
-macros. The macro clock pins (``rclk``, ``wclk``) are on the pin side of each macro near its north end. The tree runs a
-trunk along the middle band with a branch per slice into each band.
+The ``clk`` pin is at the middle of the south edge. Its tree spans 453.6 um, at most about 227 um along the long axis
+and 90.72 um across, and serves the registers (27,532 at the last synthesis, runs/trial-synthesis.rst), the 224 clock
+gates and the 40 clock pins of the 20 macros. The macro clock pins (``rclk``, ``wclk``) are on the pin side of each
+macro near its north end. The tree runs a trunk along the middle band with a branch per slice into each band.
 
 Port registers (link registers and ``im_ready`` in the north band, ``mm_*`` output registers and the credit input
 registers in the south band) must arrive within 30 ps of their mean clock arrival, or 5% of the period (47.6 ps). The
 clock tree aims at 30 ps, which meets both. The ``pclk`` tree is small and confined to the west end. Insertion delay and
-skew come from clock tree synthesis and are recorded in runs/.
+skew come from clock tree synthesis and are recorded in runs/. No clock tree has been built yet.
 
 Constraints by mode
 ===================
@@ -539,7 +635,7 @@ Ports                                      func            shift             Mar
 ``im_ready`` out                           380 ps          2 ns              542 ps from the register and the reset AND
 ``mm_*`` out                               380 ps          2 ns              542 ps from the output registers
 ``mm_credit`` in                           400 ps          2 ns              522 ps to the counters of the slice
-``om_credit`` in                           520 ps          2 ns              402 ps, up to 370 um to slice 0
+``om_credit`` in                           520 ps          2 ns              402 ps, up to 454 um to slice 0
 ``apb_*``                                  5 ns            2 ns              on pclk
 ``scan_en``, ``test_mode``, scan 0 to 15   476 ps          2 ns              held by case analysis in func
 ``scan_in[16]``, ``scan_out[16]``          5 ns (pclk)     2 ns (pclk)
@@ -557,28 +653,60 @@ they cross through the handshake above.
 Verification
 ============
 
-The reference model and this specification come before the RTL, and the self-checking testbench is written from
-them. Each run prints ``FIGURE dispatch_latency`` and ``FIGURE credit_latency``, the largest seen in that run counted
-as in the pipeline section. The workload run prints ``FIGURE descriptors_per_cycle`` over a steady window of at least
-2,000 cycles. The credit and residue protocol is model-checked in Murphi (model/): a model of the messages between the
-dispatcher, two MMs and two OMs, and a model of the counter pipeline with its windows and reserves. The testbench's
-tests and the models' coverage of the review findings are listed in design_review.rst.
+The self-checking testbench (``tb/msd_tb.sv``, files in ``tb/msd_tb.f``) checks the RTL against a reference model
+(``tb/msd_ref.sv``) written from this specification and the interface. The model watches the ports and predicts the
+dispatch contents, link words, copy sets, counters and release order exactly. The MM that takes a descriptor is the
+allocator's choice, so the model holds it only to the capacity, credit and residue rules. It also checks the APB
+answers, the port behaviour in and after each reset, and every counter read against the values that the counter held
+during the access.
 
-====================  ========================================  =========================================
-Target                Limit                                     Recorded by
-====================  ========================================  =========================================
-clk                   952 ps at SS, 0.63 V, 100 C               sign-off timing, runs/
-hold                  0 ps at FF                                sign-off timing, runs/
-shift                 clk and pclk at 5 ns                      sign-off timing, runs/
-throughput            16 descriptors per cycle                  workload run of the testbench
-dispatch latency      7 cycles                                  every testbench run
-credit latency        3 cycles                                  every testbench run
-IR drop               3% per rail                               sign-off, runs/ (estimate)
-strap share           M5, M6 15%, M7 30%                        the project's script, runs/
-SLVT share            28% of cells                              the project's script, runs/
-top layer             M7, no shape above                        sign-off and the project's script
-utilization           56% at floorplan, north band 60%          the project's floorplan script, runs/
-====================  ========================================  =========================================
+The bench drives the IMs, MMs and OMs and an APB master, and takes ``+test=NAME`` and ``+seed=N``. Every run measures
+the credit latency with a credit probe first, then runs its case, drains the switch and reads the counters back. It
+prints ``FIGURE dispatch_latency`` and ``FIGURE credit_latency``, the largest seen in that run counted as in the pipeline
+section, and the workload run also prints ``FIGURE descriptors_per_cycle`` over 3,000 cycles at full load after 400
+cycles of warm-up.
 
-No figure in this document is measured. Areas, cell counts, power and drop are estimates, and timing through the
-macros rests on their typical-only models.
+============  ==========================================================================================
+Run           Case
+============  ==========================================================================================
+workload      every link at full load, fanouts of one to three OMs, counter reads during traffic
+random        seeds 1 and 2: five phases of random links, settings, delays, wrong classes, fanout
+              mismatches and APB accesses of every kind
+silent_om     OM 5 in every fanout returns no credit, then returns them
+full_mm       MM 7 at capacity 60 holds every cell and alone has credit to OM 4
+one_mm        every lane picks MM 3 first, links 0 and 9 carry fanout {6} that only MMs 3 and 4 cover
+residue       every MM below the credit reserve toward OM 2, with slow returns
+core_reset    two core resets in mid-traffic with a counter read and a queue clear in flight
+apb_reset     APB resets during a queue clear and after a configuration write
+wrap          every link on one queue past the sequence wrap, then queue reads and a clear
+queue_ops     queue reads and clears in traffic, wrong classes, fanout mismatches, pointer reuse
+============  ==========================================================================================
+
+The credit and residue protocol and the counter pipeline are model-checked in Murphi (``model/``). doc/models.rst
+describes both models, their results and what each leaves out. Neither has queue state, ``mm_link``, resets or APB,
+and the pipeline model has one OM, so these rest on the testbench. The review table (doc/design_review.rst) gives the
+runs and model checks that cover each finding.
+
+================  ===============================  ===================================  ===============================
+Target            Limit                            Result so far                        Recorded by
+================  ===============================  ===================================  ===============================
+throughput        16 descriptors per cycle         16.000                               workload run
+dispatch latency  7 cycles                         7 in each of the eleven runs         every run
+credit latency    3 cycles                         3 in each of the eleven runs         every run
+clk               952 ps at SS, 0.63 V, 100 C      -33.4 ps after detailed placement    runs/trial-placement.rst
+hold              0 ps at FF                       not measured, no clock tree          sign-off timing
+shift             clk and pclk at 5 ns             not measured                         sign-off timing
+SLVT share        28% of cells                     7.2% after placement                 runs/trial-placement.rst
+utilization       56% at floorplan                 60.5%                                signoff/pending
+north band        60%                              60.3% after placement                ``scripts/check_bands.tcl``
+IR drop           3% per rail                      not measured, no routed layout       sign-off (estimate)
+strap share       M5, M6 15%, M7 30%               not measured                         the project's script
+top layer         M7, no shape above               not measured, no GDS                 sign-off, the project's script
+================  ===============================  ===================================  ===============================
+
+The bench figures are from the eleven runs on the RTL of commit 63a9e6f, which all pass. Records of later runs go to
+runs/.
+
+Power and drop are estimates because the macros have typical-only models, and timing through the macros rests on the
+same models. The placement figures are from the RTL before commit 63a9e6f, which changed only the APB slave and the
+counter reads.
