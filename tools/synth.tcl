@@ -31,7 +31,10 @@ foreach file [lsort [glob $root/rtl/*.sv]] {
 read_rtl -top msd -parameter LANES=$lanes {*}$sources
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
 
-synthesize
+# inner stages guide the equivalence checker and leave the netlist as it is
+set stages $report_dir/stages
+file delete -force $stages
+synthesize -stages $stages
 report_results > $report_dir/results.rpt
 report_cell_usage -flat > $report_dir/cells.rpt
 report_design_area > $report_dir/area.rpt

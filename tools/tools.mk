@@ -12,3 +12,6 @@ FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # one script in the router
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit
+
+# equivalence of the placed netlist
+include tools/eqcheck.mk
