@@ -50,14 +50,12 @@ module msd
   msd_reset_sync u_core_reset (
     .clk       (clk),
     .arst_n    (rst_n),
-    .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
 
   msd_reset_sync u_apb_reset (
     .clk       (pclk),
     .arst_n    (presetn),
-    .test_mode (test_mode),
     .rst_n_out (apb_rst_n)
   );
 

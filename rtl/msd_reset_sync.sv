@@ -1,12 +1,10 @@
 module msd_reset_sync (
   input  logic clk,
   input  logic arst_n,
-  input  logic test_mode,
   output logic rst_n_out
 );
 
   logic arst_n_sync;
-  logic rst_q;
 
   // raw reset sampled as data, both edges synchronous
   msd_sync #(
@@ -19,12 +17,9 @@ module msd_reset_sync (
     .q(arst_n_sync)
   );
 
-  // reset tree driver
+  // reset tree driver; in test its value is loaded through the scan chain like any other flop
   always_ff @(posedge clk) begin
-    rst_q <= arst_n_sync;
+    rst_n_out <= arst_n_sync;
   end
-
-  // scan controls the reset tree directly
-  assign rst_n_out = test_mode ? arst_n : rst_q;
 
 endmodule
