@@ -1,0 +1,47 @@
+CI_JOBS ?= 8
+CI_STEPS := ci-design ci-mutants ci-place ci-eqcheck ci-eqcheck-selftest ci-early ci-floorplan ci-floorplan-selftest \
+	ci-checks-selftest
+CI_AFTER_PLACE := ci-eqcheck ci-eqcheck-selftest ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest
+
+.PHONY: ci $(CI_STEPS)
+
+# every step runs and the last line counts them, but steps on the placed design wait for a placement
+ci:
+	@passed=0; failed=0; placed=1; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if [ $$placed -eq 0 ] && echo " $(CI_AFTER_PLACE) " | grep -q " $$step "; then \
+			failed=$$((failed + 1)); echo "== $$step FAILED, since there is no placement"; continue; \
+		fi; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+		else failed=$$((failed + 1)); echo "== $$step FAILED"; [ $$step = ci-place ] && placed=0; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-design:
+	$(MAKE) --no-print-directory signoff-design SIGNOFF_JOBS=$(CI_JOBS)
+
+ci-mutants:
+	$(MAKE) --no-print-directory signoff-mutants SIGNOFF_JOBS=$(CI_JOBS)
+
+ci-place:
+	$(MAKE) --no-print-directory place
+
+ci-eqcheck:
+	$(MAKE) --no-print-directory eqcheck
+
+ci-eqcheck-selftest:
+	$(MAKE) --no-print-directory eqcheck-selftest
+
+ci-early:
+	$(MAKE) --no-print-directory signoff-early SIGNOFF_JOBS=$(CI_JOBS)
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan
+
+ci-floorplan-selftest:
+	$(MAKE) --no-print-directory check-floorplan-selftest
+
+ci-checks-selftest:
+	$(MAKE) --no-print-directory checks-selftest

@@ -1,0 +1,73 @@
+SIGNOFF_CONFIG := signoff/msd.toml
+SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_JOBS ?= 2
+CHECK_RUN := PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) FLOW_CONFIG=flow/config.mk openroad -no_init -no_splash -exit
+
+FLOORPLAN_DEF ?= $(DESIGN_DIR)/floorplan.def
+PLACED_DEF ?= $(DESIGN_DIR)/placed.def
+ROUTED_DEF ?= $(DESIGN_DIR)/final.def
+ROUTED_GDS ?= $(DESIGN_DIR)/final.gds
+SELFTEST_DIR ?= $(BUILD)/selftest
+
+.PHONY: sim signoff-design signoff-mutants signoff-early check-floorplan check-floorplan-selftest check-routed \
+	checks-selftest checks
+
+# bench on the RTL
+sim signoff-design: $(PLATFORM_STAMP)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/design
+
+signoff-mutants: $(PLATFORM_STAMP)
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
+
+# constraints and taps on the placed design
+signoff-early: $(PLACE_STAMP)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+
+$(FLOORPLAN_DEF): $(FLOORPLAN_STAMP)
+	DATABASE=$(FLOW_RESULTS)/2_floorplan.odb DEF=$@ $(PNR_RUN) scripts/write_def.tcl > $@.log 2>&1 \
+		|| { tail -20 $@.log; exit 1; }
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(PLACE_STAMP) $(FLOORPLAN_DEF)
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) $(CHECK_RUN) scripts/check_floorplan.tcl
+
+# one input pin moved to the west edge must fail the floorplan check
+check-floorplan-selftest: $(PLACE_STAMP)
+	rm -rf $(SELFTEST_DIR)/floorplan && mkdir -p $(SELFTEST_DIR)/floorplan
+	sed '/^ *- im_valid\[0\] /,/;/ s/\(PLACED\|FIXED\) ( [0-9-]* [0-9-]* )/\1 ( 0 41040 )/' $(PLACED_DEF) \
+		> $(SELFTEST_DIR)/floorplan/moved_pin.def
+	! cmp -s $(PLACED_DEF) $(SELFTEST_DIR)/floorplan/moved_pin.def
+	! PENDING=/dev/null FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(SELFTEST_DIR)/floorplan/moved_pin.def $(CHECK_RUN) scripts/check_floorplan.tcl \
+		> $(SELFTEST_DIR)/floorplan/check.log 2>&1
+	grep -E '^pins_on_wrong_side +1 .* FAIL$$' $(SELFTEST_DIR)/floorplan/check.log
+	grep -F 'wrong side: im_valid[0]:W' $(SELFTEST_DIR)/floorplan/check.log
+
+# targets that sign-off does not measure, on the routed design
+check-routed:
+	ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_straps.tcl
+	ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_vt.tcl
+	ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_bands.tcl
+	python3 scripts/check_gds_layers.py $(ROUTED_GDS)
+
+# each of those checks fails on an input made bad on purpose
+checks-selftest: $(PLACE_STAMP)
+	rm -rf $(SELFTEST_DIR)/routed && mkdir -p $(SELFTEST_DIR)/routed
+	sed -E 's/((ROUTED|NEW) M7) [0-9]+ \+ SHAPE STRIPE/\1 20000 + SHAPE STRIPE/' $(PLACED_DEF) \
+		> $(SELFTEST_DIR)/routed/wide_straps.def
+	! PENDING=/dev/null ROUTED_DEF=$(SELFTEST_DIR)/routed/wide_straps.def $(CHECK_RUN) scripts/check_straps.tcl \
+		> $(SELFTEST_DIR)/routed/straps.log 2>&1
+	grep -E '^strap_share_M7_pct .*FAIL$$' $(SELFTEST_DIR)/routed/straps.log
+	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(PLACED_DEF) > $(SELFTEST_DIR)/routed/all_slvt.def
+	! PENDING=/dev/null ROUTED_DEF=$(SELFTEST_DIR)/routed/all_slvt.def $(CHECK_RUN) scripts/check_vt.tcl \
+		> $(SELFTEST_DIR)/routed/vt.log 2>&1
+	grep -E '^slvt_share_pct .*FAIL$$' $(SELFTEST_DIR)/routed/vt.log
+	sed -E 's/\+ PLACED \( ([0-9]+) [0-9]+ \)/+ PLACED ( \1 70200 )/' $(PLACED_DEF) > $(SELFTEST_DIR)/routed/north.def
+	! PENDING=/dev/null ROUTED_DEF=$(SELFTEST_DIR)/routed/north.def $(CHECK_RUN) scripts/check_bands.tcl \
+		> $(SELFTEST_DIR)/routed/bands.log 2>&1
+	grep -E '^band_north_utilization_pct .*FAIL$$' $(SELFTEST_DIR)/routed/bands.log
+	python3 -c 'import klayout.db as k; l = k.Layout(); t = l.create_cell("msd"); \
+		t.shapes(l.layer(80, 0)).insert(k.Box(0, 0, 1000, 1000)); l.write("$(SELFTEST_DIR)/routed/m8.gds")'
+	! PENDING=/dev/null python3 scripts/check_gds_layers.py $(SELFTEST_DIR)/routed/m8.gds > $(SELFTEST_DIR)/routed/gds.log 2>&1
+	grep -E '^gds_shapes_above_M7 +1 .*FAIL$$' $(SELFTEST_DIR)/routed/gds.log
+
+checks: check-floorplan check-routed
