@@ -14,7 +14,7 @@ SELFTEST_DIR ?= $(BUILD)/selftest
 
 # bench on the RTL
 sim signoff-design: $(PLATFORM_STAMP)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/design
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/design
 
 signoff-mutants: $(PLATFORM_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
