@@ -13,3 +13,6 @@ trial-synthesis,final,2,synthesis,6,,,,,17790,123020,make synth,
 trial-synthesis,final,1,synthesis,0,,,,,13229,90042,make synth LANES=1,
 trial-placement,final,2,global placement,-75.9,-985.0,8.6,,,20990,138766,make place,func; scan_en held low
 trial-placement,final,2,detailed placement,-33.4,-335.2,8.7,2914,,21008,138982,make place,func; scan_en held low
+ci-d39ba37,d39ba37,2,synthesis,0,,,,,,128336,make ci (clean clone),registers 27834
+ci-d39ba37,d39ba37,2,global placement,16.0,0.0,8.5,,,21186,141755,make ci (clean clone),func; scan_en held low
+ci-d39ba37,d39ba37,2,detailed placement,18.1,0.0,8.6,2275,,21202,141954,make ci (clean clone),func; scan_en held low
