@@ -187,9 +187,9 @@ results are in doc/models.rst. Items marked planned have no run yet.
      - fixed
      - Both edges of each reset are synchronized, and the handshake outputs are ANDed with the reset flop.
      - core_reset and apb_reset exercise the reset logic of the csr: handshake outputs low while their domain is in
-       reset, and ``apb_pslverr`` on core accesses that start while the core is held in reset. The sign-off crossing check is open: on
-       the placed netlist the raw ``rst_n`` reaches 7,860 registers through the mapped test bypass of the core reset
-       synchronizer (signoff/pending).
+       reset, and ``apb_pslverr`` on core accesses that start while the core is held in reset. The test bypass of the
+       reset synchronizers was removed (commit a26c3c9), since synthesis mapped it so that the raw ``rst_n`` reached
+       7,860 registers with ``test_mode`` low; the sign-off crossing check waits for a routed netlist.
    * - S4
      - A serial reassignment of up to 14 losers is about 70 gates in series and cannot meet 952 ps.
      - serious

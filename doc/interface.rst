@@ -86,7 +86,7 @@ rst_n        1      in   south, mid   core reset, low active, asynchronous      
 pclk         1      in   west         APB clock, 10 ns in func, 5 ns in shift, asynchronous
 presetn      1      in   west         APB reset, low active, asynchronous                         952 ps max (func)
 scan_en      1      in   west         scan shift enable, 0 in func                                476 ps, 2 ns shift
-test_mode    1      in   west         test mode: clock gates open, resets from their ports        476 ps, 2 ns shift
+test_mode    1      in   west         test mode: clock gates open                                  476 ps, 2 ns shift
 scan_in      17     in   west         chains 0 to 15 on clk, chain 16 on pclk                     see below
 scan_out     17     out  west         chains 0 to 15 on clk, chain 16 on pclk                     see below
 ===========  =====  ===  ===========  ==========================================================  ===================

@@ -339,8 +339,8 @@ Resets
 so assertion and release are both synchronous, and a third flop (the reset flop) drives the domain's reset tree. All
 other flops reset synchronously, since no ASAP7 scan flop has an asynchronous reset. The handshake outputs
 (``im_ready``, ``apb_pready``, ``apb_pslverr``) are ANDed with the reset flop, so they are low in the cycle in which it
-asserts, and no transfer is accepted while the logic behind a port is in reset. In ``test_mode`` the reset flop is
-bypassed by the raw port.
+asserts, and no transfer is accepted while the logic behind a port is in reset. The reset flop has no test bypass:
+it is a scan flop, so in test its value is loaded through the chain like any other flop's.
 
 A core reset is a reset of the whole switch. The IMs, MMs and the OM credit logic are reset with it, so the counters'
 reset values (empty MMs, full credit pools) are true, and no credit for a cell dispatched before the reset arrives

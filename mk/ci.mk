@@ -1,7 +1,7 @@
 CI_JOBS ?= 8
-CI_STEPS := ci-design ci-mutants ci-place ci-eqcheck ci-eqcheck-selftest ci-early ci-floorplan ci-floorplan-selftest \
-	ci-checks-selftest
-CI_AFTER_PLACE := ci-eqcheck ci-eqcheck-selftest ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest
+CI_STEPS := ci-design ci-fourstate ci-fourstate-selftest ci-mutants ci-place ci-eqcheck ci-eqcheck-selftest ci-scan-sim \
+	ci-scan-sim-selftest ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest
+CI_AFTER_PLACE := ci-eqcheck ci-eqcheck-selftest ci-scan-sim ci-scan-sim-selftest ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest
 
 .PHONY: ci $(CI_STEPS)
 
@@ -33,6 +33,18 @@ ci-eqcheck:
 
 ci-eqcheck-selftest:
 	$(MAKE) --no-print-directory eqcheck-selftest
+
+ci-fourstate:
+	$(MAKE) --no-print-directory fourstate
+
+ci-fourstate-selftest:
+	$(MAKE) --no-print-directory fourstate-selftest
+
+ci-scan-sim:
+	$(MAKE) --no-print-directory scan-sim
+
+ci-scan-sim-selftest:
+	$(MAKE) --no-print-directory scan-sim-selftest
 
 ci-early:
 	$(MAKE) --no-print-directory signoff-early SIGNOFF_JOBS=$(CI_JOBS)
