@@ -7,7 +7,7 @@ STAMPS := $(DESIGN_DIR)/stamps
 
 include tools/tools.mk
 
-.PHONY: all platform synth floorplan place cts route picture clean
+.PHONY: all platform synth floorplan place cts grt route picture clean
 all: place picture
 
 # A stage is redone when the content of its inputs changes, since each stamp is named by a hash of them.
@@ -21,8 +21,9 @@ SYNTH_HASH := $(call content_hash,$(PLATFORM_HASH) $(LANES),$(RTL) constraints/f
 FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),$(FLOW_SETTINGS) flow/floorplan.tcl flow/pins.tcl \
 	flow/pdn.tcl flow/scan_swap.tcl)
 PLACE_HASH := $(call content_hash,$(FLOORPLAN_HASH),flow/scan_stitch.tcl flow/place_reports.tcl)
-CTS_HASH := $(call content_hash,$(PLACE_HASH),flow/cts.tcl)
-ROUTE_HASH := $(call content_hash,$(CTS_HASH),)
+CTS_HASH := $(call content_hash,$(PLACE_HASH),flow/cts.tcl flow/trunk.tcl flow/cts_timing.tcl flow/stage_reports.tcl)
+GRT_HASH := $(call content_hash,$(CTS_HASH),flow/grt.tcl flow/layout_picture.py)
+ROUTE_HASH := $(call content_hash,$(GRT_HASH),)
 PICTURE_HASH := $(call content_hash,$(PLACE_HASH),flow/picture.py)
 
 PLATFORM_STAMP := $(BUILD)/platform/stamp-$(PLATFORM_HASH)
@@ -30,6 +31,7 @@ SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
 PLACE_STAMP := $(STAMPS)/place-$(PLACE_HASH)
 CTS_STAMP := $(STAMPS)/cts-$(CTS_HASH)
+GRT_STAMP := $(STAMPS)/grt-$(GRT_HASH)
 ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_HASH)
 PICTURE_STAMP := $(STAMPS)/picture-$(PICTURE_HASH)
 
@@ -38,6 +40,7 @@ synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
+grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the list goes on the command line.
@@ -83,14 +86,37 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	grep -h '^timing\|^cells' $(DESIGN_DIR)/place_global.log $(DESIGN_DIR)/place_detailed.log
 	touch $@
 
+# timing, clock and congestion reports of a stage, read with both corners
+CONGESTION_REPORT := $(FLOW_WORK)/reports/asap7/msd/base/congestion_post_recover_power.rpt
+STAGE_REPORT = (cd $(DESIGN_DIR) && REPORT_STAGE=$(1) FLOW_RESULTS=$(FLOW_RESULTS) \
+	PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) CONGESTION_REPORT=$(CONGESTION_REPORT) \
+	$(PNR_RUN) $(CURDIR)/flow/stage_reports.tcl > $(1)_reports.log 2>&1) \
+	|| { tail -30 $(DESIGN_DIR)/$(1)_reports.log; exit 1; }; \
+	grep -h '^timing\|^clock\|^cells\|^overflow' $(DESIGN_DIR)/$(1)_reports.log
+
 $(CTS_STAMP): $(PLACE_STAMP)
-	rm -f $(STAMPS)/cts-*
+	rm -f $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-*
 	$(FLOW) do-cts
+	$(call STAGE_REPORT,cts)
 	touch $@
 
-$(ROUTE_STAMP): $(CTS_STAMP)
+# The route is kept with overflow, so that its congestion can be read.
+$(GRT_STAMP): $(CTS_STAMP)
+	rm -f $(STAMPS)/grt-* $(STAMPS)/route-*
+	$(FLOW) do-grt
+	$(call STAGE_REPORT,grt)
+	python3 flow/layout_picture.py $(PLATFORM_DIR) $(DESIGN_DIR)/grt.def $(CONGESTION_REPORT) $(DESIGN_DIR)/layout.png
+	cp $(DESIGN_DIR)/layout.png doc/layout.png
+	touch $@
+
+# Detailed routing starts only from a global route without overflow and within 20 ps of the clock.
+$(ROUTE_STAMP): $(GRT_STAMP)
 	rm -f $(STAMPS)/route-*
-	$(FLOW) do-route
+	@awk '/^overflow grt:/ { found++; if ($$3 != 0) { print "route: overflow of " $$3 " tracks"; failed = 1 } } \
+		/^timing grt, func/ { found++; if ($$5 + 0 < -20) { print "route: wns " $$5 " ps"; failed = 1 } } \
+		END { if (found != 2) { print "route: no global route report"; failed = 1 } exit failed }' \
+		$(DESIGN_DIR)/grt_reports.log
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # picture of the placement, drawn from the placed DEF with KLayout

@@ -96,3 +96,9 @@ set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks p
 set_max_delay 952 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# In the flow only, the crossing bound above would cut the scan_en multicycle short at the pclk registers, so that
+# path gets the same three core periods as a bound of its own.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_max_delay 2856 -from [get_ports scan_en] -to [get_clocks pclk]
+}

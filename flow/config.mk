@@ -16,10 +16,10 @@ export GDS_ALLOW_EMPTY = fake.*
 export KLAYOUT_DRC_FILE = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 
 # floorplan
-# The first synthesis (two lanes) gave 17,482 um2 of cells and 5,320 um2 of macros, so 56% asks for 40,718 um2.
-# The 5:1 core with edges on a 2.16 um grid (rows and the macros' pin grid) is 453.6 x 90.72 um (55.4%).
-export CORE_AREA = 2.160 2.160 455.760 92.880
-export DIE_AREA = 0 0 457.920 95.040
+# After the scan swap the floorplan holds 25,825 um2 of cells and macros (commit d39ba37), so 56% asks for
+# 46,116 um2. The 5:1 core with edges on a 2.16 um grid (rows and the macros' pin grid) is 481.68 x 95.04 um (56.4%).
+export CORE_AREA = 2.160 2.160 483.840 97.200
+export DIE_AREA = 0 0 486.000 99.360
 # The stock floorplan step would repair timing under the library's wire load model, before any placement, and
 # swapped most cells to SLVT when tried. Taking out synthesis's few buffers instead skips that repair.
 export REMOVE_ABC_BUFFERS = 1
@@ -40,3 +40,28 @@ export TNS_END_PERCENT = 100
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+# Placement is repaired at the slow corner alone. From the tree on, hold is repaired at the fast corner too, with
+# the register files' only view at both.
+ifneq ($(filter do-4% do-5% do-cts do-grt do-route,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+endif
+export PRE_CTS_TCL = $(MSD_ROOT)/flow/cts.tcl
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_GATE_SPAN = 40
+export CLOCK_TAP_TOLERANCE = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MSD_ROOT)/flow/cts_timing.tcl
+export CLOCKED_SDC_FILE = $(MSD_ROOT)/constraints/func.sdc
+# Hold is repaired 5 ps past the 8 ps of hold uncertainty, for the step from estimated and global-route wires to
+# extraction. A margin of 10 ps cost 3,800 more hold buffers, most of them where routing is tightest.
+export HOLD_SLACK_MARGIN = 5
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(MSD_ROOT)/flow/grt.tcl
+# The route is kept with overflow, so that its congestion and timing can be read. Detailed routing refuses it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -allow_congestion -verbose

@@ -33,7 +33,7 @@ set hold [sta::worst_slack -min]
 puts [format "timing %s placement, func: wns %.1f ps, tns %.1f ps, hold %.1f ps" $stage $wns $tns $hold]
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -fields {fanout capacitance slew} \
   -digits 1 > reports/$stage.paths.rpt
-report_failing_paths -format tsv -file reports/$stage.failing.tsv
+source $::env(TOOL_REPORTS_TCL)
 
 # cell count and threshold mix
 set block [ord::get_db_block]

@@ -16,3 +16,7 @@ trial-placement,final,2,detailed placement,-33.4,-335.2,8.7,2914,,21008,138982,m
 ci-d39ba37,d39ba37,2,synthesis,0,,,,,,128336,make ci (clean clone),registers 27834
 ci-d39ba37,d39ba37,2,global placement,16.0,0.0,8.5,,,21186,141755,make ci (clean clone),func; scan_en held low
 ci-d39ba37,d39ba37,2,detailed placement,18.1,0.0,8.6,2275,,21202,141954,make ci (clean clone),func; scan_en held low
+trial-clock-tree,a26c3c9,2,clock tree,1.3,0.0,5.0,,,22939,154411,make cts,func; hold at the fast corner; port registers -10.6 to +16.7 ps
+trial-global-route,a26c3c9,2,global route,-4.9,-4.9,-0.1,2748,,23818,163866,make grt,first run; M2 0.50 M3 0.35 above 0.15; hold margin 10 ps
+trial-global-route,a26c3c9,2,global route,-7.9,-7.9,7.0,64,,23439,159655,make grt,queue banks level with their registers
+trial-global-route,a26c3c9,2,global route,-10.9,-10.9,7.2,131,,23223,157403,make grt,func; overflow in tracks after repair; detailed routing refused
