@@ -62,6 +62,7 @@
       "+test=full_mm",
       "+test=one_mm",
       "+test=residue",
+      "+test=release",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=wrap",

@@ -7,6 +7,8 @@ class residue_entry;
   logic [19:0] ptr;
   logic [7:0] class_number;
   logic [7:0] mask;
+  logic [7:0] first_mask;
+  int row;
 endclass
 
 // queue command seen on the APB port, resolved against the dispatches of its queue
@@ -32,11 +34,11 @@ class ranged_read;
   logic [31:0] value;
   queue_command command;
   int part;
-  bit empty;
 endclass
 
-// dispatch contents, link sequence numbers, copy sets, counters and release order are predicted exactly. The MM
-// that takes a descriptor is the allocator's choice, so it is only held to the capacity, credit and residue rules.
+// dispatch contents, link sequence numbers, copy sets, counters, the residue ring, the release turns and the number
+// of tokens are predicted exactly. The MM that takes a descriptor is the allocator's choice, so it is only held to
+// the capacity, credit and residue rules.
 module msd_ref
   import msd_pkg::*;
 (
@@ -128,10 +130,14 @@ module msd_ref
   int occupancy_log [MMS][LOG_DEPTH];
   int credit_log [64][LOG_DEPTH];
   int residue_log [MMS][LOG_DEPTH];
-  int residue_empty_since [MMS];
 
   function automatic int slot(int edge_number);
     return ((edge_number % LOG_DEPTH) + LOG_DEPTH) % LOG_DEPTH;
+  endfunction
+
+  // the shared residue macro serves MM 2k in the first cycle after the core reset flop releases, MM 2k+1 in the next
+  function automatic bit engine_turn(int m, int cycle_number);
+    return (((cycle_number - turn_base + (m & 1)) % 2) + 2) % 2 == 0;
   endfunction
 
   // residue
@@ -140,6 +146,23 @@ module msd_ref
   int residue_serial;
   int release_wait [64];
   logic [7:0] released_last;
+
+  // residue ring as the engine holds it, two edges behind the ports: S(n-2) is formed at edge n
+  residue_entry insert_queue [MMS][$];
+  residue_entry pushed_last [MMS][$];
+  residue_entry pushed_now [MMS][$];
+  residue_entry cleared_now [MMS];
+  int cleared_om [MMS];
+  logic [7:0] ring_mask [MMS][RES_ENTRIES];
+  int ring_head [MMS];
+  int ring_tail [MMS];
+  int release_rotation [MMS];
+  int turn_base;
+  int span_log [MMS][LOG_DEPTH];
+  int queued_log [MMS][LOG_DEPTH];
+  logic [7:0] pending_log [MMS][LOG_DEPTH];
+  int releases_checked;
+  int tokens_checked;
 
   // sticky error bits: time of the last set and of the last clear, -1 for none
   int error_set_time [32];
@@ -158,6 +181,9 @@ module msd_ref
   logic [11:0] apb_access_address;
   queue_command apb_command;
   bit config_pending;
+  bit capacity_exact;
+  int hold_free_cycle;
+  bit command_open;
   real config_write_time;
   int config_write_cycle;
   ranged_read reads[$];
@@ -208,10 +234,19 @@ module msd_ref
       occupancy[m] = 0;
       residue_list[m].delete();
       residue_count[m] = 0;
-      residue_empty_since[m] = cycle;
       capacity_limit[m] = apb_capacity[m];
+      insert_queue[m].delete();
+      pushed_last[m].delete();
+      pushed_now[m].delete();
+      cleared_now[m] = null;
+      ring_head[m] = 0;
+      ring_tail[m] = 0;
+      release_rotation[m] = 0;
+      for (int e = 0; e < RES_ENTRIES; e++)
+        ring_mask[m][e] = 0;
     end
     released_last = 0;
+    capacity_exact = !config_pending;
     for (int b = 0; b < 32; b++) begin
       error_clear_start[b] = cycle;
       error_clear_end[b] = cycle;
@@ -238,6 +273,9 @@ module msd_ref
     apb_reset_edges = 0;
     apb_release_time = 0;
     config_pending = 0;
+    capacity_exact = 1;
+    hold_free_cycle = 0;
+    command_open = 0;
     config_write_time = 0;
     config_write_cycle = 0;
     apb_level_shift = 3'(LEVEL_SHIFT_DEFAULT);
@@ -247,10 +285,16 @@ module msd_ref
     end
     for (int b = 0; b < 32; b++)
       error_set_time[b] = -1;
+    turn_base = 0;
+    releases_checked = 0;
+    tokens_checked = 0;
     for (int k = 0; k < LOG_DEPTH; k++) begin
       for (int m = 0; m < MMS; m++) begin
         occupancy_log[m][k] = 0;
         residue_log[m][k] = 0;
+        span_log[m][k] = 0;
+        queued_log[m][k] = 0;
+        pending_log[m][k] = 0;
       end
       for (int i = 0; i < 64; i++)
         credit_log[i][k] = CREDIT_POOL;
@@ -423,6 +467,30 @@ module msd_ref
     end
   endfunction
 
+  // the value of the cycle after the core took the access, from some cycle of the access
+  function automatic bit seen_in_window(ranged_read r, int value);
+    int first;
+    int last;
+    first = r.start - 3;
+    last = r.finish + 3;
+    if (first < last - (LOG_DEPTH - 20))
+      first = last - (LOG_DEPTH - 20);
+    for (int k = first; k <= last; k++) begin
+      int v;
+      if (k < 0)
+        continue;
+      case (r.kind)
+        READ_OCCUPANCY: v = occupancy_log[r.index][slot(k)];
+        READ_CREDIT: v = credit_log[r.index][slot(k)];
+        READ_RESIDUE: v = span_log[r.index][slot(k)] + (queued_log[r.index][slot(k)] << 16);
+        default: v = -1;
+      endcase
+      if (v == value)
+        return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic bit error_bit_quiet(int b, int low, int high);
     if (error_set_time[b] >= low && error_set_time[b] <= high)
       return 0;
@@ -440,23 +508,20 @@ module msd_ref
     reads_checked++;
     case (r.kind)
       READ_OCCUPANCY: begin
-        if (v[31:10] != 0 || int'(v[9:0]) < r.low || int'(v[9:0]) > r.high)
-          fail($sformatf("OCCUPANCY[%0d] read %0d, model between %0d and %0d", r.index, v, r.low, r.high));
-      end
-      READ_CREDIT: begin
-        if (v[31:6] != 0 || int'(v[5:0]) < r.low || int'(v[5:0]) > r.high)
-          fail($sformatf("CREDIT[%0d][%0d] read %0d, model between %0d and %0d", r.index / 8, r.index % 8, v, r.low,
+        if (v[31:10] != 0 || !seen_in_window(r, int'(v)))
+          fail($sformatf("OCCUPANCY[%0d] read %0d, the counter held %0d to %0d during the access", r.index, v, r.low,
                          r.high));
       end
+      READ_CREDIT: begin
+        if (v[31:6] != 0 || !seen_in_window(r, int'(v)))
+          fail($sformatf("CREDIT[%0d][%0d] read %0d, the counter held %0d to %0d during the access", r.index / 8,
+                         r.index % 8, v, r.low, r.high));
+      end
       READ_RESIDUE: begin
-        if (v[6:0] > RES_ENTRIES || v[20:16] > RES_QUEUE || v[15:7] != 0 || v[31:21] != 0)
-          fail($sformatf("RESIDUE[%0d] read %h: span or queued out of range", r.index, v));
-        else if (int'(v[6:0]) + int'(v[20:16]) < r.low - 1)
-          fail($sformatf("RESIDUE[%0d] read span %0d queued %0d, but %0d entries hold copies", r.index, v[6:0],
-                         v[20:16], r.low));
-        else if (r.empty && (v[6:0] != 0 || v[20:16] != 0))
-          fail($sformatf("RESIDUE[%0d] read span %0d queued %0d after the residue emptied", r.index, v[6:0],
-                         v[20:16]));
+        if (v[15:7] != 0 || v[31:21] != 0 || !seen_in_window(r, int'(v)))
+          fail($sformatf("RESIDUE[%0d] read span %0d queued %0d, the engine held span %0d queued %0d at the start",
+                         r.index, v[6:0], v[20:16], span_log[r.index][slot(r.start)],
+                         queued_log[r.index][slot(r.start)]));
       end
       READ_ERROR: begin
         for (int b = 0; b < 32; b++) begin
@@ -522,6 +587,8 @@ module msd_ref
       ready_state = 1;
       ready_state_since = cycle;
     end
+    if (release_edges == 3)
+      turn_base = cycle;
     if (reset_edges == 4) begin
       ready_state = 0;
       ready_state_since = cycle;
@@ -563,6 +630,35 @@ module msd_ref
       for (int i = 0; i < 64; i++)
         release_now[i] = 0;
       for (m = 0; m < MMS; m++) begin
+        // read turn in cycle n-3, chosen in cycle n-4 round robin over the OMs that have a copy in the ring and a
+        // credit of at least RELEASE_MIN
+        if (release_edges > 12) begin
+          logic [7:0] eligible;
+          int expect_om;
+          eligible = 0;
+          if (engine_turn(m, cycle - 3))
+            for (o = 0; o < OMS; o++)
+              eligible[o] = pending_log[m][slot(cycle - 4)][o] && credit_back1[8*m+o] >= RELEASE_MIN;
+          expect_om = -1;
+          for (int k = 0; k < OMS; k++)
+            if (expect_om < 0 && eligible[(release_rotation[m] + k) % OMS])
+              expect_om = (release_rotation[m] + k) % OMS;
+          if (mm_rel_valid[m] === 1'b1) begin
+            releases_checked++;
+            if (!engine_turn(m, cycle - 3))
+              fail($sformatf("MM %0d released in the read turn of its macro neighbour", m));
+            else if (expect_om < 0)
+              fail($sformatf("MM %0d released a copy to OM %0d with no OM eligible (held copies %b)", m,
+                             mm_rel_om[3*m +: 3], pending_log[m][slot(cycle - 4)]));
+            else if (int'(mm_rel_om[3*m +: 3]) != expect_om)
+              fail($sformatf("MM %0d released to OM %0d, round robin from OM %0d over %b gives OM %0d", m,
+                             mm_rel_om[3*m +: 3], release_rotation[m], eligible, expect_om));
+          end else if (expect_om >= 0) begin
+            fail($sformatf("MM %0d made no release, OMs %b had copies held and credit", m, eligible));
+          end
+        end
+        if (mm_rel_valid[m] === 1'b1)
+          release_rotation[m] = (int'(mm_rel_om[3*m +: 3]) + 1) % OMS;
         if (mm_rel_valid[m] === 1'b1) begin
           o = int'(mm_rel_om[3*m +: 3]);
           release_now[8*m+o] = 1;
@@ -585,6 +681,8 @@ module msd_ref
                              e.ptr, e.class_number));
             end
             void'(residue_by_om[8*m+o].pop_front());
+            cleared_now[m] = e;
+            cleared_om[m] = o;
             e.mask[o] = 1'b0;
             if (e.mask == 0) begin
               for (int k = 0; k < residue_list[m].size(); k++) begin
@@ -658,6 +756,9 @@ module msd_ref
             e.ptr = mm_desc[48*p +: 20];
             e.class_number = mm_desc[48*p + 28 +: 8];
             e.mask = rest;
+            e.first_mask = rest;
+            e.row = -1;
+            pushed_now[m].push_back(e);
             residue_list[m].push_back(e);
             for (o = 0; o < OMS; o++)
               if (rest[o])
@@ -671,10 +772,6 @@ module msd_ref
           fail($sformatf("MM %0d holds %0d residue entries, more than table and insert queue", m,
                          residue_count[m]));
         residue_log[m][slot(cycle - 1)] = residue_count[m];
-        if (residue_count[m] != 0)
-          residue_empty_since[m] = -1;
-        else if (residue_empty_since[m] < 0)
-          residue_empty_since[m] = cycle;
 
         // occupancy O(n-1)
         fresh_occupancy = occupancy[m] + int'(mm_valid[2*m] === 1'b1) + int'(mm_valid[2*m+1] === 1'b1)
@@ -685,6 +782,64 @@ module msd_ref
           fail($sformatf("MM %0d occupancy below zero: the bench returned a cell it did not hold", m));
         occupancy[m] = fresh_occupancy;
         occupancy_log[m][slot(cycle - 1)] = occupancy[m];
+      end
+
+      // residue ring at edge n-2 from the state after edge n-3: write turn, mask clear of the read turn, head
+      // step over an empty entry, then the pushes of that edge
+      for (m = 0; m < MMS; m++) begin
+        int span;
+        bit pop;
+        bit advance;
+        logic [7:0] pending_now;
+        span = (ring_tail[m] - ring_head[m] + 2 * RES_ENTRIES) % (2 * RES_ENTRIES);
+        pop = engine_turn(m, cycle - 3) && insert_queue[m].size() != 0 && span < RES_ENTRIES;
+        advance = span != 0 && ring_mask[m][ring_head[m] % RES_ENTRIES] == 0;
+        if (pop) begin
+          residue_entry e;
+          e = insert_queue[m].pop_front();
+          e.row = ring_tail[m] % RES_ENTRIES;
+          ring_mask[m][e.row] = e.first_mask;
+          ring_tail[m] = (ring_tail[m] + 1) % (2 * RES_ENTRIES);
+        end
+        if (cleared_now[m] != null) begin
+          if (cleared_now[m].row < 0)
+            fail($sformatf("MM %0d released link %0d ptr %h before its entry left the insert queue", m,
+                           cleared_now[m].src, cleared_now[m].ptr));
+          else
+            ring_mask[m][cleared_now[m].row][cleared_om[m]] = 1'b0;
+          cleared_now[m] = null;
+        end
+        if (advance)
+          ring_head[m] = (ring_head[m] + 1) % (2 * RES_ENTRIES);
+        foreach (pushed_last[m][k])
+          insert_queue[m].push_back(pushed_last[m][k]);
+        pushed_last[m] = pushed_now[m];
+        pushed_now[m].delete();
+        pending_now = 0;
+        for (int e = 0; e < RES_ENTRIES; e++)
+          pending_now |= ring_mask[m][e];
+        span_log[m][slot(cycle - 2)] = (ring_tail[m] - ring_head[m] + 2 * RES_ENTRIES) % (2 * RES_ENTRIES);
+        queued_log[m][slot(cycle - 2)] = insert_queue[m].size();
+        pending_log[m][slot(cycle - 2)] = pending_now;
+      end
+
+      // tokens: min(NL, 2|K|) of them from the flags of the counters at E-4, each raising its im_ready at E-1, while
+      // no queue command withholds a lane
+      if (ready_state == 2 && cycle > ready_state_since + 8 && release_edges > 8 && capacity_exact &&
+          !command_open && cycle > hold_free_cycle + 12) begin
+        int counted;
+        int expect_ready;
+        counted = 0;
+        for (m = 0; m < MMS; m++)
+          if (occupancy_log[m][slot(cycle - 4)] + SPACE_RESERVE <= capacity_limit[m] &&
+              queued_log[m][slot(cycle - 4)] <= RES_QUEUE_LIMIT &&
+              span_log[m][slot(cycle - 4)] + queued_log[m][slot(cycle - 4)] <= RES_SPAN_LIMIT)
+            counted++;
+        expect_ready = 2 * counted < LINKS ? 2 * counted : LINKS;
+        tokens_checked++;
+        if ($countones(im_ready) != expect_ready)
+          fail($sformatf("im_ready %h: %0d links ready, %0d MMs counted at E-4 give %0d tokens", im_ready,
+                         $countones(im_ready), counted, expect_ready));
       end
 
       // release liveness: a waiting copy near the head of the table with credit to spare
@@ -760,6 +915,7 @@ module msd_ref
       // configuration settles when the transfer is no longer pending
       if (config_pending && cycle > config_write_cycle + 20000) begin
         config_pending = 0;
+        capacity_exact = 1;
         for (int k = 0; k < MMS; k++)
           capacity_limit[k] = apb_capacity[k];
       end
@@ -782,6 +938,11 @@ module msd_ref
       end
       for (int i = 0; i < 64; i++)
         credit_log[i][slot(cycle - 2)] = credit[i];
+      for (int k = 0; k < MMS; k++) begin
+        span_log[k][slot(cycle - 2)] = 0;
+        queued_log[k][slot(cycle - 2)] = 0;
+        pending_log[k][slot(cycle - 2)] = 0;
+      end
       if (reset_edges == 0 && release_edges <= 4) begin
         om_history[2] = om_history[1];
         om_history[1] = om_history[0];
@@ -827,11 +988,15 @@ module msd_ref
           if (apb_command.done < 0) begin
             apb_command.aborted = 1;
             apb_command.done = cycle + 60;
+            hold_free_cycle = cycle + 60;
           end
         end
         apb_command = null;
+        command_open = 0;
         apb_access_open = 0;
         last_command = null;
+        if (config_pending)
+          capacity_exact = 0;
         config_pending = 0;
       end
       if (apb_reset_edges >= 4 && apb_pready !== 1'b0)
@@ -855,6 +1020,7 @@ module msd_ref
           apb_command.start = cycle;
           apb_command.done = -1;
           commands.push_back(apb_command);
+          command_open = 1;
         end
       end
       if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1 && apb_access_open) begin
@@ -896,6 +1062,7 @@ module msd_ref
             apb_capacity[m] = apb_pwdata[9:0];
             if (int'(apb_pwdata[9:0]) > capacity_limit[m])
               capacity_limit[m] = int'(apb_pwdata[9:0]);
+            capacity_exact = 0;
             config_pending = 1;
             config_write_time = $realtime;
             config_write_cycle = cycle;
@@ -909,6 +1076,9 @@ module msd_ref
               last_command = apb_command;
             end
             apb_command = null;
+            command_open = 0;
+            if (hold_free_cycle < cycle)
+              hold_free_cycle = cycle;
           end else if (apb_paddr == 12'h320 && apb_pslverr === 1'b0) begin
             for (int b = 0; b < 32; b++)
               if (apb_pwdata[b]) begin
@@ -934,6 +1104,7 @@ module msd_ref
               end
               if (rdata[1] === 1'b0 && config_pending && apb_access_start_time > config_write_time) begin
                 config_pending = 0;
+                capacity_exact = 1;
                 for (int m = 0; m < MMS; m++)
                   capacity_limit[m] = apb_capacity[m];
               end
@@ -974,8 +1145,6 @@ module msd_ref
               r.kind = READ_ERROR;
             end
             r.finish = cycle;
-            r.empty = r.kind == READ_RESIDUE && residue_empty_since[r.index] >= 0 &&
-                      residue_empty_since[r.index] <= apb_access_start - 150;
             reads.push_back(r);
           end
         end

@@ -206,11 +206,13 @@ module msd_tb;
   int probe_seen_e0;
   int probe_early;
 
-  // placement watch for the one-MM case (fanout {6} from the watched links)
+  // placement watch for the one-MM case: a watched link's descriptors with its watched fanout must land on an MM of
+  // its cover mask
   logic [15:0] watch_links;
   int watch_total;
   int watch_outside;
-  logic [7:0] watch_allowed;
+  logic [7:0] watch_fanout [LINKS];
+  logic [7:0] watch_allowed [LINKS];
 
   function automatic logic [7:0] make_fanout(int l);
     logic [7:0] fanout;
@@ -336,9 +338,9 @@ module msd_tb;
             else if (probe_seen_e0 < 0)
               probe_seen_e0 = e0;
           end
-          if (watch_links[src] && fanout == 8'h40) begin
+          if (watch_links[src] && fanout == watch_fanout[src]) begin
             watch_total++;
-            if (!watch_allowed[m]) begin
+            if (!watch_allowed[src][m]) begin
               watch_outside++;
               if (watch_outside <= 5)
                 $display("link %0d descriptor accepted at edge %0d placed at MM %0d", src, e0, m);
@@ -873,24 +875,30 @@ module msd_tb;
   endtask
 
   // every lane picks MM 3 first (level 0 against 12 and more). Links 0 and 9 carry fanout {6}, which only MMs 3 and
-  // 4 cover, while the other losers prefer MM 5 (level 12 against 14). A loser must take a free slot inside its
-  // cover mask before any other.
+  // 4 cover, and link 6 carries fanout {1}, which only MMs 3 and 6 cover, while the other losers prefer MM 5 (level
+  // 12 against 14). A loser must take a free slot inside its own cover mask before any other.
   task automatic test_one_mm();
     environment_prompt();
     apb_write(12'h010, 32'd3);
     wait_configuration();
 
-    for (int m = 0; m < MMS; m++)
+    for (int m = 0; m < MMS; m++) begin
       if (m != 3 && m != 4)
         om_hold[8*m+6] = 20;
+      if (m != 3 && m != 6)
+        om_hold[8*m+1] = 20;
+    end
     for (int l = 0; l < LINKS; l++)
-      link_setup(l, 100, 0, 2, 8'h40, 8'h40, 1, 1, 0);
+      link_setup(l, 100, 0, 2, l % 2 ? 8'h02 : 8'h40, l % 2 ? 8'h02 : 8'h40, 1, 1, 0);
     for (int i = 0; i < 300; i++) begin
       bit done;
       done = 1;
-      for (int m = 0; m < MMS; m++)
+      for (int m = 0; m < MMS; m++) begin
         if (m != 3 && m != 4 && copies_sent[8*m+6] < 20)
           done = 0;
+        if (m != 3 && m != 6 && copies_sent[8*m+1] < 20)
+          done = 0;
+      end
       if (done)
         break;
       step();
@@ -901,24 +909,30 @@ module msd_tb;
       mm_delay_max[m] = 0;
     end
     for (int l = 0; l < LINKS; l++)
-      link_setup(l, 100, 8, 8, 8'h00, 8'hAF, 1, 1, 0);
+      link_setup(l, 100, 8, 8, 8'h00, 8'hAD, 1, 1, 0);
     run_cycles(120);
 
-    watch_links = 16'h0201;
-    watch_allowed = 8'h18;
+    watch_links = 16'h0241;
+    watch_fanout[0] = 8'h40;
+    watch_fanout[9] = 8'h40;
+    watch_fanout[6] = 8'h02;
+    watch_allowed[0] = 8'h18;
+    watch_allowed[9] = 8'h18;
+    watch_allowed[6] = 8'h48;
     watch_total = 0;
     watch_outside = 0;
     link_setup(0, 50, 20, 2, 8'h40, 8'h40, 1, 1, 0);
     link_setup(9, 50, 20, 2, 8'h40, 8'h40, 1, 1, 0);
+    link_setup(6, 50, 20, 2, 8'h02, 8'h02, 1, 1, 0);
     run_cycles(1500);
     watch_links = 0;
-    $display("one MM: %0d descriptors with fanout {6}, %0d placed outside MMs 3 and 4; dispatches per MM %0d %0d %0d %0d %0d %0d %0d %0d",
+    $display("one MM: %0d watched descriptors, %0d placed outside their cover; dispatches per MM %0d %0d %0d %0d %0d %0d %0d %0d",
              watch_total, watch_outside, dispatched_to[0], dispatched_to[1], dispatched_to[2], dispatched_to[3],
              dispatched_to[4], dispatched_to[5], dispatched_to[6], dispatched_to[7]);
-    if (watch_total < 300)
-      tb_fail("one MM: too few descriptors with fanout {6}");
+    if (watch_total < 450)
+      tb_fail("one MM: too few watched descriptors");
     if (watch_outside != 0)
-      tb_fail($sformatf("one MM: %0d descriptors with fanout {6} went to an MM outside their cover mask", watch_outside));
+      tb_fail($sformatf("one MM: %0d watched descriptors went to an MM outside their cover mask", watch_outside));
     drain(20000);
     apb_write(12'h010, 32'(LEVEL_SHIFT_DEFAULT));
     wait_configuration();
@@ -944,6 +958,65 @@ module msd_tb;
       tb_fail($sformatf("residue: peak %0d entries, the table never filled", peak));
     read_counters(0);
     drain(20000);
+  endtask
+
+  // one OM at a time, and last OMs 1, 4 and 6 together, hold every credit of every MM: the rings fill, then the
+  // OMs give credits back to exactly RELEASE_MIN - 1 (no release may follow) and then to RELEASE_MIN (releases one
+  // at a time, round robin over the OMs); the counters are read at each quiet point
+  task automatic test_release();
+    logic [31:0] value;
+    for (int round = 0; round <= OMS; round++) begin
+      int stop_cycle;
+      logic [7:0] held;
+      held = round < OMS ? 8'(1 << round) : 8'h52;
+      environment_prompt();
+      for (int m = 0; m < MMS; m++)
+        for (int o = 0; o < OMS; o++)
+          if (held[o])
+            om_hold[8*m+o] = 1000;
+      for (int l = 0; l < LINKS; l++)
+        if (round < OMS)
+          link_setup(l, l < 6 + 2 * (round % 4) ? 100 : 0, 12 * round, 12, held, 8'hFF, 1, 2, 0);
+        else
+          link_setup(l, l < 8 ? 100 : 0, 112, 12, 8'h00, held, 1, 3, 0);
+      stop_cycle = -1;
+      run_cycles(50);
+      for (int i = 0; i < 3000; i++) begin
+        step();
+        if (cycle_count - last_accept_cycle >= 100) begin
+          stop_cycle = cycle_count;
+          break;
+        end
+      end
+      if (stop_cycle < 0)
+        tb_fail($sformatf("release: OMs %b hold their credits, yet the links never stopped", held));
+      links_off();
+      for (int m = 0; m < MMS; m++)
+        apb_read(12'h300 + 12'(4 * m), value);
+      $display("release: OMs %b hold their credits, the links stopped at cycle %0d", held, stop_cycle);
+
+      for (int m = 0; m < MMS; m++)
+        for (int o = 0; o < OMS; o++)
+          if (held[o])
+            om_hold[8*m+o] = CREDIT_POOL - RELEASE_MIN + 1;
+      run_cycles(300);
+      for (int m = 0; m < MMS; m++) begin
+        for (int o = 0; o < OMS; o++)
+          if (held[o])
+            apb_read(12'h200 + 12'(4 * (8 * m + o)), value);
+        apb_read(12'h300 + 12'(4 * m), value);
+      end
+
+      // the last round gives every credit back at once, so the release turns rotate over three OMs
+      if (round < OMS) begin
+        for (int m = 0; m < MMS; m++)
+          om_hold[8*m+round] = CREDIT_POOL - RELEASE_MIN;
+        for (int k = 0; k < 8; k++)
+          apb_read(12'h300 + 12'(4 * ((k + round) % MMS)), value);
+      end
+      drain(20000);
+    end
+    read_counters(1);
   endtask
 
   int release_cycle;
@@ -997,6 +1070,26 @@ module msd_tb;
       run_cycles(600);
       if (occupancy_peak[6] < 50 - SPACE_RESERVE - 2)
         tb_fail($sformatf("core reset: MM 6 reached only %0d cells, its capacity was not exercised", occupancy_peak[6]));
+    end
+
+    // core reset while the core serves a queue command (it waits for link 8 to empty), at three offsets from the
+    // setup phase, with a counter read in the first cycles after the reset
+    for (int round = 0; round < 3; round++) begin
+      fork
+        queue_command(4, 2 * link_class_base[8], 1'b1);
+        begin
+          wait (apb_psel === 1'b1 && apb_paddr == 12'h040);
+          #(15.0 + 3.0 * round);
+          core_reset_pulse(6);
+        end
+      join
+      apb_read(12'h104, value);
+      for (int i = 0; i < 4000 && last_accept_cycle <= release_cycle; i++)
+        step();
+      if (last_accept_cycle <= release_cycle)
+        tb_fail("no descriptor accepted after the core reset during a queue command");
+      apb_read(12'h104, value);
+      run_cycles(200);
     end
     drain(20000);
     read_counters(0);
@@ -1133,6 +1226,18 @@ module msd_tb;
     apb_write(12'h320, 32'hFFFF_FFFF);
     run_cycles(50);
     apb_read(12'h320, value);
+
+    // a clear of the queue that a half-loaded link is sending on, so the link register empties and fills again
+    // while the command waits: the lane clears once, and the next descriptors continue the new chain
+    for (int round = 0; round < 2; round++) begin
+      for (int l = 0; l < LINKS; l++)
+        link_setup(l, 50, 60 + l, 1, 8'h00, 8'hFF, 1, 2, 0);
+      run_cycles(40);
+      for (int l = 0; l < LINKS; l++) begin
+        queue_command(l / 2, 2 * (60 + l) + (l & 1), 1'b1);
+        run_cycles(draw(8, 24));
+      end
+    end
     drain(20000);
     read_counters(0);
   endtask
@@ -1175,9 +1280,12 @@ module msd_tb;
     probe_credit_edge = -1;
     probe_seen_e0 = -1;
     watch_links = 0;
-    watch_allowed = 0;
     watch_total = 0;
     watch_outside = 0;
+    for (int l = 0; l < LINKS; l++) begin
+      watch_fanout[l] = 0;
+      watch_allowed[l] = 0;
+    end
     for (int l = 0; l < LINKS; l++) begin
       link_on[l] = 0;
       link_percent[l] = 0;
@@ -1258,6 +1366,7 @@ module msd_tb;
       "full_mm": test_full_mm();
       "one_mm": test_one_mm();
       "residue": test_residue();
+      "release": test_release();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "wrap": test_wrap();
@@ -1272,8 +1381,9 @@ module msd_tb;
     $display("FIGURE credit_latency %0d", credit_latency);
     if (test_name == "workload")
       $display("FIGURE descriptors_per_cycle %0.3f", descriptors_per_cycle);
-    $display("accepted %0d descriptors in %0d cycles, %0d core APB reads checked, %0d clears seen in traffic",
-             model.accepted, cycle_count, model.reads_checked, model.clears_in_traffic);
+    $display("accepted %0d descriptors in %0d cycles, %0d core APB reads, %0d releases and %0d token counts checked, %0d clears seen in traffic",
+             model.accepted, cycle_count, model.reads_checked, model.releases_checked, model.tokens_checked,
+             model.clears_in_traffic);
     $display("%0d model errors, %0d bench errors", model.errors, tb_errors);
     if (model.errors == 0 && tb_errors == 0)
       $display("BENCH PASS");
