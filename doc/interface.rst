@@ -174,7 +174,8 @@ Rules that the map alone does not give:
 * A write to LEVEL_SHIFT or CAPACITY completes at once, sets STATUS[1], and is sent to the core with the whole
   configuration afterwards. The core uses a value from the cycle after it loads the transfer.
 * A QUEUE_CMD write ends when the lane has read the word (and cleared it for a clear), and the old word is then in
-  QUEUE_DATA. Reading QUEUE_CMD returns 0 and does not reach the core. The queue word layout is valid [63], head
+  QUEUE_DATA. The word is registered in its IM and once more in the slave, so the core answers three clk cycles after
+  the bank returns it. Reading QUEUE_CMD returns 0 and does not reach the core. The queue word layout is valid [63], head
   [62:43], tail [42:23], seq [22:8] (the next sequence number) and fanout [7:0].
 * A counter read (OCCUPANCY, CREDIT, RESIDUE) returns the counter's value of the cycle after the core takes the
   access. The value is registered in its MM and once more in the slave, so the core answers three clk cycles later

@@ -323,6 +323,12 @@ behind it, so it takes no ring row and no turn. ``queued``, ``rspace`` and the R
 Each placeholder has a real entry directly behind it and leaves with it, so the bound of the residue space section also
 holds for the 16 slots.
 
+The 16-entry select of the queue head and the macro's setup time do not fit in one cycle. The engine therefore
+registers the two entries at its read pointer in the cycle before its turn, with a push of that cycle applied, and
+writes the macro from these registers, passing a placeholder there. The read pointer moves only on a turn, so the
+registers equal the head entries throughout the turn, every turn writes what a select in the turn would give, and
+the drain rate that ``rspace`` counts on is kept.
+
 A silent output module
 ----------------------
 
@@ -404,8 +410,13 @@ Counter reads (OCCUPANCY, CREDIT, RESIDUE) are pipelined in the core. When the c
 read select, each MM registers its own value next to its counters at the next edge, and the csr registers the OR of the
 eight values at the edge after. The answer is therefore loaded three clk cycles later than that of an ERROR read, and
 it holds the counter's value of the cycle after the request was taken. Unpipelined, this select ran 615 um and missed
-the 952 ps bound of the crossing by 24.7 ps in the trial placement (runs/trial-placement.rst). The word that a queue
-command returns is likewise registered in the csr before it is held for pclk.
+the 952 ps bound of the crossing by 24.7 ps in the trial placement (runs/trial-placement.rst).
+
+The word that a queue command returns is pipelined the same way. Each IM registers the word of the lane that the csr
+requests, next to its banks, and the csr registers the OR of the eight words at the next edge. The request still drops
+one edge after the lane's done reaches the csr, and the answer is loaded one edge after that, three clk edges after the
+bank registers the word. Unpipelined, the 16-to-1 select ran 393 um and missed by 27.3 ps in a trial global route
+(runs/trial-global-route.rst).
 
 The APB slave takes an access on ``apb_psel`` whenever it holds none, so an access whose setup phase fell inside an
 APB reset is taken in its access phase once the reset ends. All crossing paths are bounded to 952 ps without a hold

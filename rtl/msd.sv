@@ -76,6 +76,7 @@ module msd
   logic [LINKS-1:0]              err_class;
   logic [LINKS-1:0]              err_fanout;
   logic [NL*WORD_W-1:0]          qs_word;
+  logic [IMS*WORD_W-1:0]         queue_words;
   logic [NL-1:0]                 qs_done;
   logic [NL-1:0]                 qa_req;
   logic [NL-1:0]                 qa_hold;
@@ -106,7 +107,7 @@ module msd
     .mm_read        (mm_read),
     .err_class      (err_class),
     .err_fanout     (err_fanout),
-    .qs_word        (qs_word),
+    .queue_words    (queue_words),
     .qs_done        (qs_done),
     .qa_req         (qa_req),
     .qa_hold        (qa_hold),
@@ -300,6 +301,23 @@ module msd
 
     // a queue update always matches its link's parity, so the bank names the link
     assign err_fanout[2*im +: 2] = mismatch;
+
+    // queue answer, registered next to the banks so that the csr only ORs the IMs
+    logic [WORD_W-1:0] answer_next;
+    logic [WORD_W-1:0] answer;
+
+    always_comb begin
+      answer_next = '0;
+      for (int j = 0; j < LANES; j++) begin
+        answer_next = answer_next | (qs_word[WORD_W*(FIRST+j) +: WORD_W] & {WORD_W{qa_req[FIRST+j]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      answer <= answer_next;
+    end
+
+    assign queue_words[WORD_W*im +: WORD_W] = answer;
   end
 
   // MM side

@@ -22,7 +22,7 @@ module msd_csr
   input  logic [MMS*32-1:0]            mm_read,
   input  logic [LINKS-1:0]             err_class,
   input  logic [LINKS-1:0]             err_fanout,
-  input  logic [IMS*LANES*WORD_W-1:0]  qs_word,
+  input  logic [IMS*WORD_W-1:0]        queue_words,
   input  logic [IMS*LANES-1:0]         qs_done,
   output logic [IMS*LANES-1:0]         qa_req,
   output logic [IMS*LANES-1:0]         qa_hold,
@@ -307,8 +307,8 @@ module msd_csr
   logic                  queue_command;
   logic                  error_clear;
   logic [LANE_W-1:0]     command_lane;
-  logic [LANE_W-1:0]     queue_lane;
-  logic                  queue_done;
+  logic [1:0]            queue_stage;
+  logic [WORD_W-1:0]     queue_read;
   logic [WORD_W-1:0]     queue_word;
   logic [31:0]           read_data;
   logic [31:0]           read_value;
@@ -354,17 +354,26 @@ module msd_csr
     assign command_lane = xfer_data[2:0];
   end
 
-  // the banks' answers cross the die, so they are registered before use
+  // queue answers: each IM registers the word of its requested lane, then the ORed words are registered here
+  // The request still drops one edge after the lane's done, so the lane's hold is unchanged, and the answer
+  // waits one edge more for the word.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_done <= 1'b0;
+      queue_stage <= '0;
     end else begin
-      queue_done <= |(qs_done & qa_req);
+      queue_stage <= {queue_stage[0], |(qs_done & qa_req)};
+    end
+  end
+
+  always_comb begin
+    queue_read = '0;
+    for (int im = 0; im < IMS; im++) begin
+      queue_read = queue_read | queue_words[WORD_W*im +: WORD_W];
     end
   end
 
   always_ff @(posedge clk) begin
-    queue_word <= qs_word[WORD_W*queue_lane +: WORD_W];
+    queue_word <= queue_read;
   end
 
   // counter reads: the MMs register their own value, then the ORed values are registered here
@@ -445,9 +454,12 @@ module msd_csr
       end
 
       // the answer goes out only if the request that started it is still up
-      if (busy & (queue_done | read_stage[2])) begin
-        busy <= 1'b0;
+      if (busy & queue_stage[0]) begin
         qa_req <= '0;
+      end
+
+      if (busy & (queue_stage[1] | read_stage[2])) begin
+        busy <= 1'b0;
         response_ok <= 1'b1;
         acknowledge <= request_sync & !pending & !rise;
       end
@@ -462,11 +474,9 @@ module msd_csr
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_lane <= '0;
       qa_op <= OP_READ;
       qa_class <= '0;
     end else if (serve & !xfer_config & queue_command) begin
-      queue_lane <= command_lane;
       qa_op <= xfer_data[16] ? OP_CLEAR : OP_READ;
       qa_class <= xfer_data[10:3];
     end
@@ -479,7 +489,7 @@ module msd_csr
     if (busy & read_stage[2]) begin
       response_data <= {32'b0, read_value};
     end
-    if (busy & queue_done) begin
+    if (busy & queue_stage[1]) begin
       response_data <= queue_word;
     end
   end

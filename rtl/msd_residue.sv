@@ -60,6 +60,14 @@ module msd_residue
   logic [ENTRY_W-1:0]  first_entry;
   logic [ENTRY_W-1:0]  second_entry;
   logic [ENTRY_W-1:0]  pop_entry;
+  logic [QUEUE_W-1:0]  next_read;
+  logic                head_load;
+  logic                next_load;
+  logic [ENTRY_W-1:0]  head_next;
+  logic [ENTRY_W-1:0]  second_next;
+  logic                head_clk;
+  logic [ENTRY_W-1:0]  head_entry;
+  logic [ENTRY_W-1:0]  second_head;
   logic [QUEUE_W:0]    slots;
   logic [QUEUE_W:0]    slots_base;
   logic [QUEUE_W:0]    slots_free;
@@ -134,10 +142,31 @@ module msd_residue
     assign queue_entry[e] = entry;
   end
 
+  // head entries, registered in the cycle before the write turn
+  // The 16-entry select and the macro's setup do not fit in one cycle. The registers load what the two entries at
+  // the read pointer will hold, a push of that cycle included, and the pointer moves only on a turn.
+  assign next_read = queue_read + QUEUE_W'(1);
+  assign head_load = entry_load[queue_read];
+  assign next_load = entry_load[next_read];
+  assign head_next = head_load ? ((queue_write == queue_read) ? first_entry : second_entry) : queue_entry[queue_read];
+  assign second_next = next_load ? ((queue_write == next_read) ? first_entry : second_entry) : queue_entry[next_read];
+
+  msd_icg u_head_icg (
+    .clk         (clk),
+    .enable      (~turn),
+    .test_enable (test_mode),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_entry <= head_next;
+    second_head <= second_next;
+  end
+
   // insert queue pop on the write turn, past a bubble at the head
-  assign head_bubble = queue_entry[queue_read][RES_DATA_W +: OMS] == '0;
+  assign head_bubble = head_entry[RES_DATA_W +: OMS] == '0;
   assign pop = turn & (queued != '0) & (span < (ADDR_W + 1)'(RES_ENTRIES));
-  assign pop_entry = head_bubble ? queue_entry[queue_read + QUEUE_W'(1)] : queue_entry[queue_read];
+  assign pop_entry = head_bubble ? second_head : head_entry;
   assign pop_slots = pop ? (head_bubble ? 2'd2 : 2'd1) : 2'd0;
 
   // pointer and count updates, sums formed ahead of the late push select
@@ -322,6 +351,9 @@ module msd_residue
         else $error("residue ring overfilled");
       assert (!release_now || found)
         else $error("residue release found no entry");
+      assert (!pop || pop_entry === (queue_entry[queue_read][RES_DATA_W +: OMS] == '0 ? queue_entry[next_read]
+                                                                                    : queue_entry[queue_read]))
+        else $error("residue head register differs from the queue");
     end
   end
 
