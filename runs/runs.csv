@@ -20,3 +20,9 @@ trial-clock-tree,a26c3c9,2,clock tree,1.3,0.0,5.0,,,22939,154411,make cts,func; 
 trial-global-route,a26c3c9,2,global route,-4.9,-4.9,-0.1,2748,,23818,163866,make grt,first run; M2 0.50 M3 0.35 above 0.15; hold margin 10 ps
 trial-global-route,a26c3c9,2,global route,-7.9,-7.9,7.0,64,,23439,159655,make grt,queue banks level with their registers
 trial-global-route,a26c3c9,2,global route,-10.9,-10.9,7.2,131,,23223,157403,make grt,func; overflow in tracks after repair; detailed routing refused
+grt-56-a747d5e,a747d5e,2,clock tree,2.1,0.0,5.1,,,23038,155171,make grt,core 481.68 x 95.04; hold at FF
+grt-56-a747d5e,a747d5e,2,global route,5.3,0.0,6.4,9,,23276,157581,make grt,core 481.68 x 95.04; hold at FF
+grt-56-blockage,a747d5e+,2,global route,-0.0,-0.0,7.3,31,,24290,163945,make grt,soft blockage west of residue macros and RTL of 0bb7970 together; blockage not kept
+grt-56-0bb7970,0bb7970,2,detailed placement,14.7,0.0,9.0,,,22160,148807,make grt,core 481.68 x 95.04
+grt-56-0bb7970,0bb7970,2,clock tree,23.8,0.0,4.3,,,23998,162618,make grt,hold at FF
+grt-56-0bb7970,0bb7970,2,global route,-4.9,-7.0,7.4,53,,24254,165511,make grt,hold at FF

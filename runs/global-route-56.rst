@@ -1,0 +1,35 @@
+Global route on the 56% core
+============================
+
+The core was resized to 481.68 x 95.04 um (56.1% at the floorplan, commit a747d5e) and the design taken through
+``make grt`` three times: on a747d5e, with a soft blockage west of the residue macros, and on 0bb7970, which
+registers the residue write data a cycle ahead and the queue answer per IM. Timing is at SS with global-route
+parasitics, hold at FF, both with the constraints read again after the tree.
+
+==============================  ==========  ===========  ==========  ===========  ==========  =========
+Run                             WNS (ps)    TNS (ps)     hold FF     overflow     cells       hold
+                                                         (ps)        (tracks)                 buffers
+==============================  ==========  ===========  ==========  ===========  ==========  =========
+trial, 453.6 x 90.72 um core    -10.9       -10.9        +7.2        131          157,403     13,197
+a747d5e                         +5.3        0            +6.4        9            157,581     12,973
+a747d5e, blockage, new RTL      -0.0        -0.0         +7.3        31           163,945     13,855
+0bb7970                         -4.9        -7.0         +7.4        53           165,511     14,981
+==============================  ==========  ===========  ==========  ===========  ==========  =========
+
+The larger core took the overflow from 131 tracks to 9. What remains sits at the west edges of the residue
+macros, whose pins face west, where their own wires meet the south pins of the MM ports (tightest beside the macro
+of slice 5 on a747d5e, x = 329 um, y = 0 to 2 um and at the macro's top corner). A soft blockage of 4 um there was
+tried together with the RTL of 0bb7970; the hot spot moved to the macro of slice 1 and the overflow rose to 31, so
+the blockage was not kept. On 0bb7970 alone the overflow is 53 tracks, mostly beside the macro of slice 3 (x =
+200 to 215 um), on M2 (56), M6 (23) and M4 (17). Runs with small differences upstream move the figure by tens of
+tracks, so the residue macro corners are the limit, not a single net group.
+
+The port registers stay within the 30 ps port-skew rule at both corners after global route (0bb7970: -15.5 to
++20.7 ps at SS, -12.0 to +19.1 ps at FF). The cell count grows from 148,807 after placement to 165,511 after global
+route, of which 14,981 are hold buffers.
+
+Detailed routing was not started, since the global route still overflows.
+
+Next: turn the residue macros so their pins face the middle band, or move the MM ports' south pins clear of the
+macros' pin edges, and judge it at global route; the 0bb7970 path at -4.9 ps is to be read from
+``reports/grt.paths.rpt`` of the next run.
