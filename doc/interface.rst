@@ -140,8 +140,8 @@ Credits
 ``mm_credit`` and ``om_credit`` are pulses, each counted once per cycle in which it is high. They are sampled at E0 and
 counted at E1. The environment returns no more ``mm_credit`` pulses for MM ``m`` than cells dispatched to it, and no
 more ``om_credit`` pulses for ``(m, o)`` than copies sent to OM ``o`` from MM ``m`` plus the initial pool of 32.
-Credits count only for cells dispatched since the last core reset. Both inputs are ANDed with the core's ready flag
-ahead of their input registers, so a pulse sampled while the core is not ready (in reset, or clearing its banks and
+Credits count only for cells dispatched since the last core reset. A pulse counts only if the core's ready flag was
+set at the edge that sampled it, so a pulse sampled while the core is not ready (in reset, or clearing its banks and
 loading its configuration after a reset) is dropped. No cell is then in the switch, so no credit can be owed.
 
 Register map

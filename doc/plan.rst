@@ -350,8 +350,8 @@ it is a scan flop, so in test its value is loaded through the chain like any oth
 
 A core reset is a reset of the whole switch. The IMs, MMs and the OM credit logic are reset with it, so the counters'
 reset values (empty MMs, full credit pools) are true, and no credit for a cell dispatched before the reset arrives
-afterwards. ``mm_credit`` and ``om_credit`` are ANDed with ``core_ready`` ahead of their input registers, so a pulse
-counts only if the core is ready in the cycle in which it is sampled. A stray return during the bank clear is dropped,
+afterwards. The input registers of ``mm_credit`` and ``om_credit`` sample the ports directly, and a registered copy of
+``core_ready`` gates their use, so a pulse counts only if the core was ready at the edge that sampled it. A stray return during the bank clear is dropped,
 and none can be owed then, since no cell has been dispatched since the reset.
 
 =========================  ==============================================================================================

@@ -337,12 +337,6 @@ module msd
   logic [MMS*RES_DATA_W-1:0]   res_read_data;
   logic [MMS-1:0]              res_turn;
 
-  // credits count only once the core is ready, so a stray return during the sweep is dropped
-  logic [15:0]                 mm_credit_live;
-  logic [63:0]                 om_credit_live;
-
-  assign mm_credit_live = mm_credit & {16{core_ready}};
-  assign om_credit_live = om_credit & {64{core_ready}};
 
   for (genvar mm = 0; mm < MMS; mm++) begin : g_mm
     msd_mm_port #(
@@ -376,8 +370,9 @@ module msd
     ) u_counters (
       .clk               (clk),
       .rst_n             (core_rst_n),
-      .mm_credit         (mm_credit_live[2*mm +: 2]),
-      .om_credit         (om_credit_live[OMS*mm +: OMS]),
+      .core_ready        (core_ready),
+      .mm_credit         (mm_credit[2*mm +: 2]),
+      .om_credit         (om_credit[OMS*mm +: OMS]),
       .sel_valid         (sel_valid[2*mm +: 2]),
       .sel_fanout        (sel_fanout[2*OMS*mm +: 2*OMS]),
       .rel_take          (rel_take[OMS*mm +: OMS]),

@@ -5,6 +5,7 @@ module msd_mm_counters
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    core_ready,
   input  logic [1:0]              mm_credit,
   input  logic [OMS-1:0]          om_credit,
   input  logic [1:0]              sel_valid,
@@ -29,6 +30,9 @@ module msd_mm_counters
   logic [OCC_W-1:0]    occupancy;
   logic [1:0]          mm_credit_reg;
   logic [OMS-1:0]      om_credit_reg;
+  logic                ready_reg;
+  logic [1:0]          mm_returned;
+  logic [OMS-1:0]      om_returned;
   logic [CREDIT_W-1:0] credit_count [OMS];
   logic [OMS-1:0]      fanout0;
   logic [OMS-1:0]      fanout1;
@@ -47,11 +51,18 @@ module msd_mm_counters
     if (!rst_n) begin
       mm_credit_reg <= '0;
       om_credit_reg <= '0;
+      ready_reg <= 1'b0;
     end else begin
       mm_credit_reg <= mm_credit;
       om_credit_reg <= om_credit;
+      ready_reg <= core_ready;
     end
   end
+
+  // A return counts only if the core was ready at the edge that sampled it, so a stray return during the bank
+  // clear is dropped. The gate sits behind the input registers to keep it off the ports' paths.
+  assign mm_returned = mm_credit_reg & {2{ready_reg}};
+  assign om_returned = om_credit_reg & {OMS{ready_reg}};
 
   // copy decision, port 0 first
   assign fanout0 = sel_fanout[0 +: OMS] & {OMS{sel_valid[0]}};
@@ -70,13 +81,13 @@ module msd_mm_counters
   assign copy = {copy1, copy0};
 
   // counter update
-  assign occupancy_base = occupancy - OCC_W'(mm_credit_reg[0]) - OCC_W'(mm_credit_reg[1]);
+  assign occupancy_base = occupancy - OCC_W'(mm_returned[0]) - OCC_W'(mm_returned[1]);
 
   // The three possible credit values are formed from registers, and the fanout bits pick one, so the
   // late bus data passes two gates here. One fanout bit costs credit_one whichever port carries it.
   always_comb begin
     for (int o = 0; o < OMS; o++) begin
-      credit_none[o] = credit_count[o] + CREDIT_W'(om_credit_reg[o]) - CREDIT_W'(rel_take[o]);
+      credit_none[o] = credit_count[o] + CREDIT_W'(om_returned[o]) - CREDIT_W'(rel_take[o]);
       credit_single[o] = credit_none[o] - CREDIT_W'(credit_one[o]);
       credit_double[o] = credit_single[o] - CREDIT_W'(credit_two[o]);
     end
@@ -138,10 +149,10 @@ module msd_mm_counters
   // counter range checks
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (int'(occupancy) + int'(sel_valid[0]) + int'(sel_valid[1]) >= int'(mm_credit_reg[0]) + int'(mm_credit_reg[1]))
+      assert (int'(occupancy) + int'(sel_valid[0]) + int'(sel_valid[1]) >= int'(mm_returned[0]) + int'(mm_returned[1]))
         else $error("occupancy counter below zero");
       for (int o = 0; o < OMS; o++) begin
-        assert (int'(credit_count[o]) + int'(om_credit_reg[o]) >= int'(copy0[o]) + int'(copy1[o]) + int'(rel_take[o]))
+        assert (int'(credit_count[o]) + int'(om_returned[o]) >= int'(copy0[o]) + int'(copy1[o]) + int'(rel_take[o]))
           else $error("credit counter of om %0d below zero", o);
       end
     end
