@@ -69,13 +69,15 @@ for {set link 0} {$link < 16} {incr link} {
 }
 
 # middle modules on the south edge, MM m under slice m, clear of the residue macros and the clock pins
+# The residue macros' own pins face west, so the MM pins leave a wider gap on that side for their wires.
+set pin_edge_gap 6.0
 set centre [expr {$core_left + $core_width / 2.0}]
 for {set mm 0} {$mm < 8} {incr mm} {
   set left [expr {$core_left + $mm * $slice_width + 0.5}]
   set right [expr {$core_left + ($mm + 1) * $slice_width - 0.5}]
   if {$mm % 2 == 1} {
     set macro_centre [expr {$core_left + ($mm + 0.5) * $slice_width}]
-    set segments [list [list $left [expr {$macro_centre - $residue_width / 2.0 - $halo}]] \
+    set segments [list [list $left [expr {$macro_centre - $residue_width / 2.0 - $halo - $pin_edge_gap}]] \
       [list [expr {$macro_centre + $residue_width / 2.0 + $halo}] $right]]
   } elseif {$mm == 4} {
     set segments [list [list [expr {$centre + 2.0}] $right]]
