@@ -10,7 +10,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 PLAIN_FLOP = re.compile(r"^DFF\w+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\d+f?|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INVx\d+_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(INVx\d+|INVxp\d+|CKINVDCx\d+(p\d+)?)_ASAP7_75t_(R|L|SL)$")
 
 
 def net_name(text):
