@@ -14,6 +14,8 @@ trial, 453.6 x 90.72 um core    -10.9       -10.9        +7.2        131        
 a747d5e                         +5.3        0            +6.4        9            157,581     12,973
 a747d5e, blockage, new RTL      -0.0        -0.0         +7.3        31           163,945     13,855
 0bb7970                         -4.9        -7.0         +7.4        53           165,511     14,981
+0bb7970, 6 um pin gap           -8.4        -8.4         +7.5        8            -           -
+b8dd8ee                         +11.0       0            +7.3        80           167,924     15,900
 ==============================  ==========  ===========  ==========  ===========  ==========  =========
 
 The larger core took the overflow from 131 tracks to 9. What remains sits at the west edges of the residue
@@ -28,8 +30,20 @@ The port registers stay within the 30 ps port-skew rule at both corners after gl
 +20.7 ps at SS, -12.0 to +19.1 ps at FF). The cell count grows from 148,807 after placement to 165,511 after global
 route, of which 14,981 are hold buffers.
 
+Two more runs followed. Leaving a 6 um gap between the MM ports' south pins and each residue macro's pin edge
+(commit b8dd8ee) gave 8 tracks on 0bb7970. Its only failing path ran from ``om_credit[12]`` at the east edge to
+MM 1's input register, 404 um away (-8.4 ps, of which 21 ps was the AND with ``core_ready`` ahead of the
+register)::
+
+    om_credit[12] -> g_mm[1].u_counters.om_credit_reg[4]  slack -8.4  input delay 520.0  buffers 187.7  wire 118.0
+
+Commit 6b42d1b moved that gate behind the input registers. With both, setup is met at global route (+11.0 ps, TNS
+0, hold +7.3 ps at FF), but the overflow came out at 80 tracks (M2 64, M6 23, M4 12), again around the residue
+macros of slices 3 and 5 and the MM ports west of them. The overflow moves between 8 and 80 tracks with small
+changes upstream, so the pin gap's effect is not established by these runs.
+
 Detailed routing was not started, since the global route still overflows.
 
-Next: turn the residue macros so their pins face the middle band, or move the MM ports' south pins clear of the
-macros' pin edges, and judge it at global route; the 0bb7970 path at -4.9 ps is to be read from
-``reports/grt.paths.rpt`` of the next run.
+Next: take demand away from the residue macro corners rather than moving it: turn the residue macros so their pins
+face the middle band, or give the MM ports' logic of slices 2 to 5 more room there, and judge each over several
+placement seeds at global route, since single runs differ by tens of tracks.

@@ -26,3 +26,6 @@ grt-56-blockage,a747d5e+,2,global route,-0.0,-0.0,7.3,31,,24290,163945,make grt,
 grt-56-0bb7970,0bb7970,2,detailed placement,14.7,0.0,9.0,,,22160,148807,make grt,core 481.68 x 95.04
 grt-56-0bb7970,0bb7970,2,clock tree,23.8,0.0,4.3,,,23998,162618,make grt,hold at FF
 grt-56-0bb7970,0bb7970,2,global route,-4.9,-7.0,7.4,53,,24254,165511,make grt,hold at FF
+grt-56-pin-gap,0bb7970+pins,2,global route,-8.4,-8.4,7.5,8,,,,make grt,6 um gap between MM pins and residue macro pin edges
+grt-56-6b42d1b,b8dd8ee,2,clock tree,31.7,0.0,5.4,,,24353,164728,make grt,credits gated behind input registers; pin gap
+grt-56-6b42d1b,b8dd8ee,2,global route,11.0,0.0,7.3,80,,24643,167924,make grt,hold at FF
