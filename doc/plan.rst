@@ -131,8 +131,11 @@ E3.
 Picks
 -----
 
-Each lane registers the broadcast view of the eight MMs every cycle: a 4-bit level, ``space``, ``rspace`` and one
-``credit_ok`` bit per OM, 14 bits per MM and 112 bits in all. In cycle 0 it adds its own marks to the levels
+Each lane registers the broadcast view of the eight MMs every cycle: a 4-bit level, ``open`` (``space & rspace``,
+formed ahead of the register) and one ``credit_ok`` bit per OM, 13 bits per MM and 104 bits in all. To keep the pick
+loop short, the lane holds the marks of its last five picks and that count plus one as registers, forms both
+saturated sums with the registered level ahead, and lets its newest mark select between them; levels are compared
+first, and ``open`` and the cover test steer the result. In cycle 0 it adds its own marks to the levels
 (``min(15, level + marks)``) and forms, with the fanout of its own copy,
 
 ``cover[m] = space[m] & rspace[m] & ((fanout & ~credit_ok[m]) == 0)``.
@@ -588,7 +591,7 @@ Path                                        Slack (ps)   State
 ==========================================  ===========  ===================================================
 grant to residue insert queue               -33.4        open; push from the port's E6 registers proposed
 counter read select in the csr              -24.7        pipelined since, not placed again
-pick loop in lane 14                        -14.0        open; pairwise level orders a cycle ahead proposed
+pick loop in lane 14                        -14.0        shortened since (see Picks)
 allocator round 3 to ``gnt_lane``           -10.6        open; one-hot grants proposed
 ==========================================  ===========  ===================================================
 
@@ -691,6 +694,8 @@ core_reset    two core resets in mid-traffic with a counter read and a queue cle
 apb_reset     APB resets during a queue clear and after a configuration write
 wrap          every link on one queue past the sequence wrap, then queue reads and a clear
 queue_ops     queue reads and clears in traffic, wrong classes, fanout mismatches, pointer reuse
+release       full residue rings with credits held at exactly 4, then 5, exact RESIDUE and CREDIT reads,
+              round-robin releases over three OMs
 ============  ==========================================================================================
 
 The credit and residue protocol and the counter pipeline are model-checked in Murphi (``model/``). doc/models.rst
@@ -702,8 +707,8 @@ runs and model checks that cover each finding.
 Target            Limit                            Result so far                        Recorded by
 ================  ===============================  ===================================  ===============================
 throughput        16 descriptors per cycle         16.000                               workload run
-dispatch latency  7 cycles                         7 in each of the eleven runs         every run
-credit latency    3 cycles                         3 in each of the eleven runs         every run
+dispatch latency  7 cycles                         7 in each of the twelve runs         every run
+credit latency    3 cycles                         3 in each of the twelve runs         every run
 clk               952 ps at SS, 0.63 V, 100 C      -33.4 ps after detailed placement    runs/trial-placement.rst
 hold              0 ps at FF                       not measured, no clock tree          sign-off timing
 shift             clk and pclk at 5 ns             not measured                         sign-off timing

@@ -52,15 +52,14 @@ module msd_pick_lane
   end
 
   // view registers
+  // open is formed one gate ahead of its register to keep the AND out of the pick loop
   logic [MMS*LEVEL_W-1:0] view_level;
-  logic [MMS-1:0]         view_space;
-  logic [MMS-1:0]         view_rspace;
+  logic [MMS-1:0]         view_open;
   logic [MMS*OMS-1:0]     view_credit;
 
   always_ff @(posedge clk) begin
     view_level <= level;
-    view_space <= space;
-    view_rspace <= rspace;
+    view_open <= space & rspace;
     view_credit <= credit_ok;
   end
 
@@ -97,26 +96,71 @@ module msd_pick_lane
   assign desc_class = lk_desc[CLASS_LSB +: CLASS_W];
   assign class_ok = desc_class[0] == lk_link[0];
 
-  // effective levels
+  // own marks
+  // mark_base counts the marks of the last five picks, and mark_history[0] holds the newest
+  // mark_above is kept equal to mark_base + 1, which lets both sums below start from registers
+  logic [MMS-1:0]     pick;
+  logic [MMS-1:0]     mark_add;
+  logic [MMS-1:0]     mark_history [MARK_WINDOW];
+  logic [MARK_W-1:0]  mark_base [MMS];
+  logic [MARK_W-1:0]  mark_above [MMS];
   logic [MARK_W-1:0]  mark_count [MMS];
-  logic [LEVEL_W:0]   level_sum [MMS];
+  logic [MARK_W-1:0]  mark_base_next [MMS];
+
+  assign mark_add = pick & {MMS{pick_valid}};
+
+  always_comb begin
+    for (int m = 0; m < MMS; m++) begin
+      mark_count[m] = mark_history[0][m] ? mark_base[m] + 1'b1 : mark_base[m];
+      mark_base_next[m] = mark_history[MARK_WINDOW-1][m] ? mark_count[m] - 1'b1 : mark_count[m];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < MARK_WINDOW; k++) begin
+        mark_history[k] <= '0;
+      end
+      for (int m = 0; m < MMS; m++) begin
+        mark_base[m] <= '0;
+        mark_above[m] <= MARK_W'(1);
+      end
+    end else begin
+      mark_history[0] <= mark_add;
+      for (int k = 1; k < MARK_WINDOW; k++) begin
+        mark_history[k] <= mark_history[k-1];
+      end
+      for (int m = 0; m < MMS; m++) begin
+        mark_base[m] <= mark_base_next[m];
+        mark_above[m] <= mark_base_next[m] + 1'b1;
+      end
+    end
+  end
+
+  // effective levels
+  // the newest mark only selects between the two sums
+  logic [LEVEL_W:0]   base_sum [MMS];
+  logic [LEVEL_W:0]   raised_sum [MMS];
+  logic [LEVEL_W-1:0] base_effective [MMS];
+  logic [LEVEL_W-1:0] raised_effective [MMS];
   logic [LEVEL_W-1:0] effective [MMS];
 
   always_comb begin
     for (int m = 0; m < MMS; m++) begin
-      level_sum[m] = {1'b0, view_level[LEVEL_W*m +: LEVEL_W]} + (LEVEL_W + 1)'(mark_count[m]);
-      effective[m] = level_sum[m][LEVEL_W] ? {LEVEL_W{1'b1}} : level_sum[m][LEVEL_W-1:0];
+      base_sum[m] = {1'b0, view_level[LEVEL_W*m +: LEVEL_W]} + (LEVEL_W + 1)'(mark_base[m]);
+      raised_sum[m] = {1'b0, view_level[LEVEL_W*m +: LEVEL_W]} + (LEVEL_W + 1)'(mark_above[m]);
+      base_effective[m] = base_sum[m][LEVEL_W] ? {LEVEL_W{1'b1}} : base_sum[m][LEVEL_W-1:0];
+      raised_effective[m] = raised_sum[m][LEVEL_W] ? {LEVEL_W{1'b1}} : raised_sum[m][LEVEL_W-1:0];
+      effective[m] = mark_history[0][m] ? raised_effective[m] : base_effective[m];
     end
   end
 
   // cover check
-  logic [MMS-1:0] open;
   logic [MMS-1:0] covering;
 
   always_comb begin
     for (int m = 0; m < MMS; m++) begin
-      open[m] = view_space[m] & view_rspace[m];
-      covering[m] = open[m] & ~|(pick_fanout & ~view_credit[OMS*m +: OMS]);
+      covering[m] = view_open[m] & ~|(pick_fanout & ~view_credit[OMS*m +: OMS]);
     end
   end
 
@@ -133,19 +177,20 @@ module msd_pick_lane
   end
 
   // pairwise order, ahead[i][j] for i < j
+  // levels are compared first, and cover and open, which settle later, steer two muxes
   logic [MMS-1:0] ahead [MMS];
 
   for (genvar i = 0; i < MMS; i++) begin : g_row
     for (genvar j = 0; j < MMS; j++) begin : g_col
       if (i < j) begin : g_pair
-        logic [LEVEL_W+1:0] key_i;
-        logic [LEVEL_W+1:0] key_j;
-        logic               first_by_index;
+        logic first_by_index;
+        logic level_first;
+        logic open_first;
 
-        assign key_i = {~covering[i], ~open[i], effective[i]};
-        assign key_j = {~covering[j], ~open[j], effective[j]};
         assign first_by_index = from_start[i] | ~from_start[j];
-        assign ahead[i][j] = (key_i < key_j) | ((key_i == key_j) & first_by_index);
+        assign level_first = (effective[i] < effective[j]) | ((effective[i] == effective[j]) & first_by_index);
+        assign open_first = view_open[i] == view_open[j] ? level_first : view_open[i];
+        assign ahead[i][j] = covering[i] == covering[j] ? open_first : covering[i];
       end else begin : g_unused
         assign ahead[i][j] = 1'b0;
       end
@@ -153,8 +198,6 @@ module msd_pick_lane
   end
 
   // one-hot pick
-  logic [MMS-1:0] pick;
-
   always_comb begin
     for (int m = 0; m < MMS; m++) begin
       pick[m] = 1'b1;
@@ -174,43 +217,6 @@ module msd_pick_lane
     pick_index = '0;
     for (int m = 0; m < MMS; m++) begin
       pick_index = pick_index | (pick[m] ? 3'(m) : 3'd0);
-    end
-  end
-
-  // own marks
-  logic [MMS-1:0]    mark_add;
-  logic [MMS-1:0]    mark_history [MARK_WINDOW];
-  logic [MARK_W-1:0] mark_hold [MMS];
-  logic [MARK_W-1:0] mark_raise [MMS];
-  logic [MARK_W-1:0] mark_next [MMS];
-
-  assign mark_add = pick & {MMS{pick_valid}};
-
-  // both outcomes are ready before the pick settles, so the pick only selects
-  always_comb begin
-    for (int m = 0; m < MMS; m++) begin
-      mark_hold[m] = mark_history[MARK_WINDOW-1][m] ? mark_count[m] - 1'b1 : mark_count[m];
-      mark_raise[m] = mark_history[MARK_WINDOW-1][m] ? mark_count[m] : mark_count[m] + 1'b1;
-      mark_next[m] = mark_add[m] ? mark_raise[m] : mark_hold[m];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int k = 0; k < MARK_WINDOW; k++) begin
-        mark_history[k] <= '0;
-      end
-      for (int m = 0; m < MMS; m++) begin
-        mark_count[m] <= '0;
-      end
-    end else begin
-      mark_history[0] <= mark_add;
-      for (int k = 1; k < MARK_WINDOW; k++) begin
-        mark_history[k] <= mark_history[k-1];
-      end
-      for (int m = 0; m < MMS; m++) begin
-        mark_count[m] <= mark_next[m];
-      end
     end
   end
 
