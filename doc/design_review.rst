@@ -10,8 +10,8 @@ interface (doc/interface.rst) state them. T1 and T2 are faults that the testbenc
 RTL. A serious finding breaks function, a bound or a limit. A minor one is a local error or an unstated behaviour.
 
 Coverage names testbench runs (``+test=NAME``): workload, random with seeds 1 and 2, silent_om, full_mm, one_mm,
-residue, core_reset, apb_reset, wrap and queue_ops. The reference model checks every run in full, so only the part of
-a run that aims at the finding is given. All eleven runs pass on the RTL of commit 63a9e6f, with dispatch latency 7 and
+residue, release, core_reset, apb_reset, wrap and queue_ops. The reference model checks every run in full, so only the part of
+a run that aims at the finding is given. All twelve runs pass on the RTL of commit 6b42d1b, with dispatch latency 7 and
 credit latency 3 in every run and 16.000 descriptors per cycle in the workload run. The Murphi models and their
 results are in doc/models.rst. Items marked planned have no run yet.
 
@@ -69,7 +69,7 @@ results are in doc/models.rst. Items marked planned have no run yet.
      - fixed
      - Latency is counted from sample to sample. With S4 the dispatch latency is 7, the credit latency 3 and the loop
        10. The bundle leaves from the lane's stages, so a bus relay adds no cycle.
-     - dispatch_latency and credit_latency figures of every run: 7 and 3 in all eleven. The model also checks every
+     - dispatch_latency and credit_latency figures of every run: 7 and 3 in all twelve. The model also checks every
        dispatch at exactly 7 cycles.
    * - R6
      - A cut through a queue macro column and a residue macro left M1 to M4 open for 17 um, 590 tracks of M4 and M6

@@ -709,20 +709,24 @@ Target            Limit                            Result so far                
 throughput        16 descriptors per cycle         16.000                               workload run
 dispatch latency  7 cycles                         7 in each of the twelve runs         every run
 credit latency    3 cycles                         3 in each of the twelve runs         every run
-clk               952 ps at SS, 0.63 V, 100 C      -33.4 ps after detailed placement    runs/trial-placement.rst
-hold              0 ps at FF                       not measured, no clock tree          sign-off timing
+clk               952 ps at SS, 0.63 V, 100 C      +5.8 ps placed, +22.1 ps at global   runs/global-route-56.rst
+                                                   route, not signed off
+hold              0 ps at FF                       +6.2 ps at global route              runs/global-route-56.rst
 shift             clk and pclk at 5 ns             not measured                         sign-off timing
-SLVT share        28% of cells                     7.2% after placement                 runs/trial-placement.rst
-utilization       56% at floorplan                 60.5%                                signoff/pending
-north band        60%                              60.3% after placement                ``scripts/check_bands.tcl``
+SLVT share        28% of cells                     5.9% after placement                 ``scripts/check_vt.tcl``
+utilization       56% at floorplan                 56.1%                                ``scripts/check_floorplan.tcl``
+north band        60%                              54.5% after placement                ``scripts/check_bands.tcl``
 IR drop           3% per rail                      not measured, no routed layout       sign-off (estimate)
-strap share       M5, M6 15%, M7 30%               not measured                         the project's script
+strap share       M5, M6 15%, M7 30%               6.6%, 8.6%, 11.6% on the placed      ``scripts/check_straps.tcl``
+                                                   design
 top layer         M7, no shape above               not measured, no GDS                 sign-off, the project's script
 ================  ===============================  ===================================  ===============================
 
-The bench figures are from the eleven runs on the RTL of commit 63a9e6f, which all pass. Records of later runs go to
-runs/.
+The figures are from commit 33c428f (the CI run from a clean clone and ``make grt``, rows ``ci-33c428f`` and
+``grt-33c428f`` in runs/runs.csv). Routing, GDS and sign-off have not been run.
+
+``msd`` is one flat level with no hardened block inside, so there is no flat timing across a hierarchy to run, and
+the IR-drop limit of 3% is the block's own.
 
 Power and drop are estimates because the macros have typical-only models, and timing through the macros rests on the
-same models. The placement figures are from the RTL before commit 63a9e6f, which changed only the APB slave and the
-counter reads.
+same models.

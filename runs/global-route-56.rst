@@ -16,6 +16,8 @@ a747d5e, blockage, new RTL      -0.0        -0.0         +7.3        31         
 0bb7970                         -4.9        -7.0         +7.4        53           165,511     14,981
 0bb7970, 6 um pin gap           -8.4        -8.4         +7.5        8            -           -
 b8dd8ee                         +11.0       0            +7.3        80           167,924     15,900
+e4e318b, 486.0 x 97.2 um core   +8.8        0            +7.2        24           165,146     13,544
+33c428f, pick loop shortened    +22.1       0            +6.2        67           163,388     13,847
 ==============================  ==========  ===========  ==========  ===========  ==========  =========
 
 The larger core took the overflow from 131 tracks to 9. What remains sits at the west edges of the residue
@@ -42,7 +44,14 @@ Commit 6b42d1b moved that gate behind the input registers. With both, setup is m
 macros of slices 3 and 5 and the MM ports west of them. The overflow moves between 8 and 80 tracks with small
 changes upstream, so the pin gap's effect is not established by these runs.
 
-Detailed routing was not started, since the global route still overflows.
+The last RTL changes grew the floorplan's content to 57.85% of that core, so the core became 486.0 x 97.2 um (56.3%,
+e4e318b). There detailed placement missed by 67.3 ps in the pick loop of lane 15, with 317 ps of repair buffers on
+it, though the tree stage's repair closed it (+24.4 ps). The lane was then changed to register ``open`` directly and
+to form both saturated level sums ahead of its newest mark (33c428f): detailed placement +5.8 ps, the tree +15.0 ps,
+global route +22.1 ps with hold +6.2 ps at FF and the port registers within -19.2 to +22.0 ps of the mean at SS.
+
+Detailed routing was not started, since the global route still overflows (67 tracks at 33c428f: M2 52, M6 33,
+M4 13).
 
 Next: take demand away from the residue macro corners rather than moving it: turn the residue macros so their pins
 face the middle band, or give the MM ports' logic of slices 2 to 5 more room there, and judge each over several

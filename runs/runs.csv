@@ -29,3 +29,14 @@ grt-56-0bb7970,0bb7970,2,global route,-4.9,-7.0,7.4,53,,24254,165511,make grt,ho
 grt-56-pin-gap,0bb7970+pins,2,global route,-8.4,-8.4,7.5,8,,,,make grt,6 um gap between MM pins and residue macro pin edges
 grt-56-6b42d1b,b8dd8ee,2,clock tree,31.7,0.0,5.4,,,24353,164728,make grt,credits gated behind input registers; pin gap
 grt-56-6b42d1b,b8dd8ee,2,global route,11.0,0.0,7.3,80,,24643,167924,make grt,hold at FF
+grt-e4e318b,e4e318b,2,global placement,-110.0,-5442.8,12.5,,,,,make grt,core 486.0 x 97.2 (56.1%)
+grt-e4e318b,e4e318b,2,detailed placement,-67.3,-1777.1,12.4,,,22272,149481,make grt,pick loop of lane 15
+grt-e4e318b,e4e318b,2,clock tree,24.4,0.0,5.4,,,24218,162591,make grt,hold at FF
+grt-e4e318b,e4e318b,2,global route,8.8,0.0,7.2,24,,24460,165146,make grt,hold at FF
+ci-e4e318b,e4e318b,2,synthesis,2,,,,,,133741,make ci (clean clone),registers 28991; 13 passed 0 failed in 27 min
+grt-33c428f,33c428f,2,global placement,-93.3,-538.9,10.0,,,22136,146690,make grt,core 486.0 x 97.2; pick loop shortened
+grt-33c428f,33c428f,2,detailed placement,5.8,0.0,10.1,,,22162,147021,make grt,
+grt-33c428f,33c428f,2,clock tree,15.0,0.0,5.2,,,23975,160372,make grt,hold at FF
+grt-33c428f,33c428f,2,global route,22.1,0.0,6.2,67,,24321,163388,make grt,hold at FF
+ci-33c428f,33c428f,2,synthesis,3,,,,,,132117,make ci (clean clone),registers 29247; 13 passed 0 failed in 23 min
+ci-33c428f,33c428f,2,detailed placement,5.8,0.0,10.1,,,22162,147021,make ci (clean clone),utilization 56.14% at floorplan
