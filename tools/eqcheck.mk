@@ -17,7 +17,7 @@ EQCHECK_SOURCES = $(abspath rtl/msd_pkg.sv $(filter-out rtl/msd_pkg.sv,$(RTL)))
 EQCHECK_LIB_NAMES = $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)) \
 	fakeregfile_128x64.lib fakeregfile_64x64.lib
 
-.PHONY: eqcheck eqcheck-selftest
+.PHONY: equivalence equivalence-selftest
 
 # This file is read before the Makefile names its stamps, so the stamps are expanded a second time.
 .SECONDEXPANSION:
@@ -56,7 +56,7 @@ define eqcheck_job
 endef
 
 # the placed netlist against the RTL
-eqcheck: $(EQCHECK_INPUTS)
+equivalence: $(EQCHECK_INPUTS)
 	rm -f $(EQCHECK_DIR)/job.yaml $(EQCHECK_DIR)/eqcheck.log $(EQCHECK_DIR)/report.json
 	$(call eqcheck_job,$(EQCHECK_DIR),$(EQCHECK_WALL_S))
 	start=$$(date +%s); \
@@ -67,7 +67,7 @@ eqcheck: $(EQCHECK_INPUTS)
 	grep -q 'Verdict: EQUIVALENT (exit 0)' $(EQCHECK_DIR)/run.log
 
 # The port buffer of im_ready[0] turned into an inverter must make the checker report that port (exit 1).
-eqcheck-selftest: $(EQCHECK_INPUTS)
+equivalence-selftest: $(EQCHECK_INPUTS)
 	rm -rf $(EQCHECK_SELFTEST_DIR)
 	mkdir -p $(EQCHECK_SELFTEST_DIR)/in
 	cp -rl $(EQCHECK_IN)/lib $(EQCHECK_IN)/stages $(EQCHECK_IN)/ref.v $(EQCHECK_IN)/ref.v.boxes $(EQCHECK_SELFTEST_DIR)/in/
