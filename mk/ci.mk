@@ -1,7 +1,7 @@
 CI_JOBS ?= 8
-CI_STEPS := ci-design ci-fourstate ci-fourstate-selftest ci-mutants ci-place ci-eqcheck ci-eqcheck-selftest ci-scan-sim \
+CI_STEPS := ci-design ci-fourstate ci-fourstate-selftest ci-mutants ci-place ci-equivalence ci-equivalence-selftest ci-scan-sim \
 	ci-scan-sim-selftest ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest
-CI_AFTER_PLACE := ci-eqcheck ci-eqcheck-selftest ci-scan-sim ci-scan-sim-selftest ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest
+CI_AFTER_PLACE := ci-equivalence ci-equivalence-selftest ci-scan-sim ci-scan-sim-selftest ci-early ci-floorplan ci-floorplan-selftest ci-checks-selftest
 
 .PHONY: ci $(CI_STEPS)
 
@@ -28,11 +28,11 @@ ci-mutants:
 ci-place:
 	$(MAKE) --no-print-directory place
 
-ci-eqcheck:
-	$(MAKE) --no-print-directory eqcheck
+ci-equivalence:
+	$(MAKE) --no-print-directory equivalence
 
-ci-eqcheck-selftest:
-	$(MAKE) --no-print-directory eqcheck-selftest
+ci-equivalence-selftest:
+	$(MAKE) --no-print-directory equivalence-selftest
 
 ci-fourstate:
 	$(MAKE) --no-print-directory fourstate

@@ -39,7 +39,7 @@ files' typical-only models and are estimates where they involve the macros.
 | Strap share | M5, M6 15%, M7 30% of tracks | M5 6.6%, M6 8.6%, M7 11.6% | `scripts/check_straps.tcl`, placed design |
 | Static IR drop | 3% per rail | not measured | no routed layout yet |
 | No shape above M7 | none | not measured | no GDS yet |
-| Equivalence, placed netlist to RTL | proved | proved | `make eqcheck` |
+| Equivalence, placed netlist to RTL | proved | proved | `make equivalence` |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 (85%) | `signoff run --only mutants` in `make ci` |
 
 ## What is closed and what is open
