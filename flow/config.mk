@@ -18,8 +18,10 @@ export KLAYOUT_DRC_FILE = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 # floorplan
 # After the scan swap the floorplan holds 26,483 um2 of cells and macros (commit bc9167a), so 56% asks for
 # 47,291 um2. The 5:1 core with edges on a 2.16 um grid (rows and the macros' pin grid) is 486.0 x 97.2 um (56.1%).
-export CORE_AREA = 2.160 2.160 488.160 99.360
-export DIE_AREA = 0 0 490.320 101.520
+# The south margin is twice the others: the residue macros stand on the core's edge, and the MM ports' wires that
+# pass under them overflowed a 2.16 um strip.
+export CORE_AREA = 2.160 4.320 488.160 101.520
+export DIE_AREA = 0 0 490.320 103.680
 # The stock floorplan step would repair timing under the library's wire load model, before any placement, and
 # swapped most cells to SLVT when tried. Taking out synthesis's few buffers instead skips that repair.
 export REMOVE_ABC_BUFFERS = 1
