@@ -21,7 +21,8 @@ SYNTH_HASH := $(call content_hash,$(PLATFORM_HASH) $(LANES),$(RTL) constraints/f
 FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),$(FLOW_SETTINGS) flow/floorplan.tcl flow/pins.tcl \
 	flow/pdn.tcl flow/scan_swap.tcl)
 PLACE_HASH := $(call content_hash,$(FLOORPLAN_HASH),flow/scan_stitch.tcl flow/place_reports.tcl)
-CTS_HASH := $(call content_hash,$(PLACE_HASH),flow/cts.tcl flow/trunk.tcl flow/cts_timing.tcl flow/stage_reports.tcl)
+CTS_HASH := $(call content_hash,$(PLACE_HASH),flow/cts.tcl flow/trunk.tcl flow/cts_timing.tcl flow/scan_order.tcl \
+	flow/stage_reports.tcl flow/corners.tcl)
 GRT_HASH := $(call content_hash,$(CTS_HASH),flow/grt.tcl flow/layout_picture.py)
 ROUTE_HASH := $(call content_hash,$(GRT_HASH),)
 PICTURE_HASH := $(call content_hash,$(PLACE_HASH),flow/picture.py)

@@ -2,6 +2,8 @@
 set ::clock_tree_built 1
 source $::env(CLOCKED_SDC_FILE)
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # the scan_en groups still carry a hundred or more scan flops each
 estimate_parasitics -placement
 repair_design_helper

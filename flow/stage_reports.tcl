@@ -2,32 +2,24 @@ set platform $::env(PLATFORM_DIR)
 set results $::env(FLOW_RESULTS)
 set stage $::env(REPORT_STAGE)
 file mkdir reports
+source [file join [file dirname [info script]] corners.tcl]
 
-# both corners, the register files with their one view at each
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {LVT SLVT RVT} {
-    foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA,SEQ}_${vt}_${tag}_nldm_2\[12\]*]] {
-      read_liberty -corner $corner $file
-    }
+switch $stage {
+  cts {
+    read_db $results/4_cts.odb
+    read_sdc $results/4_cts.sdc
   }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
-  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
-}
-
-if {$stage eq "cts"} {
-  read_db $results/4_cts.odb
-  read_sdc $results/4_cts.sdc
-} else {
-  read_db $results/5_1_grt.odb
-  read_sdc $results/5_1_grt.sdc
+  grt {
+    read_db $results/5_1_grt.odb
+    read_sdc $results/5_1_grt.sdc
+  }
 }
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-if {$stage eq "cts"} {
-  estimate_parasitics -placement
-} else {
-  estimate_parasitics -global_routing
+set_propagated_clock [all_clocks]
+switch $stage {
+  cts { estimate_parasitics -placement }
+  grt { estimate_parasitics -global_routing }
 }
 
 proc timing_line {label} {
