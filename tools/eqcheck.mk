@@ -22,11 +22,11 @@ EQCHECK_LIB_NAMES = $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO O
 # This file is read before the Makefile names its stamps, so the stamps are expanded a second time.
 .SECONDEXPANSION:
 
-# placed netlist, reference, libraries and stages
-$(EQCHECK_INPUTS): $$(SYNTH_STAMP) $$(PLACE_STAMP) tools/eqcheck.mk tools/eqcheck_netlist.tcl tools/eqcheck_job.yaml
+# the last netlist of the flow, with its reference, libraries and stages
+$(EQCHECK_INPUTS): $$(SYNTH_STAMP) $$(FINAL_STAMP) tools/eqcheck.mk tools/eqcheck_netlist.tcl tools/eqcheck_job.yaml
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_IN)/lib
-	DATABASE=$(FLOW_RESULTS)/3_place.odb NETLIST=$(EQCHECK_IN)/placed.v COMPARED_NETLIST=$(EQCHECK_IN)/net.v \
+	DATABASE=$(FLOW_RESULTS)/6_final.odb NETLIST=$(EQCHECK_IN)/final.v COMPARED_NETLIST=$(EQCHECK_IN)/net.v \
 		$(EQCHECK_PNR_RUN) tools/eqcheck_netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(EQCHECK_DIR)/netlist.log; exit 1; }
 	for pattern in $(EQCHECK_LIB_NAMES); do \
@@ -55,7 +55,7 @@ define eqcheck_job
 		-e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@WALL@|$(2)|' tools/eqcheck_job.yaml > $(1)/job.yaml
 endef
 
-# the placed netlist against the RTL
+# the final netlist against the RTL
 equivalence: $(EQCHECK_INPUTS)
 	rm -f $(EQCHECK_DIR)/job.yaml $(EQCHECK_DIR)/eqcheck.log $(EQCHECK_DIR)/report.json
 	$(call eqcheck_job,$(EQCHECK_DIR),$(EQCHECK_WALL_S))

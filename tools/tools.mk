@@ -9,8 +9,8 @@ SYNTH_RUN = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) PROJECT_ROOT=$(CURDIR) THREA
 # the stock flow on the router
 # flow/cts.tcl builds the trees, so the stock step keeps them (-keep_tree). Only the trunk gets the wider spacing
 # rule, since the rule on half the levels of every slice tree took M4 and M6 tracks where the lane buses cross.
-FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 CTS_ARGS="-keep_tree -apply_ndr root_only"
+FLOW_OPTIONS := OPENROAD_EXE=$(PNR_TOOL) SKIP_REPORT_METRICS=1 CTS_ARGS="-keep_tree -apply_ndr root_only"
+FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) $(FLOW_OPTIONS)
 
 # the router's own options for the slice and gated trees of flow/cts.tcl: skew bounded at 20 ps
 export CTS_TREE_ARGS := -max_skew 20
@@ -23,3 +23,11 @@ PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 
 # equivalence of the placed netlist
 include tools/eqcheck.mk
+
+# the router's own checks of a routed stage, and its repair loop for the ECO stage
+export TOOL_ROUTE_REPORTS_TCL := $(abspath tools/route_reports.tcl)
+export TOOL_ECO_TCL := $(abspath tools/eco.tcl)
+
+# true if the router's last summary of a global route log $(1) says that every edge over its adjusted capacity
+# still has free tracks
+GRT_FREE_TRACKS = tail -n 200 $(1) | grep -h 'exceed the adjusted capacity' | tail -1 | grep -q 'all have free tracks'
