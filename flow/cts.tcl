@@ -120,7 +120,7 @@ foreach inst [$block getInsts] {
     }
     set slice [expr {min(7, max(0, int(($x - $core_left) / $slice_width)))}]
     [$copy findITerm CLK] connect [lindex $taps $slice]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
     [$copy findITerm GCLK] connect $output
     foreach sink $members {

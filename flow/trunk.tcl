@@ -3,7 +3,7 @@ proc add_buffer {block master name x y input {type CLOCK}} {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType $type
   [$inst findITerm Y] connect $output
   return $output
