@@ -13,6 +13,16 @@ switch $stage {
     read_db $results/5_1_grt.odb
     read_sdc $results/5_1_grt.sdc
   }
+  route {
+    read_db $results/5_2_route.odb
+  }
+  final {
+    read_db $results/6_final.odb
+  }
+}
+if {$stage in {route final}} {
+  set ::clock_tree_built 1
+  source $::env(CLOCKED_SDC_FILE)
 }
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -20,6 +30,7 @@ set_propagated_clock [all_clocks]
 switch $stage {
   cts { estimate_parasitics -placement }
   grt { estimate_parasitics -global_routing }
+  default { extract_wires reports/$stage.spef }
 }
 
 proc timing_line {label} {
@@ -159,7 +170,10 @@ while {[llength $frontier]} {
 }
 puts "cells $stage: scan_en tree of $tree_cells buffers and inverters in $levels levels, largest fanout $largest"
 
-if {$stage eq "cts"} {
+if {$stage in {route final}} {
+  source $::env(TOOL_ROUTE_REPORTS_TCL)
+}
+if {$stage ne "grt"} {
   exit
 }
 write_def grt.def
