@@ -9,8 +9,8 @@ ROUTED_DEF ?= $(DESIGN_DIR)/final.def
 ROUTED_GDS ?= $(DESIGN_DIR)/final.gds
 SELFTEST_DIR ?= $(BUILD)/selftest
 
-.PHONY: sim signoff-design signoff-mutants signoff-early check-floorplan check-floorplan-selftest check-routed \
-	checks-selftest checks
+.PHONY: sim signoff-design signoff-mutants signoff-coverage signoff-layout signoff signoff-early check-floorplan \
+	check-floorplan-selftest check-routed checks-selftest checks
 
 # bench on the RTL
 sim signoff-design: $(PLATFORM_STAMP)
@@ -18,6 +18,21 @@ sim signoff-design: $(PLATFORM_STAMP)
 
 signoff-mutants: $(PLATFORM_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
+
+signoff-coverage: $(PLATFORM_STAMP)
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/coverage
+
+# the routed layout's constraints, macros, grid, routing and slack
+signoff-layout: $(FINAL_STAMP)
+	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,macros,grid,routing,slack -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/layout
+
+# everything from the sources to GDS, the whole sign-off and the own checks; the verdict's failures are the next
+# work, and the own checks run whatever it says
+signoff: $(FINAL_STAMP)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/msd || status=$$?; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # constraints and taps on the placed design
 signoff-early: $(PLACE_STAMP)
@@ -43,7 +58,7 @@ check-floorplan-selftest: $(PLACE_STAMP)
 	grep -F 'wrong side: im_valid[0]:W' $(SELFTEST_DIR)/floorplan/check.log
 
 # targets that sign-off does not measure, on the routed design
-check-routed:
+check-routed: $(FINAL_STAMP)
 	ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_straps.tcl
 	ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_vt.tcl
 	ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_bands.tcl

@@ -1,5 +1,6 @@
 include = "signoff/msd.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/msd/synth.v"
