@@ -111,8 +111,7 @@ $(GRT_STAMP): $(CTS_STAMP)
 	rm -f $(STAMPS)/grt-* $(STAMPS)/route-*
 	$(FLOW) do-grt
 	$(call STAGE_REPORT,grt)
-	python3 flow/layout_picture.py $(PLATFORM_DIR) $(DESIGN_DIR)/grt.def $(CONGESTION_REPORT) $(DESIGN_DIR)/layout.png
-	cp $(DESIGN_DIR)/layout.png doc/layout.png
+	python3 flow/layout_picture.py $(PLATFORM_DIR) $(DESIGN_DIR)/grt.def $(CONGESTION_REPORT) $(DESIGN_DIR)/grt.png
 	touch $@
 
 # Detailed routing starts only from a global route within 20 ps of the clock whose overflow over the adjusted
@@ -148,6 +147,8 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 	cp $(FLOW_RESULTS)/6_final.def $(DESIGN_DIR)/final.def
 	cp $(FLOW_RESULTS)/6_final.gds $(DESIGN_DIR)/final.gds
 	cp $(FLOW_RESULTS)/6_final.v $(DESIGN_DIR)/final.v
+	python3 flow/layout_picture.py $(PLATFORM_DIR) $(DESIGN_DIR)/final.def none $(DESIGN_DIR)/layout.png
+	cp $(DESIGN_DIR)/layout.png doc/layout.png
 	touch $@
 
 # picture of the placement, drawn from the placed DEF with KLayout

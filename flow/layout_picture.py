@@ -41,7 +41,7 @@ kinds = {"macro": 1, "flop": 2, "clock": 3, "hold": 4, "logic": 5, "overflow": 6
 layers = {kind: layout.layer(number, 0) for kind, number in kinds.items()}
 top.shapes(layers["outline"]).insert(db.DBox(*die))
 for name, master, x, y, orient in placed:
-    if master.startswith("TAPCELL") or master not in sizes:
+    if master.startswith(("TAPCELL", "FILLER", "DECAP")) or master not in sizes:
         continue
     width, height = sizes[master]
     if orient in ("R90", "R270", "MXR90", "MYR90"):
