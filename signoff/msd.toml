@@ -31,6 +31,11 @@ name = "fakeregfile_64x64"
 lef = "build/platform/asap7_7m/lef/fakeregfile_64x64.lef"
 model = ["tb/model/fakeregfile_64x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB accesses are 32-bit words, so the byte offset in apb_paddr[1:0] is ignored (doc/interface.rst)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -51,8 +56,8 @@ reason = "the APB reset asserts asynchronously and is released through the two-f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.request*", "u_csr.acknowledge*", "u_csr.core_ready*"]
-reason = "request and acknowledge of the four-phase handshake, and the core's ready flag, each enter a two-flop synchronizer"
+from = ["u_csr.request*", "u_csr.acknowledge*", "u_csr.core_ready*", "u_csr.config_loaded"]
+reason = "request and acknowledge of the four-phase handshake, the core's ready flag and its configuration-loaded flag each enter a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
