@@ -141,7 +141,7 @@ FILL_CELLS := $(foreach vt,L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DE
 $(FINAL_STAMP): $(ROUTE_STAMP)
 	rm -f $(STAMPS)/final-*
 	(cd $(DESIGN_DIR) && FLOW_RESULTS=$(FLOW_RESULTS) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
-		CLOCKED_SDC_FILE=$(CURDIR)/constraints/func.sdc FILL_CELLS="$(FILL_CELLS)" \
+		CLOCKED_SDC_FILE=$(CURDIR)/constraints/func.sdc FILL_CELLS="$(FILL_CELLS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 		$(PNR_RUN) $(CURDIR)/flow/eco.tcl > eco.log 2>&1) \
 		|| { tail -30 $(DESIGN_DIR)/eco.log; exit 1; }
 	grep -h '^eco' $(DESIGN_DIR)/eco.log
