@@ -48,6 +48,12 @@ set_input_delay {*}$apb_outside -min 0 $pclk_inputs
 set_output_delay {*}$apb_outside -max 2000 $pclk_outputs
 set_output_delay {*}$apb_outside -min 0 $pclk_outputs
 
+# resets
+# rst_n and presetn assert asynchronously and reach only the first stage of their domain's two-flop synchronizer
+# (sign-off's crossing check, scheme reset), so a late sample costs a cycle of latency and nothing else. As in
+# functional operation they get no hold check.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
 # clk and pclk crossings
 # the handshakes between the two clocks are not exercised in shift, and keep the functional bound of one core period
 # without a hold check
