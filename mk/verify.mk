@@ -24,7 +24,7 @@ signoff-coverage: $(PLATFORM_STAMP)
 
 # the routed layout's constraints, macros, grid, routing and slack
 signoff-layout: $(FINAL_STAMP)
-	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,macros,grid,routing,slack -j $(SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,macros,grid,routing,slack,electrical -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/layout
 
 # everything from the sources to GDS, the whole sign-off and the own checks; the verdict's failures are the next
@@ -63,9 +63,15 @@ check-routed: $(FINAL_STAMP)
 	ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_vt.tcl
 	ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_bands.tcl
 	python3 scripts/check_gds_layers.py $(ROUTED_GDS)
+	mkdir -p $(IR_DIR)
+	$(IR_CHECK) ROUTED_DB=$(FLOW_RESULTS)/6_final.odb $(PNR_RUN) scripts/check_ir.tcl
+
+IR_DIR := $(DESIGN_DIR)/ir
+IR_CHECK = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) ROUTED_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	CLOCKED_SDC_FILE=constraints/func.sdc REPORT_DIR=$(IR_DIR)
 
 # each of those checks fails on an input made bad on purpose
-checks-selftest: $(PLACE_STAMP)
+checks-selftest: $(PLACE_STAMP) $(FINAL_STAMP)
 	rm -rf $(SELFTEST_DIR)/routed && mkdir -p $(SELFTEST_DIR)/routed
 	sed -E 's/((ROUTED|NEW) M7) [0-9]+ \+ SHAPE STRIPE/\1 20000 + SHAPE STRIPE/' $(PLACED_DEF) \
 		> $(SELFTEST_DIR)/routed/wide_straps.def
@@ -84,5 +90,11 @@ checks-selftest: $(PLACE_STAMP)
 		t.shapes(l.layer(80, 0)).insert(k.Box(0, 0, 1000, 1000)); l.write("$(SELFTEST_DIR)/routed/m8.gds")'
 	! PENDING=/dev/null python3 scripts/check_gds_layers.py $(SELFTEST_DIR)/routed/m8.gds > $(SELFTEST_DIR)/routed/gds.log 2>&1
 	grep -E '^gds_shapes_above_M7 +1 .*FAIL$$' $(SELFTEST_DIR)/routed/gds.log
+	ROUTED_DB=$(FLOW_RESULTS)/6_final.odb BAD_DB=$(SELFTEST_DIR)/routed/thin_m5.odb $(PNR_RUN) tests/cases/thin_m5_straps.tcl \
+		> $(SELFTEST_DIR)/routed/thin_m5.log 2>&1 || { tail -5 $(SELFTEST_DIR)/routed/thin_m5.log; exit 1; }
+	mkdir -p $(IR_DIR)
+	! $(IR_CHECK) PENDING=/dev/null ROUTED_DB=$(SELFTEST_DIR)/routed/thin_m5.odb $(PNR_RUN) scripts/check_ir.tcl \
+		> $(SELFTEST_DIR)/routed/ir.log 2>&1
+	grep -E '^ir_drop_VDD_pct .*FAIL$$' $(SELFTEST_DIR)/routed/ir.log
 
 checks: check-floorplan check-routed
