@@ -490,10 +490,13 @@ core at 56% utilization                        (17,482 + 5,320) / 0.56 = 40,718 
 core on the 2.16 um grid of rows and pins      453.6 x 90.72 = 41,151                  flow/config.mk
 =============================================  ======================================  ===========================
 
-The core is 5:1, 453.6 by 90.72 um, and is cut into eight slices of 56.7 um. Slice ``i`` serves IM ``i`` on the north
+The first core was 5:1, 453.6 by 90.72 um, cut into eight slices of 56.7 um. Slice ``i`` serves IM ``i`` on the north
 edge and MM ``i`` on the south edge. Cells and macros fill 55.4% of it at the first synthesis and 56.2% at the last
 (17,790 um2 of cells). The scan flops, swapped in after the floorplan, add about 2,100 um2, and the floorplan check
-measures 60.5% against 56 +- 1 (signoff/pending), which is open.
+measured 60.5% against 56 +- 1. The core was therefore enlarged to 486.0 by 97.2 um (slices of 60.75 um), which
+holds 56.1% at the floorplan (runs/global-route-56.rst). The die adds 2.16 um of margin on the north, east and west
+and 4.32 um on the south, where the MM ports' wires pass under the residue macros (runs/global-route-zero.rst), so
+it measures 490.32 by 103.68 um.
 
 Bands and macros
 ----------------
@@ -604,17 +607,20 @@ Metal stack and power grid
 The build derives a seven-metal technology from the installed kit by removing M8, M9, V7 and V8 with their vias,
 tracks and RC, and nothing else, so the kit's DRC and LVS decks apply unchanged. Signals route on M2 to M7.
 
-=====  ===========  =====================================  ============
-Layer  Direction    Use                                    Strap share
-=====  ===========  =====================================  ============
-M1     vertical     cell rails (followpins)                rails
-M2     horizontal   cell rails, local signals              rails
+=====  ===========  =====================================  ============  ==========================================
+Layer  Direction    Use                                    Strap share   Straps (VDD and VSS alternate)
+=====  ===========  =====================================  ============  ==========================================
+M1     vertical     cell rails (followpins)                rails         0.018 um on every row edge
+M2     horizontal   cell rails, local signals              rails         0.018 um on every row edge
 M3     vertical     signals                                none
 M4     horizontal   signals, macro supply pins             none
-M5     vertical     straps over the core and the macros    15% at most
-M6     horizontal   straps                                 15% at most
-M7     vertical     straps, the block's supply pins        30% at most
-=====  ===========  =====================================  ============
+M5     vertical     straps over the core and the macros    15% at most   0.12 um, 2.7 um pitch for each net
+M6     horizontal   straps                                 15% at most   0.288 um, 5.76 um pitch for each net
+M7     vertical     straps, the block's supply pins        30% at most   0.544 um, 10.8 um pitch for each net
+=====  ===========  =====================================  ============  ==========================================
+
+The M5 and M6 pitches were halved and cut by a third after a static estimate of the first routed layout dropped
+6.2% on VDD, at the residue macros and along the cell rails (runs/first-route.rst).
 
 The chip grid lands on the M7 straps, which are the block's supply pins. Each macro connects its M4 supply pins to M5
 straps that cross it. The static drop must stay at or below 3% of the supply on each rail (21 mV at the typical 0.7 V),
@@ -633,7 +639,13 @@ macro near its north end. The tree runs a trunk along the middle band with a bra
 Port registers (link registers and ``im_ready`` in the north band, ``mm_*`` output registers and the credit input
 registers in the south band) must arrive within 30 ps of their mean clock arrival, or 5% of the period (47.6 ps). The
 clock tree aims at 30 ps, which meets both. The ``pclk`` tree is small and confined to the west end. Insertion delay and
-skew come from clock tree synthesis and are recorded in runs/. No clock tree has been built yet.
+skew come from clock tree synthesis and are recorded in runs/.
+
+The built tree (``flow/cts.tcl``, ``flow/trunk.tcl``) is a trunk of BUFx16f buffers along the middle band with one
+tap per slice. Each tap drives its slice's tree, bounded to 20 ps of skew, and the taps are delayed to a common
+latency, first on placement wires and again after a first global route. The macros' clock pins are taken off the
+net while the trees are built and hung on a buffer beside the nearest leaf afterwards. The scan chains are stitched
+again after the tree so that neighbours in a chain share a clock leaf (runs/global-route-zero.rst).
 
 Constraints by mode
 ===================

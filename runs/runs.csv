@@ -40,3 +40,13 @@ grt-33c428f,33c428f,2,clock tree,15.0,0.0,5.2,,,23975,160372,make grt,hold at FF
 grt-33c428f,33c428f,2,global route,22.1,0.0,6.2,67,,24321,163388,make grt,hold at FF
 ci-33c428f,33c428f,2,synthesis,3,,,,,,132117,make ci (clean clone),registers 29247; 13 passed 0 failed in 23 min
 ci-33c428f,33c428f,2,detailed placement,5.8,0.0,10.1,,,22162,147021,make ci (clean clone),utilization 56.14% at floorplan
+grt-zero,0eb3532,2,global route,13.6,0.0,7.7,2,,24328,163460,make grt,south margin 4.32 um and no M6 reserve
+grt-zero,d5e8206,2,clock tree,7.8,0.0,6.4,,,23793,156907,make cts,scan stitched again by clock leaf; 7936 hold buffers
+grt-zero,d5e8206,2,global route,22.2,0.0,6.6,9,,24068,159878,make grt,10854 hold buffers
+first-route,d5e8206+,2,detailed route,,,,,1615,,,make route,before the pin columns were closed on M3 and M5; 1615 markers on M4 at five macros
+first-route,9c0d58d,2,global route,15.0,0.0,8.2,17,,24004,158976,make grt,M3 and M5 closed over the macros' pin columns
+first-route,9c0d58d,2,detailed route,25.7,0.0,5.0,,0,24004,158976,make route,extracted wires read back from SPEF
+first-route,9c0d58d,2,final,25.5,0.0,5.0,,0,24004,158976,make final,ECO changed nothing; 0 wiring faults
+power-grid,0b9f91b,2,global route,30.8,0.0,8.5,5,,23902,158336,make grt,M5 straps at 2.7 um and M6 at 5.76 um
+power-grid,0b9f91b,2,detailed route,51.8,0.0,5.1,,0,23902,158336,make route,
+power-grid,0b9f91b,2,final,51.7,0.0,5.1,,0,23902,158336,make final,1 ring of wire on a clock leaf net
