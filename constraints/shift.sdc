@@ -27,8 +27,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
-# ports on clk, including scan chains 0 to 15 and the core reset
-set clk_inputs [get_ports {im_valid[*] im_desc[*] mm_credit[*] om_credit[*] rst_n scan_en test_mode
+# ports on clk, including scan chains 0 to 15
+set clk_inputs [get_ports {im_valid[*] im_desc[*] mm_credit[*] om_credit[*] scan_en test_mode
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set clk_outputs [get_ports {im_ready[*] mm_valid[*] mm_desc[*] mm_src[*] mm_copy[*] mm_link[*] mm_link_valid[*]
@@ -40,8 +40,8 @@ set_input_delay {*}$outside -min 0 $clk_inputs
 set_output_delay {*}$outside -max 2000 $clk_outputs
 set_output_delay {*}$outside -min 0 $clk_outputs
 
-# ports on pclk, including scan chain 16 and the APB reset
-set pclk_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] presetn scan_in[16]}]
+# ports on pclk, including scan chain 16
+set pclk_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[16]}]
 set pclk_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[16]}]
 set_input_delay {*}$apb_outside -max 2000 $pclk_inputs
 set_input_delay {*}$apb_outside -min 0 $pclk_inputs
@@ -51,7 +51,8 @@ set_output_delay {*}$apb_outside -min 0 $pclk_outputs
 # resets
 # rst_n and presetn assert asynchronously and reach only the first stage of their domain's two-flop synchronizer
 # (sign-off's crossing check, scheme reset), so a late sample costs a cycle of latency and nothing else. As in
-# functional operation they get no hold check.
+# functional operation each is bounded to one core period from its port, without a hold check.
+set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings
