@@ -37,8 +37,8 @@ class ranged_read;
 endclass
 
 // dispatch contents, link sequence numbers, copy sets, counters, the residue ring, the release turns and the number
-// of tokens are predicted exactly. The MM that takes a descriptor is the allocator's choice, so it is only held to
-// the capacity, credit and residue rules.
+// of tokens are predicted exactly. The MM that takes a descriptor is the allocator's choice, so the model holds it
+// to the capacity, credit and residue rules. The bench checks the least-level pick of a link that sends alone.
 module msd_ref
   import msd_pkg::*;
 (

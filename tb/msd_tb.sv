@@ -214,6 +214,14 @@ module msd_tb;
   logic [7:0] watch_fanout [LINKS];
   logic [7:0] watch_allowed [LINKS];
 
+  // pick watch: with one link sending, no cell leaving and a level shift of 0, each descriptor of that link must land
+  // on an MM of least effective level, which counts the link's own earlier descriptors of the burst
+  bit pick_armed;
+  int pick_link;
+  int pick_level [MMS];
+  int pick_total;
+  int pick_wrong;
+
   function automatic logic [7:0] make_fanout(int l);
     logic [7:0] fanout;
     int want;
@@ -345,6 +353,22 @@ module msd_tb;
               if (watch_outside <= 5)
                 $display("link %0d descriptor accepted at edge %0d placed at MM %0d", src, e0, m);
             end
+          end
+          if (pick_armed && src == pick_link) begin
+            int least;
+            least = 15;
+            for (int k = 0; k < MMS; k++)
+              if (pick_level[k] < least)
+                least = pick_level[k];
+            pick_total++;
+            if (pick_level[m] != least) begin
+              pick_wrong++;
+              if (pick_wrong <= 5)
+                $display("link %0d descriptor accepted at edge %0d placed at MM %0d of level %0d, least level %0d", src,
+                         e0, m, pick_level[m], least);
+            end
+            if (pick_level[m] < 15)
+              pick_level[m]++;
           end
           dispatched_to[m]++;
           id = cell_serial++;
@@ -934,6 +958,84 @@ module msd_tb;
     if (watch_outside != 0)
       tb_fail($sformatf("one MM: %0d watched descriptors went to an MM outside their cover mask", watch_outside));
     drain(20000);
+    pick_bursts();
+  endtask
+
+  // least-occupied pick of one link alone. One MM holds no cell and the others three, so a burst of three empty
+  // fanouts must land on the empty MM three times, each pick seeing the marks of the picks before it. The two bursts
+  // of a link start four cycles apart modulo 8, so their third picks meet different rotation starts.
+  task automatic pick_bursts();
+    int target [MMS];
+    int serial;
+
+    apb_write(12'h010, 32'd0);
+    wait_configuration();
+
+    // three cells held in every MM
+    for (int m = 0; m < MMS; m++) begin
+      mm_hold[m] = 3;
+      mm_delay_max[m] = 0;
+    end
+    for (int l = 0; l < LINKS; l++)
+      link_setup(l, 100, 120, 1, 8'h01, 8'h01, 1, 1, 0);
+    run_cycles(6);
+    links_off();
+    wait_links_idle(200);
+
+    pick_total = 0;
+    pick_wrong = 0;
+    serial = 0;
+    for (int empty_mm = 0; empty_mm < MMS; empty_mm++) begin
+      for (int k = 0; k < 2 * LINKS; k++) begin
+        bit settled;
+        for (int m = 0; m < MMS; m++)
+          target[m] = m == empty_mm ? 0 : 3;
+        for (int m = 0; m < MMS; m++)
+          mm_hold[m] = target[m];
+        settled = 0;
+        for (int i = 0; i < 300 && !settled; i++) begin
+          settled = 1;
+          for (int m = 0; m < MMS; m++)
+            if (model.occupancy[m] != target[m] || mm_held[m] != target[m])
+              settled = 0;
+          step();
+        end
+        if (!settled) begin
+          tb_fail($sformatf("pick: the MMs never settled to MM %0d empty and three cells elsewhere", empty_mm));
+          break;
+        end
+        run_cycles(6);
+        while (cycle_count % 8 != (k + 4 * (k / LINKS) + empty_mm) % 8)
+          step();
+
+        for (int m = 0; m < MMS; m++) begin
+          mm_hold[m] = 1000;
+          pick_level[m] = model.occupancy[m] > 15 ? 15 : model.occupancy[m];
+        end
+        pick_link = k % LINKS;
+        pick_armed = 1;
+        for (int n = 0; n < 3; n++) begin
+          drive_desc[pick_link] = {12'(serial), 8'(248 + (pick_link & 1)), 8'h00,
+                                   20'(pick_link * 4096 + 3000 + serial % 1000)};
+          drive_valid[pick_link] = 1'b1;
+          serial++;
+          for (int i = 0; i < 20 && drive_valid[pick_link]; i++)
+            step();
+        end
+        run_cycles(10);
+        pick_armed = 0;
+      end
+    end
+    $display("pick: %0d descriptors of single-link bursts checked, %0d not on an MM of least level", pick_total,
+             pick_wrong);
+    if (pick_total != 3 * 2 * LINKS * MMS)
+      tb_fail($sformatf("pick: %0d of %0d burst descriptors dispatched", pick_total, 3 * 2 * LINKS * MMS));
+    if (pick_wrong != 0)
+      tb_fail($sformatf("pick: %0d descriptors not placed on an MM of least level", pick_wrong));
+
+    for (int m = 0; m < MMS; m++)
+      mm_hold[m] = 0;
+    drain(4000);
     apb_write(12'h010, 32'(LEVEL_SHIFT_DEFAULT));
     wait_configuration();
   endtask
@@ -1282,6 +1384,10 @@ module msd_tb;
     watch_links = 0;
     watch_total = 0;
     watch_outside = 0;
+    pick_armed = 0;
+    pick_link = 0;
+    pick_total = 0;
+    pick_wrong = 0;
     for (int l = 0; l < LINKS; l++) begin
       watch_fanout[l] = 0;
       watch_allowed[l] = 0;
