@@ -682,7 +682,8 @@ Verification
 The self-checking testbench (``tb/msd_tb.sv``, files in ``tb/msd_tb.f``) checks the RTL against a reference model
 (``tb/msd_ref.sv``) written from this specification and the interface. The model watches the ports and predicts the
 dispatch contents, link words, copy sets, counters and release order exactly. The MM that takes a descriptor is the
-allocator's choice, so the model holds it only to the capacity, credit and residue rules. It also checks the APB
+allocator's choice, so the model holds it to the capacity, credit and residue rules, and the bench holds a link
+that sends alone to the least-level pick (``one_mm``). It also checks the APB
 answers, the port behaviour in and after each reset, and every counter read against the values that the counter held
 during the access.
 
@@ -700,7 +701,9 @@ random        seeds 1 and 2: five phases of random links, settings, delays, wron
               mismatches and APB accesses of every kind
 silent_om     OM 5 in every fanout returns no credit, then returns them
 full_mm       MM 7 at capacity 60 holds every cell and alone has credit to OM 4
-one_mm        every lane picks MM 3 first, links 0 and 9 carry fanout {6} that only MMs 3 and 4 cover
+one_mm        every lane picks MM 3 first, links 0 and 9 carry fanout {6} that only MMs 3 and 4 cover; then
+              bursts of three from one link alone, with one MM empty and three cells in the others, must land
+              on an MM of least level
 residue       every MM below the credit reserve toward OM 2, with slow returns
 core_reset    two core resets in mid-traffic with a counter read and a queue clear in flight
 apb_reset     APB resets during a queue clear and after a configuration write
@@ -710,32 +713,54 @@ release       full residue rings with credits held at exactly 4, then 5, exact R
               round-robin releases over three OMs
 ============  ==========================================================================================
 
+Of the 50 mutants that sign-off draws, 30 of 30 over all modules and 17 of 20 in control logic are caught. The three
+that survive change nothing that the ports can show:
+
+==========================================================  ===============================================================
+Survivor                                                    Reason
+==========================================================  ===============================================================
+``msd_pick_lane.sv:300``, lane 7 ``stage1_src[0]`` at 1     equivalent: lane 7 serves link 7, whose number has bit 0 set,
+                                                            and stage 1 loads it before any later stage reads it
+``msd_residue.sv:122``, MM 0 ``first_open`` at 1            the insert queue is full only in cycles with a pop, so a
+                                                            grant always finds a free slot; the queue does reach all 16
+                                                            slots in ``silent_om`` and ``release``, so the limit of 16 in
+                                                            the residue-space rule has no margin
+``msd_csr.sv:241``, ``answer & config_active`` at 1         sends one more configuration transfer, with the same
+                                                            settings, right after the one that follows a core reset
+==========================================================  ===============================================================
+
 The credit and residue protocol and the counter pipeline are model-checked in Murphi (``model/``). doc/models.rst
 describes both models, their results and what each leaves out. Neither has queue state, ``mm_link``, resets or APB,
 and the pipeline model has one OM, so these rest on the testbench. The review table (doc/design_review.rst) gives the
 runs and model checks that cover each finding.
 
 ================  ===============================  ===================================  ===============================
-Target            Limit                            Result so far                        Recorded by
+Target            Limit                            Result                               Recorded by
 ================  ===============================  ===================================  ===============================
 throughput        16 descriptors per cycle         16.000                               workload run
 dispatch latency  7 cycles                         7 in each of the twelve runs         every run
 credit latency    3 cycles                         3 in each of the twelve runs         every run
-clk               952 ps at SS, 0.63 V, 100 C      +5.8 ps placed, +22.1 ps at global   runs/global-route-56.rst
-                                                   route, not signed off
-hold              0 ps at FF                       +6.2 ps at global route              runs/global-route-56.rst
-shift             clk and pclk at 5 ns             not measured                         sign-off timing
-SLVT share        28% of cells                     5.9% after placement                 ``scripts/check_vt.tcl``
-utilization       56% at floorplan                 56.1%                                ``scripts/check_floorplan.tcl``
-north band        60%                              54.5% after placement                ``scripts/check_bands.tcl``
-IR drop           3% per rail                      not measured, no routed layout       sign-off (estimate)
-strap share       M5, M6 15%, M7 30%               6.6%, 8.6%, 11.6% on the placed      ``scripts/check_straps.tcl``
-                                                   design
-top layer         M7, no shape above               not measured, no GDS                 sign-off, the project's script
+clk               952 ps at SS, 0.63 V, 100 C      +64.7 ps in the routed layout        sign-off ``slack``
+hold              0 ps at FF                       +2.5 ps in the routed layout         sign-off ``slack``
+shift             clk and pclk at 5 ns             setup met, hold +20.8 ps beyond the  sign-off ``slack``
+                                                   reset ports
+SLVT share        28% of cells                     5.30%                                ``scripts/check_vt.tcl``
+utilization       56% at floorplan                 56.14%                               ``scripts/check_floorplan.tcl``
+north band        60%                              61.6% routed, 54.5% placed           ``scripts/check_bands.tcl``
+IR drop           3% per rail                      VDD 1.46%, VSS 1.14%                 sign-off ``ir`` (estimate)
+strap share       M5, M6 15%, M7 30%               13.61%, 10.44%, 11.60%               ``scripts/check_straps.tcl``
+top layer         M7, no shape above               none above M7                        sign-off, the project's script
 ================  ===============================  ===================================  ===============================
 
-The figures are from commit 33c428f (the CI run from a clean clone and ``make grt``, rows ``ci-33c428f`` and
-``grt-33c428f`` in runs/runs.csv). Routing, GDS and sign-off have not been run.
+The layout figures are from ``make final`` at commit 345e83b and the whole sign-off run on that layout
+(runs/signoff.csv, runs/first-route.rst). The reset ports' hold in shift mode, the slew of the clock gates' test
+enable and one input port without buffer were mended after that run (see the README).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 33c428f. No report of the routed layout called for a change. A later change needs a
+reason from a report, a review or a failing test, which its commit message names.
 
 ``msd`` is one flat level with no hardened block inside, so there is no flat timing across a hierarchy to run, and
 the IR-drop limit of 3% is the block's own.

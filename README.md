@@ -7,74 +7,89 @@ of 256 multicast queues per input module, and releases the copies that could not
 return. It is one flat block, `msd`, on ASAP7 cut to seven metals, clocked at 1.05 GHz (952 ps) with an APB
 configuration port on its own 100 MHz clock, and holds 20 register-file macros.
 
-![Global route of msd](doc/layout.png)
+![Routed layout of msd](doc/layout.png)
 
-The picture is the design after global routing at commit 33c428f: queue-state macros along the north edge, residue
-macros on the south edge, the allocator in the light area at the centre, and the gcells that still overflow in red.
+The picture is the routed layout of commit 0b9f91b: queue-state macros along the north edge, residue macros on the
+south edge, flops dark, logic light, clock buffers orange and hold buffers green, with the allocator in the lighter
+area at the centre.
 
 ## Status
 
-Not signed off. The full-size design (LANES = 2) is written, its testbench passes, and it is placed, clock-tree
-synthesized and globally routed. Detailed routing, GDS and a whole sign-off run are still to come. The figures below
-come from commit `33c428f`: the CI run from a clean clone (`make ci`, 13 passed, 0 failed, 23 minutes) and `make grt`
-on the same commit (runs `ci-33c428f` and `grt-33c428f` in `runs/runs.csv`). Layout figures rest on the register
-files' typical-only models and are estimates where they involve the macros.
+Not signed off. The full-size design (LANES = 2) is routed to GDS, and a whole sign-off run in both modes has been
+made on it. The RTL is frozen (see below).
 
-| Target | Limit | Measured at 33c428f | Run |
+The layout figures come from `make final` at commit 345e83b (the flow of 0b9f91b, stages run at 6 to 12 threads) and
+the whole sign-off run on it (`signoff run signoff/msd.toml -j 3 --record`, runs/signoff.csv). Commits c529b7a and
+89b7abc then mended the three misses that run found outside the pending list (a port without buffer, the slew of
+the clock gates' test enable, and hold of the reset ports in shift mode); their figures come from `make final` on
+that layout and are marked below. Power, IR drop and paths through the macros rest on the register files'
+typical-only models and are estimates.
+
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 descriptors per cycle | 16.000 | bench `+test=workload` |
+| Throughput | 16 descriptors per cycle | 16.000 | bench `+test=workload`, sign-off bench |
 | Dispatch latency | 7 cycles at most | 7 | all twelve bench runs |
 | Credit latency | 3 cycles at most | 3 | all twelve bench runs |
-| Cells | about 80,000 (sign-off bar 240,000 synthesized) | 132,117 synthesized, 147,021 placed, 163,388 after global route | `make synth`, `make grt` |
-| Setup, func, SS, 952 ps, placement | WNS -48 ps (placement bound) | +5.8 ps, TNS 0 | `make place` |
-| Setup, func, SS, after the clock tree | 0 ps | +15.0 ps | `make cts`, placement wires |
-| Setup, func, SS, global route | 0 ps | +22.1 ps | `make grt`, global-route wires |
-| Hold at FF, global route | 0 ps (8 ps uncertainty) | +6.2 ps | `make grt` |
-| Port registers against the mean clock arrival | 30 ps (5% of the period) | -19.2 to +22.0 ps at SS | `make grt` |
-| Global-route overflow | 0 | 67 tracks (open) | `make grt` |
-| Setup and hold at sign-off, both modes | 0 ps | not measured | no routed layout yet |
-| SLVT share | 28% of cells at most | 5.9% | `scripts/check_vt.tcl`, placed design |
-| Utilization at floorplan | 56% | 56.1% | `make check-floorplan` |
-| North band utilization | 60% at most | 54.5% | `scripts/check_bands.tcl`, placed design |
-| Strap share | M5, M6 15%, M7 30% of tracks | M5 6.6%, M6 8.6%, M7 11.6% | `scripts/check_straps.tcl`, placed design |
-| Static IR drop | 3% per rail | not measured | no routed layout yet |
-| No shape above M7 | none | not measured | no GDS yet |
-| Equivalence, placed netlist to RTL | proved | proved | `make equivalence` |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 (85%) | `signoff run --only mutants` in `make ci` |
+| Cells | about 80,000 (sign-off bar 240,000 synthesized) | 132,117 synthesized, 158,336 routed (158,855 after the ECO) | `make synth`, `make final` |
+| Setup, func, SS, 952 ps | 0 ps | +64.7 ps (sign-off), +51.7 ps (flow) | sign-off `slack` |
+| Hold at FF, func | 0 ps (8 ps uncertainty) | +2.5 ps (sign-off); +8.7 ps after the ECO (flow) | sign-off `slack` |
+| Shift, clk and pclk at 5 ns | 0 ps | setup met; hold -31.3 ps on `rst_n` and -12.5 ps on `presetn`, now exempt (89b7abc), all other paths +20.8 ps or more | sign-off `slack` |
+| Port registers against the mean clock arrival | 30 ps | -17.6 to +20.4 ps at SS | `make final` |
+| Slew | 0.32 ns | 12 test-enable pins at 0.43 ns; none over after the ECO (flow) | sign-off `electrical` |
+| Router DRC, wiring | 0 | 0 markers, 0 opens | `make final`, sign-off `routing` |
+| Global-route overflow before detailed routing | 0 | 5 tracks, all with free tracks (open) | `make grt` |
+| Static IR drop | 3% per rail | VDD 1.46%, VSS 1.14% (sign-off); own estimate 1.70% and 1.64% | sign-off `ir`, `scripts/check_ir.tcl` |
+| IR drop per layer | reported | VDD: M1 1.70, M5 4.71, vias 2.10 mV, others under 0.1 mV | `scripts/check_ir.tcl` |
+| SLVT share | 28% of cells at most | 5.30% | `scripts/check_vt.tcl` |
+| Strap share | M5, M6 15%, M7 30% of tracks | M5 13.61%, M6 10.44%, M7 11.60% | `scripts/check_straps.tcl` |
+| Utilization at floorplan | 56% | 56.14% | `scripts/check_floorplan.tcl` |
+| North band utilization | 60% at most (plan) | 54.5% placed, 61.6% routed (open) | `scripts/check_bands.tcl` |
+| No shape above M7 | none | none | `scripts/check_gds_layers.py` |
+| Equivalence, final netlist to RTL | proved | proved | `make equivalence`, sign-off `equiv`, `rtl` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | sign-off `mutants` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/plan.rst`, `doc/interface.rst`), the review table
-(`doc/design_review.rst`), the Murphi models of the credit protocol and the pipeline (`make model`,
-`doc/models.rst`), the RTL of every unit at full size, the self-checking testbench with its reference model (twelve
-runs, all passing, mutants above both bars), constraints for both modes, the seven-metal technology script,
-synthesis, floorplan, power grid, scan insertion and stitching, placement, a designed clock tree, global routing,
-the equivalence proof of the placed netlist, a scan shift simulation through all 17 chains and a four-state reset
-simulation.
+(`doc/design_review.rst`), the Murphi models (`make model`, `doc/models.rst`), the RTL of every unit at full size,
+the self-checking testbench with its reference model, constraints for both modes, the seven-metal technology script,
+synthesis, floorplan, power grid, scan insertion and stitching by clock leaf, placement, a designed clock tree,
+global and detailed routing, the ECO stage, GDS, the hand-off views (`make handoff`), and these sign-off checks on the
+routed layout: design, bench, size, structure, crossings, equivalence to the synthesized netlist and to the RTL,
+placement, macros, grid, routing, antennas (the kit has no rules), LVS, power, IR drop, corners, parasitics and
+coverage.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- detailed routing, GDS and every sign-off check that needs them; detailed routing waits for a global route
-  without overflow (67 tracks remain, around the residue macros of slices 3 and 5; runs differ by tens of tracks
-  with small upstream changes, `runs/global-route-56.rst`);
-- the design is 1.7 times the 80,000-cell estimate, and 163,000 cells after global route is above what a sign-off
-  run is known to fit on this machine at ASAP7 (about 110,000 synthesized cells);
+- the whole sign-off verdict: the three misses above were mended after the run, and the checks named in
+  `signoff/pending` are open;
+- the global route that detailed routing starts from ends a few tracks over the adjusted capacity (5 to 17 tracks
+  in the last runs, on edges that still have free tracks); three further attempts did not reach zero
+  (runs/global-route-zero.rst);
+- the north band holds 61.6% in the routed layout against the plan's 60%;
+- the design is 1.6 times the 80,000-cell estimate (LANES = 1 would give 90,062 cells but only 8 descriptors per
+  cycle, runs/trial-synthesis.rst), and a whole sign-off run takes over an hour at three jobs;
 - a queue clear restarts the sequence numbers, and an APB reset alone leaves the APB registers at defaults while the
   core keeps its configuration; both are documented rules (`doc/design_review.rst`, S7 and S8).
 
-LANES is 2. One lane per input module gives 90,062 cells, nearer the 80,000-cell estimate, but takes only 8
-descriptors per cycle, short of the 16 that the specification asks (`runs/trial-synthesis.rst`).
+## RTL freeze
+
+The RTL is frozen at commit 33c428f: no sign-off run or report of the routed layout has called for a change to it.
+Later changes need a reason from a report, a review or a failing test, named in their commit message.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` runs). It runs the bench on the RTL and holds its figures to the
-limits, runs the four-state simulation and the mutants check, synthesizes and places the full design, proves the
-placed netlist equal to the RTL, shifts patterns through every scan chain, runs the early sign-off checks on the
-placed design and the project's floorplan check, and shows each own check failing on a bad input. It prints
-`N passed, M failed` last.
+The test command is `make ci` (what `.ci/run` runs). It runs the bench on the RTL with its goals, sign-off's
+coverage check, the four-state simulation and the mutants, synthesizes and places the full design, runs the early
+sign-off checks and the floorplan check, builds the routed layout and GDS (`make final`), holds the routed layout to
+sign-off's constraint, macro, grid, routing, slack and electrical checks, proves the final netlist equal to the RTL,
+shifts patterns through every scan chain of the final netlist, runs the project's own checks on the routed design,
+and shows each own check failing on a bad input. It prints `N passed, M failed` last.
 
 Other targets: `make` (synthesis to placement and a placement picture), `make cts`, `make grt`, `make route`,
-`make sim`, `make model` (Murphi, outside CI), `make checks`. `build/` holds every result and is never committed.
+`make final`, `make handoff`, `make signoff` (everything to GDS, the whole sign-off and the own checks), `make sim`,
+`make model` (Murphi, outside CI), `make checks`. `build/` holds every result and is never committed.
 
 Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
 ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, Yosys, KLayout with its Python module, and `rumur` for the
