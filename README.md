@@ -18,25 +18,27 @@ area at the centre.
 Not signed off. The full-size design (LANES = 2) is routed to GDS, and a whole sign-off run in both modes has been
 made on it. The RTL is frozen (see below).
 
-The layout figures come from `make final` at commit 345e83b (the flow of 0b9f91b, stages run at 6 to 12 threads) and
-the whole sign-off run on it (`signoff run signoff/msd.toml -j 3 --record`, runs/signoff.csv). Commits c529b7a and
-89b7abc then mended the three misses that run found outside the pending list (a port without buffer, the slew of
-the clock gates' test enable, and hold of the reset ports in shift mode); their figures come from `make final` on
-that layout and are marked below. Power, IR drop and paths through the macros rest on the register files'
-typical-only models and are estimates.
+The layout figures come from the CI run of a clean clone at commit 537c802 (`make ci`: `make final`, then sign-off's
+grid, macros, routing, slack and electrical checks on that layout), whose flow is the one of this commit, and from
+the whole sign-off run on the layout of commit 345e83b (`signoff run signoff/msd.toml -j 3 --record`,
+runs/signoff.csv, runs/signoff-first.rst). That whole run found three misses outside the pending list (an input
+port without buffer, the slew of the clock gates' test enable, and hold of the reset ports in shift mode), which
+c529b7a, 89b7abc and b01b05d mended and the CI run's checks confirm. Power, IR drop and paths through the macros
+rest on the register files' typical-only models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 16 descriptors per cycle | 16.000 | bench `+test=workload`, sign-off bench |
 | Dispatch latency | 7 cycles at most | 7 | all twelve bench runs |
 | Credit latency | 3 cycles at most | 3 | all twelve bench runs |
-| Cells | about 80,000 (sign-off bar 240,000 synthesized) | 132,117 synthesized, 158,336 routed (158,855 after the ECO) | `make synth`, `make final` |
-| Setup, func, SS, 952 ps | 0 ps | +64.7 ps (sign-off), +51.7 ps (flow) | sign-off `slack` |
-| Hold at FF, func | 0 ps (8 ps uncertainty) | +2.5 ps (sign-off); +8.7 ps after the ECO (flow) | sign-off `slack` |
-| Shift, clk and pclk at 5 ns | 0 ps | setup met; hold -31.3 ps on `rst_n` and -12.5 ps on `presetn`, now exempt (89b7abc), all other paths +20.8 ps or more | sign-off `slack` |
+| Cells | about 80,000 (sign-off bar 240,000 synthesized) | 132,117 synthesized, 158,855 routed | `make synth`, `make final` (CI, 537c802) |
+| Setup, func, SS, 952 ps | 0 ps | +63.9 ps (sign-off), +51.7 ps (flow) | sign-off `slack` (CI, 537c802) |
+| Hold at FF, func | 0 ps (8 ps uncertainty) | +8.1 ps (sign-off), +8.7 ps (flow) | sign-off `slack` (CI, 537c802) |
+| Shift, clk and pclk at 5 ns | 0 ps | setup +247.5 ps at SS, hold +8.1 ps at FF | sign-off `slack` (CI, 537c802) |
 | Port registers against the mean clock arrival | 30 ps | -17.6 to +20.4 ps at SS | `make final` |
-| Slew | 0.32 ns | 12 test-enable pins at 0.43 ns; none over after the ECO (flow) | sign-off `electrical` |
-| Router DRC, wiring | 0 | 0 markers, 0 opens | `make final`, sign-off `routing` |
+| Slew, capacitance, port buffers | 0.32 ns | all met | sign-off `electrical` (CI, 537c802) |
+| Router DRC, wiring | 0 | 0 markers, no open or short (one ring of wire on a clock leaf net) | `make final`, sign-off `routing` (CI, 537c802) |
+| DRC, LVS | no rule beyond a stock block's; clean | both pass | sign-off `drc`, `lvs` (345e83b) |
 | Global-route overflow before detailed routing | 0 | 5 tracks, all with free tracks (open) | `make grt` |
 | Static IR drop | 3% per rail | VDD 1.46%, VSS 1.14% (sign-off); own estimate 1.70% and 1.64% | sign-off `ir`, `scripts/check_ir.tcl` |
 | IR drop per layer | reported | VDD: M1 1.70, M5 4.71, vias 2.10 mV, others under 0.1 mV | `scripts/check_ir.tcl` |
@@ -47,7 +49,7 @@ typical-only models and are estimates.
 | No shape above M7 | none | none | `scripts/check_gds_layers.py` |
 | Equivalence, final netlist to RTL | proved | proved | `make equivalence`, sign-off `equiv`, `rtl` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (three survivors that no port shows, `doc/plan.rst`) | sign-off `mutants` |
 
 ## What is closed and what is open
 
@@ -62,8 +64,8 @@ coverage.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- the whole sign-off verdict: the three misses above were mended after the run, and the checks named in
-  `signoff/pending` are open;
+- the whole sign-off verdict: the three misses of the whole run were mended after it and pass sign-off's checks on
+  the CI layout, but no whole run has been made on the mended layout yet;
 - the global route that detailed routing starts from ends a few tracks over the adjusted capacity (5 to 17 tracks
   in the last runs, on edges that still have free tracks); three further attempts did not reach zero
   (runs/global-route-zero.rst);
