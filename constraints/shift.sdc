@@ -56,9 +56,8 @@ set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings
-# the handshakes between the two clocks are not exercised in shift, and keep the functional bound of one core period
-# without a hold check
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The handshakes between the two clocks are not exercised in shift, and keep the functional bound of one core period
+# without a hold check. With the scan enable high, the routed layout has only setup paths from pclk to clk and hold
+# paths from clk to pclk, so only those two exceptions are given.
 set_max_delay 952 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
