@@ -44,7 +44,7 @@ ci-place:
 ci-final:
 	$(MAKE) --no-print-directory final
 
-# sign-off's constraint, macro, grid, routing and slack checks on the routed layout; what fails must be pending
+# sign-off's macro, grid, routing, slack and electrical checks on the routed layout; what fails must be pending
 ci-layout:
 	$(MAKE) --no-print-directory signoff-layout SIGNOFF_JOBS=$(CI_JOBS)
 

@@ -22,9 +22,10 @@ signoff-mutants: $(PLATFORM_STAMP)
 signoff-coverage: $(PLATFORM_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/coverage
 
-# the routed layout's constraints, macros, grid, routing and slack
+# The routed layout's macros, grid, routing, slack and limits. Its constraints are judged on the placed design
+# (signoff-early), since on the routed one their audit took two hours.
 signoff-layout: $(FINAL_STAMP)
-	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,macros,grid,routing,slack,electrical -j $(SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack,electrical -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/layout
 
 # everything from the sources to GDS, the whole sign-off and the own checks; the verdict's failures are the next
