@@ -50,4 +50,13 @@ Three misses remained, and each was mended after the run:
   without a hold check (89b7abc and the commit after it, since sign-off's ``constrained`` check asks an asynchronous
   input for a maximum delay rather than a cut hold alone).
 
-The run took about 110 minutes at three jobs, with its DRC on 110 of the die's 550 windows of 10 um.
+The checks that ran last read the constraints as committed by then. The exceptions check found that 2 of 18
+exceptions match no path in shift mode on the routed layout, the bound from clk to pclk and the hold cut from pclk to
+clk, since with the scan enable high only setup paths from pclk to clk and hold paths from clk to pclk remain; the
+early run on the placed design had matched all 18. The two are taken out of ``constraints/shift.sdc``. The clocks,
+sdc, constrained, goals and record checks passed, and ``runs/signoff.csv`` holds the figures that ``--record``
+wrote (setup slack +64.7 ps, power 203.8 mW at TT for the workload run).
+
+The run took 2 hours 50 minutes at three jobs. The audit of the constraints on the routed layout took about two
+hours of it, so CI judges the constraints on the placed design and the routed layout by its macro, grid, routing,
+slack and electrical checks. The DRC ran on 110 of the die's 550 windows of 10 um.
