@@ -746,7 +746,7 @@ shift             clk and pclk at 5 ns             setup met, hold +20.8 ps beyo
                                                    reset ports
 SLVT share        28% of cells                     5.30%                                ``scripts/check_vt.tcl``
 utilization       56% at floorplan                 56.14%                               ``scripts/check_floorplan.tcl``
-north band        60%                              61.6% routed, 54.5% placed           ``scripts/check_bands.tcl``
+north band        60%                              61.8% routed, 54.5% placed           ``scripts/check_bands.tcl``
 IR drop           3% per rail                      VDD 1.46%, VSS 1.14%                 sign-off ``ir`` (estimate)
 strap share       M5, M6 15%, M7 30%               13.61%, 10.44%, 11.60%               ``scripts/check_straps.tcl``
 top layer         M7, no shape above               none above M7                        sign-off, the project's script

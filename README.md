@@ -40,14 +40,14 @@ rest on the register files' typical-only models and are estimates.
 | Router DRC, wiring | 0 | 0 markers, no open or short (one ring of wire on a clock leaf net) | `make final`, sign-off `routing` (CI, 537c802) |
 | DRC, LVS | no rule beyond a stock block's; clean | both pass | sign-off `drc`, `lvs` (345e83b) |
 | Global-route overflow before detailed routing | 0 | 5 tracks, all with free tracks (open) | `make grt` |
-| Static IR drop | 3% per rail | VDD 1.46%, VSS 1.14% (sign-off); own estimate 1.70% and 1.64% | sign-off `ir`, `scripts/check_ir.tcl` |
-| IR drop per layer | reported | VDD: M1 1.70, M5 4.71, vias 2.10 mV, others under 0.1 mV | `scripts/check_ir.tcl` |
-| SLVT share | 28% of cells at most | 5.30% | `scripts/check_vt.tcl` |
+| Static IR drop | 3% per rail | VDD 1.46%, VSS 1.14% (sign-off, 345e83b); own estimate 1.70% and 1.64% | sign-off `ir`, `scripts/check_ir.tcl` |
+| IR drop per layer | reported | VDD: M1 1.70, M5 4.71, vias 2.10 mV; VSS: M1 1.47, M5 1.57, M6 0.60, vias 2.01 mV; M2 and M7 under 0.1 mV | `scripts/check_ir.tcl` |
+| SLVT share | 28% of cells at most | 5.29% | `scripts/check_vt.tcl` |
 | Strap share | M5, M6 15%, M7 30% of tracks | M5 13.61%, M6 10.44%, M7 11.60% | `scripts/check_straps.tcl` |
 | Utilization at floorplan | 56% | 56.14% | `scripts/check_floorplan.tcl` |
-| North band utilization | 60% at most (plan) | 54.5% placed, 61.6% routed (open) | `scripts/check_bands.tcl` |
+| North band utilization | 60% at most (plan) | 54.5% placed, 61.8% routed (open) | `scripts/check_bands.tcl` |
 | No shape above M7 | none | none | `scripts/check_gds_layers.py` |
-| Equivalence, final netlist to RTL | proved | proved | `make equivalence`, sign-off `equiv`, `rtl` |
+| Equivalence, final netlist to RTL | proved | proved by sign-off (345e83b); the equivalence checker proves the placed netlist and ends without an answer on the final one (open) | sign-off `equiv`, `rtl`; `make equivalence` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (three survivors that no port shows, `doc/plan.rst`) | sign-off `mutants` |
 
@@ -69,7 +69,10 @@ Open, each with its figure in `signoff/pending` or above:
 - the global route that detailed routing starts from ends a few tracks over the adjusted capacity (5 to 17 tracks
   in the last runs, on edges that still have free tracks); three further attempts did not reach zero
   (runs/global-route-zero.rst);
-- the north band holds 61.6% in the routed layout against the plan's 60%;
+- the north band holds 61.8% in the routed layout against the plan's 60%;
+- the equivalence checker ends without an answer on the final netlist (388 registers, the clock-gate copies of the
+  tree among them, find no partner), so CI proves the placed netlist, and the final netlist rests on sign-off's
+  equivalence to the synthesized netlist and to the RTL;
 - the design is 1.6 times the 80,000-cell estimate (LANES = 1 would give 90,062 cells but only 8 descriptors per
   cycle, runs/trial-synthesis.rst), and a whole sign-off run takes over an hour at three jobs;
 - a queue clear restarts the sequence numbers, and an APB reset alone leaves the APB registers at defaults while the
@@ -85,7 +88,7 @@ Later changes need a reason from a report, a review or a failing test, named in 
 The test command is `make ci` (what `.ci/run` runs). It runs the bench on the RTL with its goals, sign-off's
 coverage check, the four-state simulation and the mutants, synthesizes and places the full design, runs the early
 sign-off checks and the floorplan check, builds the routed layout and GDS (`make final`), holds the routed layout to
-sign-off's constraint, macro, grid, routing, slack and electrical checks, proves the final netlist equal to the RTL,
+sign-off's macro, grid, routing, slack and electrical checks, proves the placed netlist equal to the RTL,
 shifts patterns through every scan chain of the final netlist, runs the project's own checks on the routed design,
 and shows each own check failing on a bad input. It prints `N passed, M failed` last.
 
