@@ -9,9 +9,9 @@ configuration port on its own 100 MHz clock, and holds 20 register-file macros.
 
 ![Routed layout of msd](doc/layout.png)
 
-The picture is the routed layout that `make final` builds at this commit: queue-state macros along the north edge, residue macros on the
-south edge, flops dark, logic light, clock buffers orange and hold buffers green, with the allocator in the lighter
-area at the centre.
+The picture is the routed layout that `make final` builds at this commit: queue-state macros along the north edge,
+residue macros on the south edge, flops dark, logic light, clock buffers orange and hold buffers green, with the
+allocator in the lighter area at the centre.
 
 ## Status
 
