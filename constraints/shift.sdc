@@ -57,7 +57,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings
 # The handshakes between the two clocks are not exercised in shift, and keep the functional bound of one core period
-# without a hold check. With the scan enable high, the routed layout has only setup paths from pclk to clk and hold
-# paths from clk to pclk, so only those two exceptions are given.
+# without a hold check in both directions. The scan enable selects each scan flop's SI, but timing still checks the
+# D pin, where the routed layout has hold paths from pclk to clk (u_csr's settings into capacity, 156 endpoints at
+# up to -0.14 ns when this cut was missing) and setup paths from clk to pclk.
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 952 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
