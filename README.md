@@ -90,7 +90,8 @@ coverage check, the four-state simulation and the mutants, synthesizes and place
 sign-off checks and the floorplan check, builds the routed layout and GDS (`make final`), holds the routed layout to
 sign-off's macro, grid, routing, slack and electrical checks, proves the placed netlist equal to the RTL,
 shifts patterns through every scan chain of the final netlist, runs the project's own checks on the routed design,
-and shows each own check failing on a bad input. It prints `N passed, M failed` last.
+and shows each own check failing on a bad input. It prints `N passed, M failed` last. The RTL's checks run beside the
+layout flow (4 cores), and once the layout is routed its sign-off checks (8 cores) run beside the rest (`mk/ci.sh`).
 
 Other targets: `make` (synthesis to placement and a placement picture), `make cts`, `make grt`, `make route`,
 `make final`, `make handoff`, `make signoff` (everything to GDS, the whole sign-off and the own checks), `make sim`,
