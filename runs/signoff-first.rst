@@ -50,12 +50,16 @@ Three misses remained, and each was mended after the run:
   without a hold check (89b7abc and the commit after it, since sign-off's ``constrained`` check asks an asynchronous
   input for a maximum delay rather than a cut hold alone).
 
-The checks that ran last read the constraints as committed by then. The exceptions check found that 2 of 18
-exceptions match no path in shift mode on the routed layout, the bound from clk to pclk and the hold cut from pclk to
-clk, since with the scan enable high only setup paths from pclk to clk and hold paths from clk to pclk remain; the
-early run on the placed design had matched all 18. The two are taken out of ``constraints/shift.sdc``. The clocks,
-sdc, constrained, goals and record checks passed, and ``runs/signoff.csv`` holds the figures that ``--record``
-wrote (setup slack +64.7 ps, power 203.8 mW at TT for the workload run).
+The checks that ran last read the constraints as committed by then. The exceptions check reported 2 of 18
+exceptions matching no path in shift mode: the bound from clk to pclk and the hold cut from pclk to clk, at lines 54
+and 57 of ``constraints/shift.sdc``. That reading was wrong. ``constraints/shift.sdc`` changed while the run went on
+(b01b05d added the reset bound above the crossing exceptions), the audit of shift mode read the new file, where it
+lists the two exceptions at lines 61 and 64 over 101 and 219 endpoints, and those are the exceptions at lines 54 and
+57 of the old file. a01eb88 took the two exceptions out on that reading, and sign-off's slack check in the next
+CI run failed shift hold at 156 endpoints from pclk to clk; 8eab9f2 puts both back (runs/shift-crossing-hold.rst).
+The clocks, sdc, constrained, goals and record checks passed, and ``--record`` wrote the run's figures to
+``runs/signoff.csv`` (setup slack +64.7 ps, power 203.8 mW at TT for the workload run); a later whole run replaces
+them.
 
 The run took 2 hours 50 minutes at three jobs. The audit of the constraints on the routed layout took about two
 hours of it, so CI judges the constraints on the placed design and the routed layout by its macro, grid, routing,
