@@ -22,15 +22,18 @@ EQCHECK_LIB_NAMES = $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO O
 # This file is read before the Makefile names its stamps, so the stamps are expanded a second time.
 .SECONDEXPANSION:
 
-# The placed netlist, with its reference, libraries and stages. On the final netlist the search ended without an
-# answer after 600 s, with or without cloned_gates, settle_ticks or clock_gates as_enables: 388 registers, the clock
-# gates that the tree copies among them, found no partner.
-$(EQCHECK_INPUTS): $$(SYNTH_STAMP) $$(PLACE_STAMP) tools/eqcheck.mk tools/eqcheck_netlist.tcl tools/eqcheck_job.yaml
+# The final netlist, with its reference, libraries and stages. The tree builder's copies of clock gates are merged
+# back into their gates in the compared copy (tools/eqcheck_netlist.tcl, MERGE_GATE_COPIES), after a check that each
+# copy has its gate's inputs: without that the search ended without an answer after 600 to 2,400 s, with
+# cloned_gates, settle_ticks, clock_gates as_enables or a named reset, since 388 registers, 26 of the copies among
+# them, found no partner.
+$(EQCHECK_INPUTS): $$(SYNTH_STAMP) $$(FINAL_STAMP) tools/eqcheck.mk tools/eqcheck_netlist.tcl tools/eqcheck_job.yaml
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_IN)/lib
-	DATABASE=$(FLOW_RESULTS)/3_place.odb NETLIST=$(EQCHECK_IN)/placed.v COMPARED_NETLIST=$(EQCHECK_IN)/net.v \
-		$(EQCHECK_PNR_RUN) tools/eqcheck_netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1 \
+	MERGE_GATE_COPIES=1 DATABASE=$(FLOW_RESULTS)/6_final.odb NETLIST=$(EQCHECK_IN)/final.v \
+		COMPARED_NETLIST=$(EQCHECK_IN)/net.v $(EQCHECK_PNR_RUN) tools/eqcheck_netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(EQCHECK_DIR)/netlist.log; exit 1; }
+	grep '^clock gate copies merged' $(EQCHECK_DIR)/netlist.log
 	for pattern in $(EQCHECK_LIB_NAMES); do \
 		found=0; \
 		for file in $(abspath $(PLATFORM_DIR))/lib/NLDM/$$pattern; do \
@@ -57,7 +60,7 @@ define eqcheck_job
 		-e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@WALL@|$(2)|' tools/eqcheck_job.yaml > $(1)/job.yaml
 endef
 
-# the placed netlist against the RTL
+# the final netlist against the RTL
 equivalence: $(EQCHECK_INPUTS)
 	rm -f $(EQCHECK_DIR)/job.yaml $(EQCHECK_DIR)/eqcheck.log $(EQCHECK_DIR)/report.json
 	$(call eqcheck_job,$(EQCHECK_DIR),$(EQCHECK_WALL_S))
@@ -68,7 +71,8 @@ equivalence: $(EQCHECK_INPUTS)
 	test $$status -eq 0
 	grep -q 'Verdict: EQUIVALENT (exit 0)' $(EQCHECK_DIR)/run.log
 
-# The port buffer of im_ready[0] turned into an inverter must make the checker report that port (exit 1).
+# The port buffer of im_ready[0] turned into an inverter must make the checker report that port (exit 1), and a
+# clock-gate copy whose enable is moved to another gate's must stop the merge of gate copies.
 equivalence-selftest: $(EQCHECK_INPUTS)
 	rm -rf $(EQCHECK_SELFTEST_DIR)
 	mkdir -p $(EQCHECK_SELFTEST_DIR)/in
@@ -83,3 +87,11 @@ equivalence-selftest: $(EQCHECK_INPUTS)
 	grep -v 'search is at work' $(EQCHECK_SELFTEST_DIR)/run.log | tail -15; \
 	test $$status -eq 1
 	grep -F 'Found difference for PO: im_ready[0]' $(EQCHECK_SELFTEST_DIR)/run.log
+	ROUTED_DB=$(FLOW_RESULTS)/6_final.odb BAD_DB=$(EQCHECK_SELFTEST_DIR)/rewired.odb $(EQCHECK_PNR_RUN) \
+		tests/cases/gate_copy_rewired.tcl > $(EQCHECK_SELFTEST_DIR)/rewired.log 2>&1 \
+		|| { tail -5 $(EQCHECK_SELFTEST_DIR)/rewired.log; exit 1; }
+	grep '^enable of' $(EQCHECK_SELFTEST_DIR)/rewired.log
+	! MERGE_GATE_COPIES=1 DATABASE=$(EQCHECK_SELFTEST_DIR)/rewired.odb NETLIST=$(EQCHECK_SELFTEST_DIR)/rewired.v \
+		COMPARED_NETLIST=$(EQCHECK_SELFTEST_DIR)/rewired_net.v $(EQCHECK_PNR_RUN) tools/eqcheck_netlist.tcl \
+		> $(EQCHECK_SELFTEST_DIR)/merge.log 2>&1
+	grep -E 'gate copy .*: pin ENA reaches' $(EQCHECK_SELFTEST_DIR)/merge.log
