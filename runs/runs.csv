@@ -50,3 +50,4 @@ first-route,9c0d58d,2,final,25.5,0.0,5.0,,0,24004,158976,make final,ECO changed 
 power-grid,0b9f91b,2,global route,30.8,0.0,8.5,5,,23902,158336,make grt,M5 straps at 2.7 um and M6 at 5.76 um
 power-grid,0b9f91b,2,detailed route,51.8,0.0,5.1,,0,23902,158336,make route,
 power-grid,0b9f91b,2,final,51.7,0.0,5.1,,0,23902,158336,make final,1 ring of wire on a clock leaf net
+signoff,61befbc,2,sign-off,63.9,0.0,8.1,,0,24001,158855,signoff run signoff/msd.toml -j 3 --record,SIGNOFF PASS; constraints of 8eab9f2; flow of 61befbc (runs/signoff.rst)
