@@ -15,41 +15,38 @@ allocator in the lighter area at the centre.
 
 ## Status
 
-Not signed off. The full-size design (LANES = 2) is routed to GDS, and a whole sign-off run in both modes has been
-made on it. The RTL is frozen (see below).
-
-The layout figures come from the CI run of a clean clone at commit 537c802 (`make ci`: `make final`, then sign-off's
-grid, macros, routing, slack and electrical checks on that layout), whose flow is the one of this commit, and from
-the whole sign-off run on the layout of commit 345e83b (`signoff run signoff/msd.toml -j 3 --record`,
-runs/signoff.csv, runs/signoff-first.rst). That whole run found three misses outside the pending list (an input
-port without buffer, the slew of the clock gates' test enable, and hold of the reset ports in shift mode), which
-c529b7a, 89b7abc and b01b05d mended and the CI run's checks confirm. Power, IR drop and paths through the macros
-rest on the register files' typical-only models and are estimates.
+Signed off: the whole sign-off run (`signoff run signoff/msd.toml -j 3 --record`) on the routed layout that
+`make final` builds at this commit ends with SIGNOFF PASS, 28 checks passed in both modes and at the slow, typical
+and fast corners (runs/signoff.rst, runs/signoff.csv). The layout of that run is the one the flow of 61befbc built,
+whose flow files are those of this commit (stamp `final-df3fde7cd96b3b26`), with the constraints of 8eab9f2. The RTL
+is frozen (see below). Four targets of the plan stay open, each in `signoff/pending` and below. Power, IR drop and
+paths through the macros rest on the register files' typical-only models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 16 descriptors per cycle | 16.000 | bench `+test=workload`, sign-off bench |
 | Dispatch latency | 7 cycles at most | 7 | all twelve bench runs |
 | Credit latency | 3 cycles at most | 3 | all twelve bench runs |
-| Cells | about 80,000 (sign-off bar 240,000 synthesized) | 132,117 synthesized, 158,855 routed | `make synth`, `make final` (CI, 537c802) |
-| Setup, func, SS, 952 ps | 0 ps | +63.9 ps (sign-off), +51.7 ps (flow) | sign-off `slack` (CI, 537c802) |
-| Hold at FF, func | 0 ps (8 ps uncertainty) | +8.1 ps (sign-off), +8.7 ps (flow) | sign-off `slack` (CI, 537c802) |
-| Shift, clk and pclk at 5 ns | 0 ps | setup +247.5 ps at SS, hold +8.1 ps at FF | sign-off `slack` (CI, 537c802) |
+| Cells | about 80,000 (sign-off bar 240,000 synthesized) | 132,097 synthesized (sign-off `size`), 158,855 routed (open, see below) | sign-off (runs/signoff.rst), `make final` |
+| Setup, func, SS, 952 ps | 0 ps | +63.9 ps (sign-off), +51.7 ps (flow) | sign-off `slack` (runs/signoff.rst) |
+| Hold at FF, func | 0 ps (8 ps uncertainty) | +8.1 ps (sign-off), +8.7 ps (flow) | sign-off `slack` (runs/signoff.rst) |
+| Shift, clk and pclk at 5 ns | 0 ps | setup +247.5 ps at SS, hold +8.1 ps at FF | sign-off `slack` (runs/signoff.rst) |
 | Port registers against the mean clock arrival | 30 ps | -17.6 to +20.4 ps at SS | `make final` |
-| Slew, capacitance, port buffers | 0.32 ns | all met | sign-off `electrical` (CI, 537c802) |
-| Router DRC, wiring | 0 | 0 markers, no open or short (one ring of wire on a clock leaf net) | `make final`, sign-off `routing` (CI, 537c802) |
-| DRC, LVS | no rule beyond a stock block's; clean | both pass | sign-off `drc`, `lvs` (345e83b) |
+| Slew, capacitance, port buffers | 0.32 ns | all met | sign-off `electrical` (runs/signoff.rst) |
+| Router DRC, wiring | 0 | 0 markers, no open or short (one ring of wire on a clock leaf net) | `make final`, sign-off `routing` (runs/signoff.rst) |
+| DRC, LVS | no rule beyond a stock block's; clean | both pass (DRC on 110 of 550 windows) | sign-off `drc`, `lvs` (runs/signoff.rst) |
 | Global-route overflow before detailed routing | 0 | 5 tracks, all with free tracks (open) | `make grt` |
-| Static IR drop | 3% per rail | VDD 1.46%, VSS 1.14% (sign-off, 345e83b); own estimate 1.70% and 1.64% | sign-off `ir`, `scripts/check_ir.tcl` |
+| Static IR drop | 3% per rail | VDD 1.46%, VSS 1.14% (sign-off); own estimate 1.70% and 1.64% | sign-off `ir` (runs/signoff.rst), `scripts/check_ir.tcl` |
 | IR drop per layer | reported | VDD: M1 1.70, M5 4.71, vias 2.10 mV; VSS: M1 1.47, M5 1.57, M6 0.60, vias 2.01 mV; M2 and M7 under 0.1 mV | `scripts/check_ir.tcl` |
 | SLVT share | 28% of cells at most | 5.29% | `scripts/check_vt.tcl` |
 | Strap share | M5, M6 15%, M7 30% of tracks | M5 13.61%, M6 10.44%, M7 11.60% | `scripts/check_straps.tcl` |
 | Utilization at floorplan | 56% | 56.14% | `scripts/check_floorplan.tcl` |
 | North band utilization | 60% at most (plan) | 54.5% placed, 61.8% routed (open) | `scripts/check_bands.tcl` |
 | No shape above M7 | none | none | `scripts/check_gds_layers.py` |
-| Equivalence, final netlist to RTL | proved | proved by sign-off (345e83b); the equivalence checker proves the placed netlist and ends without an answer on the final one (open) | sign-off `equiv`, `rtl`; `make equivalence` |
+| Equivalence, final netlist to RTL | proved | proved by sign-off, and by the equivalence checker in 47 s with the tree's clock-gate copies merged after a check of their inputs | sign-off `equiv`, `rtl` (runs/signoff.rst); `make equivalence` (e7a8529) |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (three survivors that no port shows, `doc/plan.rst`) | sign-off `mutants` |
+| Power | reported | 203.8 mW at TT for the workload run (clock 23.1 mW, leakage 3.0 mW) | sign-off `power` (runs/signoff.rst) |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (three survivors that no port shows, `doc/plan.rst`) | sign-off `mutants` (runs/signoff.rst) |
 
 ## What is closed and what is open
 
@@ -57,24 +54,20 @@ Closed: the specification and interface (`doc/plan.rst`, `doc/interface.rst`), t
 (`doc/design_review.rst`), the Murphi models (`make model`, `doc/models.rst`), the RTL of every unit at full size,
 the self-checking testbench with its reference model, constraints for both modes, the seven-metal technology script,
 synthesis, floorplan, power grid, scan insertion and stitching by clock leaf, placement, a designed clock tree,
-global and detailed routing, the ECO stage, GDS, the hand-off views (`make handoff`), and these sign-off checks on the
-routed layout: design, bench, size, structure, crossings, equivalence to the synthesized netlist and to the RTL,
-placement, macros, grid, routing, antennas (the kit has no rules), LVS, power, IR drop, corners, parasitics and
-coverage.
+global and detailed routing, the ECO stage, GDS, the hand-off views (`make handoff`), the equivalence of the final
+netlist to the RTL (`make equivalence`), and the whole sign-off run on the routed layout (SIGNOFF PASS).
 
 Open, each with its figure in `signoff/pending` or above:
 
-- the whole sign-off verdict: the three misses of the whole run were mended after it and pass sign-off's checks on
-  the CI layout, but no whole run has been made on the mended layout yet;
 - the global route that detailed routing starts from ends a few tracks over the adjusted capacity (5 to 17 tracks
   in the last runs, on edges that still have free tracks); three further attempts did not reach zero
   (runs/global-route-zero.rst);
 - the north band holds 61.8% in the routed layout against the plan's 60%;
-- the equivalence checker ends without an answer on the final netlist (388 registers, the clock-gate copies of the
-  tree among them, find no partner), so CI proves the placed netlist, and the final netlist rests on sign-off's
-  equivalence to the synthesized netlist and to the RTL;
 - the design is 1.6 times the 80,000-cell estimate (LANES = 1 would give 90,062 cells but only 8 descriptors per
-  cycle, runs/trial-synthesis.rst), and a whole sign-off run takes over an hour at three jobs;
+  cycle, runs/trial-synthesis.rst); the locked limits plan 160,000 cells (`locked_planned_cells`);
+- a whole sign-off run takes 2 hours 40 minutes at three jobs, so CI runs sign-off's checks of the routed layout
+  (macros, grid, routing, slack, electrical) and judges the constraints on the placed design;
+- the detailed route leaves one ring of wire on a clock leaf net (`check_wiring`: a loop, no open or short);
 - a queue clear restarts the sequence numbers, and an APB reset alone leaves the APB registers at defaults while the
   core keeps its configuration; both are documented rules (`doc/design_review.rst`, S7 and S8).
 
@@ -88,7 +81,7 @@ Later changes need a reason from a report, a review or a failing test, named in 
 The test command is `make ci` (what `.ci/run` runs). It runs the bench on the RTL with its goals, sign-off's
 coverage check, the four-state simulation and the mutants, synthesizes and places the full design, runs the early
 sign-off checks and the floorplan check, builds the routed layout and GDS (`make final`), holds the routed layout to
-sign-off's macro, grid, routing, slack and electrical checks, proves the placed netlist equal to the RTL,
+sign-off's macro, grid, routing, slack and electrical checks, proves the final netlist equal to the RTL,
 shifts patterns through every scan chain of the final netlist, runs the project's own checks on the routed design,
 and shows each own check failing on a bad input. It prints `N passed, M failed` last. The RTL's checks run beside the
 layout flow (4 cores), and once the layout is routed its sign-off checks (8 cores) run beside the rest (`mk/ci.sh`).
