@@ -19,7 +19,7 @@ Signed off: the whole sign-off run (`signoff run signoff/msd.toml -j 3 --record`
 `make final` builds at this commit ends with SIGNOFF PASS, 28 checks passed in both modes and at the slow, typical
 and fast corners (runs/signoff.rst, runs/signoff.csv). The layout of that run is the one the flow of 61befbc built,
 whose flow files are those of this commit (stamp `final-df3fde7cd96b3b26`), with the constraints of 8eab9f2. The RTL
-is frozen (see below). Four targets of the plan stay open, each in `signoff/pending` and below. Power, IR drop and
+is frozen (see below). Three targets of the plan stay open, each in `signoff/pending` and below. Power, IR drop and
 paths through the macros rest on the register files' typical-only models and are estimates.
 
 | Target | Limit | Measured | Run |
