@@ -85,6 +85,8 @@ sign-off's macro, grid, routing, slack and electrical checks, proves the final n
 shifts patterns through every scan chain of the final netlist, runs the project's own checks on the routed design,
 and shows each own check failing on a bad input. It prints `N passed, M failed` last. The RTL's checks run beside the
 layout flow (4 cores), and once the layout is routed its sign-off checks (8 cores) run beside the rest (`mk/ci.sh`).
+On a clean clone of 2cac031, `.ci/run` passed all 18 steps in 25 minutes (the routed layout's sign-off checks
+19.5 minutes of it), against 60 minutes one step after another.
 
 Other targets: `make` (synthesis to placement and a placement picture), `make cts`, `make grt`, `make route`,
 `make final`, `make handoff`, `make signoff` (everything to GDS, the whole sign-off and the own checks), `make sim`,
