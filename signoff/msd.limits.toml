@@ -105,3 +105,8 @@ max = 7
 [[goal]]
 figure = "bench_max_credit_latency"
 max = 3
+
+# outline at RTL freeze: a 5:1 core at 56% starting utilization with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 51000
