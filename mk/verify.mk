@@ -28,11 +28,29 @@ signoff-layout: $(FINAL_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack,electrical -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/layout
 
-# everything from the sources to GDS, the whole sign-off and the own checks; the verdict's failures are the next
-# work, and the own checks run whatever it says
+# Everything from the sources to GDS, the whole sign-off and every own check. The stages run at THREADS and the
+# sign-off at three jobs, both pinned, since runs repeat exactly at fixed counts. The own checks and their self-tests
+# run one after another beside the sign-off, each logged on its own, and the verdict's failures are the next work.
+SIGNOFF_WHOLE_JOBS := 3
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-routed checks-selftest equivalence equivalence-selftest \
+	scan-sim scan-sim-selftest fourstate fourstate-selftest
+OWN_CHECKS_DIR := $(SIGNOFF_OUT)/own
+
 signoff: $(FINAL_STAMP)
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/msd || status=$$?; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	rm -rf $(OWN_CHECKS_DIR) && mkdir -p $(OWN_CHECKS_DIR)
+	status=0; \
+	{ failed=0; for check in $(OWN_CHECKS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$check > $(OWN_CHECKS_DIR)/$$check.log 2>&1; then outcome=passed; \
+		else outcome=FAILED; failed=1; fi; \
+		echo "own check $$check $$outcome in $$(( $$(date +%s) - start )) s" >> $(OWN_CHECKS_DIR)/summary.txt; \
+	done; exit $$failed; } & own=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_OUT)/msd || status=$$?; \
+	wait $$own || status=1; \
+	for check in $(OWN_CHECKS); do echo "== $$check"; cat $(OWN_CHECKS_DIR)/$$check.log; done; \
+	cat $(OWN_CHECKS_DIR)/summary.txt; \
+	test $$(grep -c '^own check .* passed in' $(OWN_CHECKS_DIR)/summary.txt) -eq $(words $(OWN_CHECKS)) || status=1; \
+	echo "own checks: $$(grep -c ' passed in ' $(OWN_CHECKS_DIR)/summary.txt) of $(words $(OWN_CHECKS)) passed"; \
 	exit $$status
 
 # constraints and taps on the placed design
@@ -62,7 +80,7 @@ check-floorplan-selftest: $(PLACE_STAMP)
 check-routed: $(FINAL_STAMP)
 	ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_straps.tcl
 	ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_vt.tcl
-	ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_bands.tcl
+	PLACED_DEF=$(PLACED_DEF) ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_bands.tcl
 	python3 scripts/check_gds_layers.py $(ROUTED_GDS)
 	mkdir -p $(IR_DIR)
 	$(IR_CHECK) ROUTED_DB=$(FLOW_RESULTS)/6_final.odb $(PNR_RUN) scripts/check_ir.tcl
@@ -84,7 +102,7 @@ checks-selftest: $(PLACE_STAMP) $(FINAL_STAMP)
 		> $(SELFTEST_DIR)/routed/vt.log 2>&1
 	grep -E '^slvt_share_pct .*FAIL$$' $(SELFTEST_DIR)/routed/vt.log
 	sed -E 's/\+ PLACED \( ([0-9]+) [0-9]+ \)/+ PLACED ( \1 70200 )/' $(PLACED_DEF) > $(SELFTEST_DIR)/routed/north.def
-	! PENDING=/dev/null ROUTED_DEF=$(SELFTEST_DIR)/routed/north.def $(CHECK_RUN) scripts/check_bands.tcl \
+	! PENDING=/dev/null PLACED_DEF=$(SELFTEST_DIR)/routed/north.def ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_bands.tcl \
 		> $(SELFTEST_DIR)/routed/bands.log 2>&1
 	grep -E '^band_north_utilization_pct .*FAIL$$' $(SELFTEST_DIR)/routed/bands.log
 	python3 -c 'import klayout.db as k; l = k.Layout(); t = l.create_cell("msd"); \
