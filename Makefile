@@ -31,7 +31,8 @@ CTS_HASH := $(call content_hash,$(PLACE_HASH),flow/cts.tcl flow/trunk.tcl flow/c
 	flow/stage_reports.tcl flow/corners.tcl)
 GRT_HASH := $(call content_hash,$(CTS_HASH),flow/grt.tcl flow/layout_picture.py)
 ROUTE_HASH := $(call content_hash,$(GRT_HASH),tools/route_reports.tcl)
-FINAL_HASH := $(call content_hash,$(ROUTE_HASH),flow/eco.tcl tools/eco.tcl tools/eco_rings.tcl constraints/func.sdc)
+FINAL_HASH := $(call content_hash,$(ROUTE_HASH),flow/eco.tcl tools/eco.tcl tools/eco_route.tcl \
+	flow/strap_ends.tcl constraints/func.sdc)
 HANDOFF_HASH := $(call content_hash,$(FINAL_HASH),flow/handoff.tcl)
 PICTURE_HASH := $(call content_hash,$(PLACE_HASH),flow/picture.py)
 
@@ -144,9 +145,9 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 		CLOCKED_SDC_FILE=$(CURDIR)/constraints/func.sdc FILL_CELLS="$(FILL_CELLS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 		$(PNR_RUN) $(CURDIR)/flow/eco.tcl > eco.log 2>&1) \
 		|| { tail -30 $(DESIGN_DIR)/eco.log; exit 1; }
-	(cd $(DESIGN_DIR) && FLOW_RESULTS=$(FLOW_RESULTS) $(PNR_RUN) $(CURDIR)/tools/eco_rings.tcl > eco_rings.log 2>&1) \
-		|| { tail -30 $(DESIGN_DIR)/eco_rings.log; exit 1; }
-	grep -h '^eco' $(DESIGN_DIR)/eco.log $(DESIGN_DIR)/eco_rings.log
+	(cd $(DESIGN_DIR) && FLOW_RESULTS=$(FLOW_RESULTS) STRAP_ENDS_TCL=$(CURDIR)/flow/strap_ends.tcl \
+		$(PNR_RUN) $(CURDIR)/tools/eco_route.tcl > eco_route.log 2>&1) || { tail -30 $(DESIGN_DIR)/eco_route.log; exit 1; }
+	grep -h '^eco\|^strap' $(DESIGN_DIR)/eco.log $(DESIGN_DIR)/eco_route.log
 	$(FLOW) do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(call STAGE_REPORT,final)
 	cp $(FLOW_RESULTS)/6_final.def $(DESIGN_DIR)/final.def
