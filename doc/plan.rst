@@ -470,6 +470,44 @@ takes 8 descriptors per cycle and cannot meet the 16 per cycle that this specifi
 ``LANES`` stays 2. The same record notes that the sign-off run is known to fit the build machine up to about 110,000
 synthesized cells in one level, which two lanes exceed by 12%.
 
+Planned size
+------------
+
+The requirements estimate about 80,000 cells. At ``LANES = 2``, which 16 descriptors per cycle need, the block
+synthesizes to 132,117 cells, 20 macros included (``make synth`` at 7880cda, unchanged since 33c428f), so the
+planned size is the measured one. The table splits it by unit. Registers and macros count in the unit that their
+instance name gives, inverters behind a register's QN in that register's unit, and every other cell in the unit
+of the first register, macro or output port that it reaches. ``scripts/unit_cells.py build/msd/synth.v`` makes
+the table.
+
+========================  =========  =============  ======  =======
+Unit                      Registers  QN inverters   Other   Cells
+========================  =========  =============  ======  =======
+residue engines (8)       10,672     4,007          37,744  52,423
+pick lanes (16)           8,928      5,981          10,340  25,249
+queue state (8)           4,432      3,490          9,802   17,724
+MM ports (8)              1,328      1,312          10,631  13,271
+allocator                 1,368      525            9,574   11,467
+MM counters (8)           808        265            4,865   5,938
+input ports (8)           800        784            958     2,542
+CSR and APB               645        528            1,259   2,432
+queue answer registers    512        0              512     1,024
+output ports              0          0              35      35
+resets and synchronizers  6          6              0       12
+total                     29,499     16,898         85,720  132,117
+========================  =========  =============  ======  =======
+
+Three things put the design above the estimate. The registers number 29,499 against the 17,000 that the estimate
+assumed, most of them in the residue engines' insert queues and masks and in the lanes' descriptor stages and
+mark history. ASAP7 has no flop with a true output, so 16,898 inverters follow the registers' QN pins. The residue
+engines' span and release logic (37,744 cells) and the MM ports' 16:1 lane-bus select (10,631) are wider than
+the estimate allowed for. Scan adds no cells, since each register becomes a scan flop of its own.
+
+The routed layout holds 156,365 standard cells besides fillers, decaps and taps (``make final``,
+runs/hold-buffers.rst), 24,268 more than the 132,097 that synthesis maps: the clock trees, 7,304 hold buffers and
+delay cells, the ports' buffers and repair. The locked ``cells`` limit of 160,000 is the ceiling of sign-off's
+``size`` check, which bars 1.5 times it, and the synthesized count stays below it.
+
 Floorplan
 =========
 
