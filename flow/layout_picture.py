@@ -7,6 +7,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 platform, def_file, congestion_file, png_file = sys.argv[1:5]
+# an optional window "x1,y1,x2,y2" in um draws that part of the die alone
+window = [float(value) for value in sys.argv[5].split(",")] if len(sys.argv) > 5 else None
 
 # cell sizes from the LEFs
 sizes = {}
@@ -80,8 +82,9 @@ for kind in ("outline", "logic", "flop", "hold", "clock", "macro", "overflow"):
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_box(db.DBox(*die).enlarged(2.0))
+box = db.DBox(*window) if window else db.DBox(*die).enlarged(2.0)
+view.zoom_box(box)
 width = 1200
-height = int(width * (die[3] - die[1] + 4.0) / (die[2] - die[0] + 4.0))
+height = int(width * box.height() / box.width())
 view.save_image(png_file, width, height)
 print(f"picture: {len(placed)} components and {len(overflow)} overflowing gcell edges drawn into {png_file}")
