@@ -32,7 +32,6 @@ CTS_HASH := $(call content_hash,$(PLACE_HASH),flow/cts.tcl flow/trunk.tcl flow/c
 GRT_HASH := $(call content_hash,$(CTS_HASH),flow/grt.tcl flow/layout_picture.py)
 ROUTE_HASH := $(call content_hash,$(GRT_HASH),tools/route_reports.tcl)
 FINAL_HASH := $(call content_hash,$(ROUTE_HASH),flow/eco.tcl tools/eco.tcl tools/eco_rings.tcl constraints/func.sdc)
-HANDOFF_HASH := $(call content_hash,$(FINAL_HASH),flow/handoff.tcl)
 PICTURE_HASH := $(call content_hash,$(PLACE_HASH),flow/picture.py)
 
 PLATFORM_STAMP := $(BUILD)/platform/stamp-$(PLATFORM_HASH)
@@ -43,7 +42,6 @@ CTS_STAMP := $(STAMPS)/cts-$(CTS_HASH)
 GRT_STAMP := $(STAMPS)/grt-$(GRT_HASH)
 ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_HASH)
 FINAL_STAMP := $(STAMPS)/final-$(FINAL_HASH)
-HANDOFF_STAMP := $(STAMPS)/handoff-$(HANDOFF_HASH)
 PICTURE_STAMP := $(STAMPS)/picture-$(PICTURE_HASH)
 
 platform: $(PLATFORM_STAMP)
@@ -54,7 +52,6 @@ cts: $(CTS_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 final: $(FINAL_STAMP)
-handoff: $(HANDOFF_STAMP)
 
 # settings handed to the stock flow
 FLOW_WORK := $(abspath $(DESIGN_DIR)/flow)
@@ -154,26 +151,6 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 	cp $(FLOW_RESULTS)/6_final.v $(DESIGN_DIR)/final.v
 	python3 flow/layout_picture.py $(PLATFORM_DIR) $(DESIGN_DIR)/final.def none $(DESIGN_DIR)/layout.png
 	cp $(DESIGN_DIR)/layout.png doc/layout.png
-	touch $@
-
-# views for chip integration: GDS, LEF abstract, a Liberty model at each corner, netlist, SPEF and the constraints
-HANDOFF_DIR := $(DESIGN_DIR)/handoff
-
-$(HANDOFF_STAMP): $(FINAL_STAMP)
-	rm -f $(STAMPS)/handoff-*
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	for corner in slow typical fast; do \
-		FLOW_RESULTS=$(FLOW_RESULTS) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) CLOCKED_SDC_FILE=$(CURDIR)/constraints/func.sdc \
-			HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-			$(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
-	done
-	cp $(DESIGN_DIR)/final.gds $(HANDOFF_DIR)/msd.gds
-	cp $(DESIGN_DIR)/final.v $(HANDOFF_DIR)/msd.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/msd.spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF_DIR)/asap7_tech_seven_metal.lef
-	ls $(HANDOFF_DIR)
 	touch $@
 
 # picture of the placement, drawn from the placed DEF with KLayout

@@ -1,39 +1,27 @@
-set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] .. scripts handoff_common.tcl]
 set results $::env(FLOW_RESULTS)
-set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
+set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
 
-# one corner a session, so that the view holds that corner's delays alone
-set tag [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {LVT SLVT RVT} {
-  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA,SEQ}_${vt}_${tag}_nldm_2\[12\]*]] {
-    read_liberty $file
-  }
-}
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+# one corner a session, so that the model holds that corner's delays alone
+read_libraries $corner
 read_db $results/6_final.odb
 
-# Port budgets follow the routed tree. The view is written without the driving cell of the ports, which would
-# otherwise be counted into every arc of the clock port.
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-set handle [open $::env(CLOCKED_SDC_FILE)]
-set constraints [read $handle]
-close $handle
-set copy [open $out/view_$corner.sdc w]
-foreach line [split $constraints \n] {
+# The model is written from the handed-over constraints without their driving cells. A driving cell on the clock
+# port would otherwise be counted into every arc, and the top adds its own.
+set constraints {}
+foreach line [split [read_text $out/msd_$mode.sdc] \n] {
   if {![string match "set_driving_cell *" $line]} {
-    puts $copy $line
+    lappend constraints $line
   }
 }
-close $copy
-source $out/view_$corner.sdc
-set_propagated_clock [all_clocks]
+set model_sdc $out/checks/model_${mode}_$corner.sdc
+set handle [open $model_sdc w]
+puts $handle [join $constraints \n]
+close $handle
+read_sdc $model_sdc
 read_spef $results/6_final.spef
 
-write_timing_model -library_name msd_$corner $out/msd_$corner.lib
-if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $out/msd.lef
-}
-puts "handoff: msd_$corner.lib written"
+write_timing_model -library_name msd_${mode}_$corner $out/msd_${mode}_$corner.lib
+puts "handoff: msd_${mode}_$corner.lib written"

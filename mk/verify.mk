@@ -33,7 +33,7 @@ signoff-layout: $(FINAL_STAMP)
 # run one after another beside the sign-off, each logged on its own, and the verdict's failures are the next work.
 SIGNOFF_WHOLE_JOBS := 3
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-routed checks-selftest equivalence equivalence-selftest \
-	scan-sim scan-sim-selftest fourstate fourstate-selftest
+	scan-sim scan-sim-selftest fourstate fourstate-selftest handoff handoff-selftest
 OWN_CHECKS_DIR := $(SIGNOFF_OUT)/own
 
 signoff: $(FINAL_STAMP)

@@ -103,9 +103,6 @@ proc pin_side {bterm} {
     return [list $side $x]
 }
 
-set side_rules {
-    im_* N  mm_* S  om_* E  apb_* W  scan_* W  test_mode W  pclk W  presetn W  clk S  rst_n S
-}
 set misplaced {}
 set unruled {}
 set placed_pins 0
@@ -113,7 +110,7 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
     set wanted ""
-    foreach {pattern side} $side_rules {
+    foreach {pattern side} $pin_sides {
         if {[string match $pattern $name]} { set wanted $side; break }
     }
     if {$wanted eq ""} { lappend unruled $name; continue }

@@ -15,6 +15,11 @@ if {[file isfile $pending_file]} {
     close $handle
 }
 
+# the edge of every port, as flow/pins.tcl places them
+set pin_sides {
+    im_* N  mm_* S  om_* E  apb_* W  scan_* W  test_mode W  pclk W  presetn W  clk S  rst_n S
+}
+
 proc read_layout {def} {
     global platform_dir
     if {![file isfile $def]} {
