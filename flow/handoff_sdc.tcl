@@ -18,8 +18,8 @@ foreach file $::env(HANDOFF_MODE_SDC) {
 set_propagated_clock [all_clocks]
 read_spef $results/6_final.spef
 
-# With several corners loaded, the writer names the slow library of each driving cell, which a session of another
-# corner lacks, so the library goes and the cell is found by name.
+# With several corners loaded, the writer names the first corner's library of each driving cell, which a session of
+# another corner lacks, so the library goes and the cell is found by name.
 write_sdc -digits 4 $out/checks/msd_$mode.sdc
 set handle [open $out/msd_$mode.sdc w]
 puts -nonewline $handle [regsub -all -line {^(set_driving_cell) -library \S+ } [read_text $out/checks/msd_$mode.sdc] {\1 }]

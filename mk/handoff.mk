@@ -10,9 +10,9 @@ HANDOFF_MODES := $(shell python3 -c 'import tomllib; \
 HANDOFF_MODE_NAMES := $(foreach entry,$(HANDOFF_MODES),$(firstword $(subst =, ,$(entry))))
 
 HANDOFF_VIEW_SCRIPTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_layout.tcl flow/platform/seven_metal.py \
-	scripts/handoff_common.tcl scripts/layout_common.tcl signoff/msd.toml $(wildcard constraints/*.sdc)
+	scripts/handoff_common.tcl scripts/layout_common.tcl signoff/msd.toml $(wildcard constraints/*.sdc) mk/handoff.mk
 HANDOFF_CHECK_SCRIPTS := scripts/handoff_port_timing.tcl $(wildcard scripts/check_handoff_*.tcl) \
-	scripts/check_gds_layers.py mk/handoff.mk
+	scripts/check_gds_layers.py
 HANDOFF_VIEWS_HASH := $(call content_hash,$(FINAL_HASH) $(HANDOFF_MODES),$(HANDOFF_VIEW_SCRIPTS))
 HANDOFF_HASH := $(call content_hash,$(HANDOFF_VIEWS_HASH),$(HANDOFF_CHECK_SCRIPTS))
 HANDOFF_VIEWS_STAMP := $(STAMPS)/handoff-views-$(HANDOFF_VIEWS_HASH)

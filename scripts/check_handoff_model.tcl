@@ -11,7 +11,6 @@ set block [read_text $work/block_${mode}_$corner.figures]
 read_libraries $corner
 read_liberty [need_file $model]
 set ports [netlist_ports $out/msd.v]
-set names [dict keys $ports]
 set buses {}
 set bits {}
 dict for {name direction} $ports {
@@ -42,6 +41,9 @@ link_design msd_model_top
 # each delay moves by the reference register's clock arrival in the block: late where the reference launches a setup
 # path or captures a hold check, early otherwise.
 set latency [dict get $block latency]
+dict for {clock pair} $latency {
+    puts [format "latency %-6s %8.2f %8.2f ps early, late, at the block's reference register" $clock {*}$pair]
+}
 set budgets $work/top_${mode}_$corner.sdc
 set handle [open $budgets w]
 set dropped 0
@@ -64,7 +66,9 @@ puts "[format %-34s model_top_constraints] $dropped lines naming the inside left
 
 set model_slacks [port_slacks]
 
-# each group's worst slack against the block's without the common-path credit; the credit is printed beside it
+# The block's paths get common-path credit against the reference register, which the model can't carry because
+# its arcs start at its clock pin. Each group is compared with the block's figure without that credit, and the
+# credit is printed beside it.
 set signed [dict get $block signed]
 set uncredited [dict get $block uncredited]
 foreach group [port_groups] {
@@ -81,7 +85,7 @@ foreach group [port_groups] {
             set gap [expr {$model_worst - $block_worst}]
             set credit [expr {[group_worst $signed $ports $group $direction $index] - $block_worst}]
             judge $name [format %+.2f $gap] [expr {abs($gap) <= $tolerance}] \
-                [format "5 ps (model %.2f, block %.2f, credit %.2f)" $model_worst $block_worst $credit]
+                [format "%g ps (model %.2f, block %.2f, credit %.2f)" $tolerance $model_worst $block_worst $credit]
         }
     }
 }
