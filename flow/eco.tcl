@@ -30,6 +30,31 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer -net_name port_buffer
   puts "eco: buffer added on [$bterm getName]"
 }
+
+# An input port's first cell sat up to 105 um from its pin, near the loads, so the port net's wire reached the
+# pin as one lumped load in the timing model (om_credit hold at SS 6 ps better in the model than in the block).
+# Each such cell moves beside its pin, and repair then times the longer net behind it.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk pclk} || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set loads [lmap pin [[$bterm getNet] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set inst [[lindex $loads 0] getInst]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set cell [$inst getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$cell getDX])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$cell getDY])}]
+  if {abs([$cell xMin] - $x) + abs([$cell yMin] - $y) > [ord::microns_to_dbu 10]} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "eco: $moved input port cells moved beside their pins"
 detailed_placement
 
 # The clock gates' test enable is constant in both modes, so repair never saw its slew, which sign-off limits all
