@@ -1,0 +1,409 @@
+=============================
+Linsang-MSD integration notes
+=============================
+
+``msd`` is delivered as one flat hard block on ASAP7 cut to seven metals. It sits in the channel between the IM and
+MM buffer rows with its long axis along the channel. The north edge faces the input modules, the south edge the middle
+modules, the east edge the output modules, whose credits enter there, and the west edge the APB master, with the scan
+ports beside it. The block is built and signed off in orientation R0, and slice ``i`` (counted from the west) serves IM
+``i`` on the north edge and MM ``i`` on the south edge, so IM ``i`` belongs above slice ``i`` and MM ``i`` below it.
+
+Every figure names the run that made it. "Sign-off" stands for the whole sign-off run recorded in runs/signoff.rst,
+on the layout of the flow of 61befbc with the constraints of 8eab9f2, whose report also gives the clock figures.
+"Flow" stands for the final report of ``make final`` at 8b99ceb. The strap share and the project's own IR estimate
+are those of the README's table, from ``scripts/check_straps.tcl`` and ``scripts/check_ir.tcl`` on the routed
+layout.
+
+Outline
+=======
+
+=====================  ===================================  =====================
+Item                   Value                                Source
+=====================  ===================================  =====================
+die                    490.32 x 103.68 um (50,836 um2)      flow/config.mk
+core                   486.0 x 97.2 um, from (2.16, 4.32)   flow/config.mk
+                       to (488.16, 101.52)
+margin, die to core    2.16 um north, east and west,        flow/config.mk
+                       4.32 um south
+slices                 eight of 60.75 um                    flow/floorplan.tcl
+utilization            56.14% of the core at floorplan      README
+=====================  ===================================  =====================
+
+The 16 queue-state register files (8.36 x 33.6 um) stand on the north core edge at both edges of every slice, and
+the four residue register files (8.36 x 28.0 um) on the south core edge at the centres of slices 1, 3, 5 and 7. The
+pins keep clear of them, which is why the IM pins of a slice lie between its two queue macros and the east and west
+pins lie below the north band.
+
+Pins
+====
+
+The 2,601 signal pins lie on the die boundary, 0.024 x 0.084 um on M5 at the north and south edges and 0.084 x 0.024
+um on M4 at the east and west edges. Positions are pin centres in die coordinates, taken from the routed DEF of the
+flow at 8b99ceb, which ``flow/pins.tcl`` places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 20 44 14
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order
+     - Pitch (um)
+   * - north
+     - M5
+     - ``im_valid``, ``im_desc``, ``im_ready`` (800)
+     - links 0 to 15 from west to east, each as ``im_valid[l]``, ``im_desc[48l]`` to ``im_desc[48l+47]``,
+       ``im_ready[l]``
+     - 0.384 to 0.432
+   * - south
+     - M5
+     - ``mm_*`` including ``mm_credit`` (1,616), ``clk``, ``rst_n``
+     - MMs 0 to 7 from west to east, each in the order of the table below
+     - 0.288 to 0.336 (MMs 0, 2, 4, 6), 0.192 to 0.240 (MMs 1, 3, 5, 7)
+   * - east
+     - M4
+     - ``om_credit`` (64)
+     - ``om_credit[0]`` at y = 5.772 up to ``om_credit[63]`` at y = 64.956
+     - 0.912 to 0.960
+   * - west
+     - M4
+     - APB, ``pclk``, ``presetn``, scan and test (119)
+     - from south to north in the order of the west table below
+     - 0.480 to 0.528
+
+Each slice carries the pins of its IM and its MM. The odd slices leave a gap in the south pins where the residue macro
+stands.
+
+=====  ================  ======  ===================  ===  ====================  ====================
+Slice  Core x (um)       Links   North pins x (um)    MM   South pins x (um)     No south pins x (um)
+=====  ================  ======  ===================  ===  ====================  ====================
+0      2.16 to 62.91     0, 1    13.212 to 51.852     0    2.796 to 62.268
+1      62.91 to 123.66   2, 3    73.980 to 112.620    1    63.516 to 123.036     81.564 to 99.132
+2      123.66 to 184.41  4, 5    134.700 to 173.340   2    124.332 to 183.756
+3      184.41 to 245.16  6, 7    195.468 to 234.108   3    185.004 to 243.036    203.004 to 220.572
+4      245.16 to 305.91  8, 9    256.236 to 294.876   4    247.308 to 305.244
+5      305.91 to 366.66  10, 11  316.956 to 355.596   5    306.492 to 366.060    324.540 to 342.156
+6      366.66 to 427.41  12, 13  377.724 to 416.364   6    367.308 to 426.780
+7      427.41 to 488.16  14, 15  438.444 to 477.084   7    428.028 to 487.548    446.076 to 463.644
+=====  ================  ======  ===================  ===  ====================  ====================
+
+The pins of MM ``m`` follow in this order, each group in rising bit order:
+
+==================  ==============  =====
+Group               Bits            Pins
+==================  ==============  =====
+``mm_valid``        2m, 2m+1        2
+``mm_desc``         96m to 96m+95   96
+``mm_src``          8m to 8m+7      8
+``mm_copy``         16m to 16m+15   16
+``mm_link``         40m to 40m+39   40
+``mm_link_valid``   2m, 2m+1        2
+``mm_credit``       2m, 2m+1        2
+``mm_rel_valid``    m               1
+``mm_rel_ptr``      20m to 20m+19   20
+``mm_rel_class``    8m to 8m+7      8
+``mm_rel_src``      4m to 4m+3      4
+``mm_rel_om``       3m to 3m+2      3
+==================  ==============  =====
+
+``clk`` is at x = 245.148 um and ``rst_n`` at x = 246.108 um on the south edge, between the pins of MMs 3 and 4.
+
+The west pins run from south to north:
+
+=================================  ===================
+Pins                               y (um)
+=================================  ===================
+``apb_paddr[0]`` to ``[11]``       5.580 to 11.148
+``apb_psel``                       11.628
+``apb_penable``                    12.156
+``apb_pwrite``                     12.636
+``apb_pwdata[0]`` to ``[31]``      13.164 to 28.812
+``apb_prdata[0]`` to ``[31]``      29.292 to 44.988
+``apb_pready``                     45.468
+``apb_pslverr``                    45.996
+``pclk``                           46.476
+``presetn``                        47.004
+``scan_en``                        47.484
+``test_mode``                      48.012
+``scan_in[0]`` to ``[16]``         48.492 to 56.604
+``scan_out[0]`` to ``[16]``        57.084 to 65.148
+=================================  ===================
+
+Supply
+======
+
+Supply pins
+-----------
+
+The block's supply pins are its M7 straps. ``VDD`` and ``VSS`` have 45 straps each, 0.544 um wide and 10.8 um apart,
+so the two nets alternate every 5.4 um. The positions below are strap centres from the routed DEF, and they follow
+from the offset of 5.4 um to the first strap from the west core edge in ``flow/pdn.tcl``.
+
+=====  ===================================  ==============================
+Net    Strap centres x (um), k = 0 to 44    Strap ends y (um)
+=====  ===================================  ==============================
+VSS    7.56 + 10.8k                         4.311 to 101.529
+VDD    12.96 + 10.8k                        4.311 to 101.664
+=====  ===================================  ==============================
+
+The seven-metal stack has no layer above M7, so the chip grid joins these straps on M7 itself, with straps at the same
+x positions and width that continue them across the north and south edges. A chip grid with a period of 10.8 um per
+net and the block's origin on that period meets every strap. Note that the straps end 4.311 um inside the south edge
+and about 2 um inside the north edge, and the abstract obstructs M7 over the whole outline, so a chip strap must be
+allowed to run inside the outline up to the strap's end.
+
+Inside the block the straps feed M6 straps (0.288 um wide, 5.76 um pitch per net), M5 straps (0.12 um, 2.7 um pitch
+per net) and the M1 and M2 cell rails. The register files take their supply from M4 pins that join the M5 straps
+crossing them.
+
+Layers for signals
+------------------
+
+The block routes its signals on M2 to M7 and leaves no layer over its outline free. The abstract obstructs M1 to M7
+over the whole outline, so the chip routes no wire across the block. Sign-off counts 50,673 um of the block's
+1,458,353 um of wire on M7.
+
+=====  ==========  ==================  ===========  ===========  =================
+Layer  Direction   Strap width, pitch  Strap share  Limit        Left for signals
+=====  ==========  ==================  ===========  ===========  =================
+M5     vertical    0.12 um, 2.7 um     13.61%       15%          86.39%
+M6     horizontal  0.288 um, 5.76 um   10.44%       15%          89.56%
+M7     vertical    0.544 um, 10.8 um   11.60%       30%          88.40%
+=====  ==========  ==================  ===========  ===========  =================
+
+The share is the part of the layer's tracks over the core that a minimum-width wire cannot use beside a strap
+(``scripts/check_straps.tcl``, README).
+
+Static IR drop
+--------------
+
+The block's static drop is measured from its M7 pins to the cells and register files, at the typical corner and
+0.7 V. Sign-off holds every M7 pin shape at the ideal supply over its whole length, and its limits give 1.0 mW to
+each register file (``signoff/msd.limits.toml``). The project's own estimate (``scripts/check_ir.tcl``) takes 10%
+activity on the inputs and the register files at their Liberty power. Both rest on the register files' typical-only
+models and are estimates. Sign-off gives the block 203.8 mW at the typical corner for the workload run.
+
+=====  ===========================================  =======================  ==============================
+Rail   Sign-off                                     Own estimate             Left for the chip grid
+=====  ===========================================  =======================  ==============================
+VDD    1.46% (10.2 mV, at a queue-state macro)      1.70% (11.9 mV)          1.30% (9.1 mV)
+VSS    1.14% (7.99 mV, at a residue macro)          1.64% (11.5 mV)          1.36% (9.5 mV)
+=====  ===========================================  =======================  ==============================
+
+The drop of the chip grid up to the block's M7 pins and the block's own drop add. The limit of 3% per rail is 21 mV at
+0.7 V, so the last column is what remains for the chip after the larger of the two block figures. Because sign-off
+holds the straps at the supply along their whole length, any drop along a block strap between the points where the
+chip feeds it belongs to the chip's share.
+
+Clocks
+======
+
+=====  ============================  ==========  ==========  ======================================================
+Clock  Pin                           func        shift       Relation
+=====  ============================  ==========  ==========  ======================================================
+clk    south edge, x = 245.148, M5   952 ps      5 ns        core logic, IM, MM and OM ports, scan chains 0 to 15
+pclk   west edge, y = 46.476, M4     10 ns       5 ns        APB slave and scan chain 16, asynchronous to clk
+=====  ============================  ==========  ==========  ======================================================
+
+The block's ``clk`` tree is a trunk along the middle band with a tap per slice, balanced to a common latency
+(``flow/cts.tcl``). The chip's tree must treat the block's insertion delay as part of its balance, so that the IM, MM
+and OM registers across the boundary are clocked at the block's mean arrival. The timing models carry the insertion
+delay as clock tree paths of ``clk`` and ``pclk``.
+
+=====  ======  ============  ==================  ==========================  ==========
+Clock  Corner  Mean arrival  Register arrivals   Port registers against the  Source
+                             (ps)                mean
+=====  ======  ============  ==================  ==========================  ==========
+clk    SS      335.7 ps      302.6 to 357.1      -17.6 to +20.4 ps (2,641)   flow
+clk    FF      209.8 ps      188.6 to 224.8      -9.6 to +15.0 ps (2,641)    flow
+clk    SS      339.5 ps                          at most 19.5 ps (2,671)     sign-off
+clk    TT      258.9 ps                          at most 15.9 ps (2,671)     sign-off
+clk    FF      214.4 ps                          at most 14.0 ps (2,671)     sign-off
+pclk   SS      172.0 ps                          at most 2.6 ps (166)        sign-off
+pclk   TT      130.5 ps                          at most 3.5 ps (166)        sign-off
+pclk   FF      107.3 ps                          at most 3.9 ps (166)        sign-off
+=====  ======  ============  ==================  ==========================  ==========
+
+The flow counts 28,944 registers on ``clk``. Sign-off reports a clock skew of 39.2 ps and a worst clock slew of
+30.8 ps at the typical corner. The port registers stay within the 30 ps that the specification allows around the
+mean (doc/plan.rst, Clock plan).
+
+``clk`` and ``pclk`` need no phase relation. Every path between them passes a four-phase handshake with two-flop
+synchronizers inside the block, so the chip sees no timing arc between the two clocks.
+
+Resets
+======
+
+``rst_n`` resets the core (``clk``) and ``presetn`` the APB slave (``pclk``). Both are active low and may change at
+any time. Each is sampled by two flops of its own clock and drives its domain through a third, so assertion and
+release both take effect on clock edges, and the clock must run while the reset is low. The exact edges at the ports
+are in doc/interface.rst (Resets at the ports). The testbench holds ``rst_n`` low for 6 to 40 ``clk`` cycles and
+``presetn`` for 5 to 8 ``pclk`` cycles in mid-traffic, and shorter pulses are not tested.
+
+A core reset is a reset of the whole switch. The chip must reset the IMs, the MMs and the OM credit logic together
+with ``rst_n``, because the counters restart empty with full credit pools and credits for cells dispatched before the
+reset must not arrive afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Reset alone
+     - What it does
+     - First transfer after it
+   * - ``rst_n``
+     - ``im_ready`` falls with the reset flop and no descriptor is accepted. ``mm_valid`` and ``mm_rel_valid`` are
+       low from the next edge. Credits are dropped until the core is ready. The APB side keeps running, and core
+       accesses end with ``apb_pslverr``.
+     - The queue banks clear their 128 rows and the APB side sends the whole configuration again, then tokens are
+       handed out and ``im_ready`` rises. In the ``core_reset`` run the first descriptor was accepted 147 and 137
+       ``clk`` cycles after ``rst_n`` rose (sign-off bench, seed 1). APB core accesses are served once STATUS[0]
+       reads 1.
+   * - ``presetn``
+     - ``apb_pready`` and ``apb_pslverr`` fall and an access in progress is abandoned. The configuration registers
+       return to their defaults, while the core keeps running on the configuration it holds and nothing is sent to
+       it. IM, MM and OM traffic is not affected.
+     - An access in the first cycle after the release is answered at once, with defaults from the pclk registers
+       and with ``apb_pslverr`` for a core access, since STATUS[0] reads 0 for two ``pclk`` edges. An access whose
+       setup phase fell inside the reset is taken in its access phase. The ``apb_reset`` run covers both.
+
+After a core reset the core reports ready only once it has loaded a configuration from the APB side, so ``pclk`` must
+run and ``presetn`` must be high for the block to accept descriptors. After an APB reset alone, software writes the
+configuration again, or the registers read defaults while the core runs on the old values (doc/design_review.rst,
+S8).
+
+Timing
+======
+
+Port budgets
+------------
+
+Every port on ``clk`` is registered at its edge of the die, and the budgets count from the mean clock arrival at the
+block's registers of the port's clock, so a chip register clocked at that mean arrival may use the budget from its
+clock edge to the pin or from the pin to its setup. Minimum delays are 0 ps on every port. The block was closed with
+``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output, 5% derating of cells and wires (10% on the
+register files) and an uncertainty of 30 ps for setup and 8 ps for hold.
+
+==========================================  ======  =======================  ====================
+Ports                                       Clock   func                     shift
+==========================================  ======  =======================  ====================
+``im_valid``, ``im_desc`` in                clk     420 ps                   2 ns
+``im_ready`` out                            clk     380 ps                   2 ns
+``mm_*`` out                                clk     380 ps                   2 ns
+``mm_credit`` in                            clk     400 ps                   2 ns
+``om_credit`` in                            clk     520 ps                   2 ns
+``apb_*`` in and out                        pclk    5 ns                     2 ns
+``scan_in``, ``scan_out`` 0 to 15           clk     476 ps                   2 ns
+``scan_in[16]``, ``scan_out[16]``           pclk    5 ns                     2 ns
+``scan_en``, ``test_mode``                  clk     476 ps, held at 0        2 ns, held at 1
+``rst_n``, ``presetn``                      none    952 ps from the port,    as func
+                                                    no hold check
+==========================================  ======  =======================  ====================
+
+The budgets are the constraints in ``constraints/func.sdc`` and ``constraints/shift.sdc``. The worst setup path of
+the block in func at the slow corner starts at ``im_valid[6]`` and has +63.9 ps (sign-off), so an IM link that takes
+more than its 420 ps eats into that margin first.
+
+Timing models
+-------------
+
+Each Liberty model is written from the routed database and its extraction, in one mode at one corner, from that
+mode's constraints without the driving cell. It holds the setup and hold checks of the input pins against ``clk`` or
+``pclk``, the clock-to-output delays, the clock tree paths of both clocks, their minimum period and pulse width, and
+the pin capacitances. There are no arcs from an input to an output, since every port is registered.
+
+The models leave out the register-to-register paths inside the block and the paths between ``clk`` and ``pclk``,
+which sign-off closes. In the func models ``scan_en`` and ``test_mode`` carry no arc, since both are held at 0, and the
+resets have a setup check only.
+
+The register files have a typical timing view only, which the constraints derate by 10% and use at every corner. No
+port arc passes through a register file, but timing inside the block that does, its power and its IR drop rest on
+that view, so those figures are estimates.
+
+Scan
+====
+
+The block has full scan in 17 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15 are on ``clk``
+and chain 16 on ``pclk``, so no chain crosses a clock. In shift mode ``scan_en`` and ``test_mode`` are 1, which opens
+every clock gate, and both clocks run at 5 ns (200 MHz). The shift simulation holds ``rst_n`` and ``presetn`` high.
+In functional operation ``scan_en`` and ``test_mode`` must be 0. The reset flops of both domains are scan flops
+without a test bypass, so in capture their value comes from the chains.
+
+==================================  =====  =====  ========================
+Chains                              Clock  Flops  scan_out against scan_in
+==================================  =====  =====  ========================
+0, 4, 8, 12                         clk    1,807  inverted
+1 to 3, 5 to 7, 9 to 11, 13 to 15   clk    1,808  not inverted
+16                                  pclk   323    inverted
+==================================  =====  =====  ========================
+
+The 17 chains hold all 29,247 flops. "Inverted" means that the chain has an odd number of inversions, so
+``scan_out[k]`` shows the complement of the bit shifted in at ``scan_in[k]``. The lengths, inversions and a shift of
+walking and random patterns through every chain come from the scan shift simulation (``make scan-sim``) of the final
+netlist, with no mismatch. Sign-off closes shift mode with +247.5 ps of setup at the slow corner and +8.1 ps of hold
+at the fast corner.
+
+Hand-off files
+==============
+
+``make handoff`` writes the views into ``build/msd/handoff`` from the routed layout that ``make final`` builds, and
+reads each view back before it finishes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 36 38
+
+   * - File
+     - Contents
+     - Rests on
+   * - ``msd_func_slow.lib``, ``msd_func_typical.lib``, ``msd_func_fast.lib``
+     - timing model in func at SS (0.63 V, 100 C), TT and FF
+     - the routed database and its extraction, ``constraints/func.sdc``, the register files' typical-only view
+   * - ``msd_shift_slow.lib``, ``msd_shift_typical.lib``, ``msd_shift_fast.lib``
+     - timing model in shift at the same corners
+     - as above, with ``constraints/shift.sdc``
+   * - ``msd.lef``
+     - abstract on the seven-metal technology: outline, signal pins on M4 and M5, supply pins on M7, obstruction
+       of M1 to M7 over the outline
+     - the routed layout
+   * - ``msd.gds``
+     - the layout, with no shape above M7
+     - the kit's cell layouts, without the register files
+   * - ``msd.v``
+     - final netlist without supply ports
+     - the register files as instances of their cells, with simulation models in ``tb/model/``
+   * - ``msd_pg.v``
+     - final netlist with ``VDD`` and ``VSS`` ports, for LVS
+     - as ``msd.v``
+   * - ``msd.spef``
+     - parasitics of the routed layout, one extraction corner
+     - the kit's RC rules, one set for the slow and the fast corner
+   * - ``msd_func.sdc``, ``msd_shift.sdc``
+     - the constraints of each mode as the timer wrote them for the routed layout
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+   * - ``asap7_tech_seven_metal.lef``
+     - technology LEF with M1 to M7
+     - the kit's technology LEF, through ``flow/platform/seven_metal.py``
+
+The 20 register files appear in ``msd.gds`` as instances of the empty cells ``fakeregfile_128x64`` and
+``fakeregfile_64x64``. The chip's DRC must therefore treat their areas as filled by a macro, and its LVS must take
+them as black boxes with the pins of their LEF. Their areas in die coordinates are:
+
+======================  ===========  =====  ======================================  ===============
+Cell                    Orientation  Count  Lower-left x (um)                       y (um)
+======================  ===========  =====  ======================================  ===============
+``fakeregfile_128x64``  MY           8      2.16 + 60.75i, i = 0 to 7               67.92 to 101.52
+``fakeregfile_128x64``  R0           8      54.55 + 60.75i, i = 0 to 7              67.92 to 101.52
+``fakeregfile_64x64``   R0           4      89.105, 210.605, 332.105, 453.605       4.32 to 32.32
+======================  ===========  =====  ======================================  ===============
+
+Seven-metal technology
+----------------------
+
+``python3 flow/platform/seven_metal.py DIR`` copies the installed ASAP7 platform into ``DIR`` and removes V7, M8, V8
+and M9, with V9 and the pad layer above them, from the technology LEF, the routing tracks, the RC table and the layer
+maps. Nothing else is changed, so the kit's DRC and LVS decks apply unchanged. The script then searches every file of
+``DIR`` for a removed layer and fails if one remains or if M7 is not the top layer. ``seven_metal.py DIR --check``
+repeats that search on an existing folder. The script is handed over so that the chip's other blocks are built on
+the same technology.
