@@ -1,7 +1,8 @@
 #!/bin/bash
 # CI steps in lanes that run side by side: the RTL's checks beside the layout flow, and after detailed routing the
-# sign-off checks of the routed layout beside equivalence, scan and the own checks. Each step's output is printed
-# whole once the step ends, and the last line counts the steps. A step whose input stage failed counts as failed.
+# sign-off checks of the routed layout beside equivalence, scan, the own checks and the hand-off views. Each step's
+# output is printed whole once the step ends, and the last line counts the steps. A step whose input stage failed
+# counts as failed.
 # Usage: mk/ci.sh FOLDER RTL_JOBS LAYOUT_JOBS
 set -u
 folder=$1
@@ -61,13 +62,16 @@ routed_checks() {
     step ci-scan-sim-selftest scan-sim-selftest
     step ci-checks checks
     step ci-checks-selftest checks-selftest
+    step ci-handoff handoff
+    step ci-handoff-selftest handoff-selftest
 }
 
 layout_lane() {
     local early after
     if ! step ci-place place; then
         for after in ci-early ci-floorplan ci-floorplan-selftest ci-final ci-layout ci-equivalence \
-                ci-equivalence-selftest ci-scan-sim ci-scan-sim-selftest ci-checks ci-checks-selftest; do
+                ci-equivalence-selftest ci-scan-sim ci-scan-sim-selftest ci-checks ci-checks-selftest ci-handoff \
+                ci-handoff-selftest; do
             skip $after "there is no placement"
         done
         return
@@ -81,7 +85,7 @@ layout_lane() {
         routed_checks
         wait $!
     else
-        for after in ci-layout ci-equivalence ci-equivalence-selftest ci-checks; do
+        for after in ci-layout ci-equivalence ci-equivalence-selftest ci-checks ci-handoff ci-handoff-selftest; do
             skip $after "there is no routed layout"
         done
         step ci-scan-sim scan-sim
