@@ -9,7 +9,7 @@ ROUTED_DEF ?= $(DESIGN_DIR)/final.def
 ROUTED_GDS ?= $(DESIGN_DIR)/final.gds
 SELFTEST_DIR ?= $(BUILD)/selftest
 
-.PHONY: sim signoff-design signoff-mutants signoff-coverage signoff-layout signoff signoff-early check-floorplan \
+.PHONY: ir-feed sim signoff-design signoff-mutants signoff-coverage signoff-layout signoff signoff-early check-floorplan \
 	check-floorplan-selftest check-routed checks-selftest checks
 
 # bench on the RTL
@@ -88,6 +88,14 @@ check-routed: $(FINAL_STAMP)
 IR_DIR := $(DESIGN_DIR)/ir
 IR_CHECK = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) ROUTED_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	CLOCKED_SDC_FILE=constraints/func.sdc REPORT_DIR=$(IR_DIR)
+
+# drop with the straps fed at a few points each, for the chip's grid (doc/integration.rst); outside sign-off
+FEED_POINTS ?= 2 3 5 9
+ir-feed: $(FINAL_STAMP)
+	mkdir -p $(IR_DIR)/feed
+	$(IR_CHECK) REPORT_DIR=$(IR_DIR)/feed ROUTED_DB=$(FLOW_RESULTS)/6_final.odb FEED_POINTS="$(FEED_POINTS)" \
+		$(PNR_RUN) scripts/ir_feed.tcl > $(IR_DIR)/feed/ir_feed.log 2>&1 || { tail -20 $(IR_DIR)/feed/ir_feed.log; exit 1; }
+	grep '^ir_feed_' $(IR_DIR)/feed/ir_feed.log
 
 # each of those checks fails on an input made bad on purpose
 checks-selftest: $(PLACE_STAMP) $(FINAL_STAMP)
