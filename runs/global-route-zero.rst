@@ -44,3 +44,18 @@ edges on gcell lines) took the overflow to zero; each moved it within the spread
 therefore starts from a global route whose overflow is at most 50 tracks, every one on an edge with free tracks
 (``make route``). The rule of a route without overflow stays open in ``signoff/pending``: the flow as committed
 ends at 17 tracks, and the best run at 2.
+
+With the hold delay cells (runs/hold-buffers.rst, 9bf33eb) the committed flow ends at 6 tracks on six gcell
+edges, each one track over: four in the allocator's region (x = 212 to 282 um, y = 41 to 58 um) and two just
+below the south edge of slice 3's east queue macro, near its corner. None lies beside a residue macro any more. The
+picture (``runs/global-route-congestion.png``, made from the clean run's ``grt.def`` and the congestion report with
+``flow/layout_picture.py PLATFORM grt.def REPORT PNG 180,0,300,103.68``) shows x = 180 to 300 um: queue macros grey
+along the north edge, the residue macro of slice 3 at the south edge, the allocator's lighter logic right of the
+centre, and the six edges in red.
+
+==========================  ========  =========  =========  ========  ========
+Run                         overflow  WNS (ps)   hold FF    cells     hold
+                            (tracks)             (ps)                 buffers
+==========================  ========  =========  =========  ========  ========
+7cb4ada, clean clone        6         +20.9      +8.7       155,827   6,852
+==========================  ========  =========  =========  ========  ========
