@@ -8,8 +8,9 @@ Conventions
 Link ``l = 2i + j`` is link ``j`` of IM ``i``. MM port ``p = 2m + k`` is accept port ``k`` of MM ``m``. Vectors are
 index-major: the field of link ``l`` in ``im_desc`` is ``im_desc[48l +: 48]``, and the field of port ``p`` in
 ``mm_link`` is ``mm_link[20p +: 20]``. All signals are active high except the resets. Every ``clk`` port is registered
-at its edge of the die, and its budget counts from the mean clock arrival at the port registers. Edges E0 to E7 are
-those of the pipeline table in the specification (doc/plan.rst).
+at its edge of the die, and its budget counts from the mean clock arrival over every register of its clock, which
+the port registers match within 30 ps. Edges E0 to E7 are those of the pipeline table in the specification
+(doc/plan.rst).
 
 Ports
 =====

@@ -688,9 +688,10 @@ again after the tree so that neighbours in a chain share a clock leaf (runs/glob
 Constraints by mode
 ===================
 
-Port budgets count from the mean clock arrival at the port registers. Drivers are BUFx4_ASAP7_75t_R and loads 4 fF. Both
-modes derate cells and nets by 5%, and the macros, which have only a typical view, by 10%. Uncertainty is 30 ps for
-setup and 8 ps for hold on both clocks, and hold also closes at the fast corner.
+Port budgets count from the mean clock arrival over every register of the port's clock, which the port registers
+match within 30 ps. Drivers are BUFx4_ASAP7_75t_R and loads 4 fF. Both modes derate cells and nets by 5%, and the
+macros, which have only a typical view, by 10%. Uncertainty is 30 ps for setup and 8 ps for hold on both clocks, and
+hold also closes at the fast corner.
 
 =========================================  ==============  ================  ============================================
 Ports                                      func            shift             Margin in func
