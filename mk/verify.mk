@@ -14,7 +14,7 @@ SELFTEST_DIR ?= $(BUILD)/selftest
 
 # bench on the RTL
 sim signoff-design: $(PLATFORM_STAMP)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/design
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/design
 
 signoff-mutants: $(PLATFORM_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
@@ -22,11 +22,12 @@ signoff-mutants: $(PLATFORM_STAMP)
 signoff-coverage: $(PLATFORM_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/coverage
 
-# The routed layout's macros, grid, routing, slack and limits. Its constraints are judged on the placed design
-# (signoff-early), since on the routed one their audit took two hours.
+# The routed layout's placement, macros, grid, routing, slack and limits, and the goals, which need the bench's
+# figures and the outline from one run. Its constraints are judged on the placed design (signoff-early), since on
+# the routed one their audit took two hours.
 signoff-layout: $(FINAL_STAMP)
-	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack,electrical -j $(SIGNOFF_JOBS) \
-		--out $(SIGNOFF_OUT)/layout
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,electrical,bench,goals \
+		-j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/layout
 
 # Everything from the sources to GDS, the whole sign-off and every own check. The stages run at THREADS and the
 # sign-off at three jobs, both pinned, since runs repeat exactly at fixed counts. The own checks and their self-tests
