@@ -48,19 +48,22 @@ a clean clone (runs/signoff-clean.rst), those of 7880cda from the same script on
 masters after the change are 2,322 HB1xp67, 953 HB2xp67, 648 HB3xp67, 489 HB4xp67, 2,572 BUFx2 and 317 BUFx4,
 all of them LVT.
 
-==============================  ===========  ===========
-Figure                          7880cda      7cb4ada
-==============================  ===========  ===========
-cells, routed                   158,855      156,362
-cell area (um2)                 24,001       23,663
-north band, placed              54.5%        54.33%
-north band, routed              61.77%       60.02%
-global route overflow (tracks)  5            6
-setup at SS, flow (ps)          +51.7        +37.3
-hold at FF, flow (ps)           +8.7         +8.4
-==============================  ===========  ===========
+==============================  ==============  ==============
+Figure                          before          7cb4ada
+==============================  ==============  ==============
+placed cells (sign-off)         158,855         157,636
+cell area (sign-off, um2)       24,000.6        23,718.7
+north band, placed              54.5%           54.33%
+north band, routed              61.77%          60.02%
+global route overflow (tracks)  5               6
+setup at SS, sign-off (ps)      +63.9           +48.1
+hold at FF, sign-off (ps)       +8.1            +8.0
+setup at SS, flow (ps)          +51.7           +37.3
+==============================  ==============  ==============
+
+The figures before the change are those of the layout of 61befbc (runs/signoff.rst), which the flow of 7880cda
+rebuilds with the same cells; those of 7cb4ada come from the clean run.
 
 The placed band is below the plan's 60% with or without the change, since the buffers come after placement. The
 band check (``scripts/check_bands.tcl``) judges the placed figure, where routability is decided, and prints the
-routed one beside it. Setup in the flow's final report lost 14 ps, and the whole sign-off run of
-runs/signoff-clean.rst gives the signed-off figure.
+routed one beside it. Setup lost 14 to 16 ps, which sign-off's record of 2% (19 ps) still accepts.

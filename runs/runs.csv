@@ -51,3 +51,6 @@ power-grid,0b9f91b,2,global route,30.8,0.0,8.5,5,,23902,158336,make grt,M5 strap
 power-grid,0b9f91b,2,detailed route,51.8,0.0,5.1,,0,23902,158336,make route,
 power-grid,0b9f91b,2,final,51.7,0.0,5.1,,0,23902,158336,make final,1 ring of wire on a clock leaf net
 signoff,61befbc,2,sign-off,63.9,0.0,8.1,,0,24001,158855,signoff run signoff/msd.toml -j 3 --record,SIGNOFF PASS; constraints of 8eab9f2; flow of 61befbc (runs/signoff.rst)
+signoff-clean,7cb4ada,2,global route,20.9,0.0,8.7,6,,23621,155827,make signoff (grt stage),clean clone; 6852 hold cells (runs/global-route-zero.rst)
+signoff-clean,7cb4ada,2,final,37.3,0.0,8.4,,0,23663,156362,make signoff (final stage),0 wiring faults; 7301 hold cells (runs/hold-buffers.rst)
+signoff-clean,7cb4ada,2,sign-off,48.1,0.0,8.0,,0,23719,157636,make signoff,SIGNOFF PASS; 12 of 12 own checks; record within 2% (runs/signoff-clean.rst)
