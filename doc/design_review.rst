@@ -13,7 +13,7 @@ Coverage names testbench runs (``+test=NAME``): workload, random with seeds 1 an
 residue, release, core_reset, apb_reset, wrap and queue_ops. The reference model checks every run in full, so only the part of
 a run that aims at the finding is given. All twelve runs pass on the RTL of commit 6b42d1b, with dispatch latency 7 and
 credit latency 3 in every run and 16.000 descriptors per cycle in the workload run. The Murphi models and their
-results are in doc/models.rst. Items marked planned have no run yet.
+results are in doc/models.rst.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,10 @@ results are in doc/models.rst. Items marked planned have no run yet.
        ``apb_pslverr`` until then.
      - core_reset: ``im_ready`` must stay low until the banks are clear, and the first link words after each reset
        are checked, with a counter read and a queue clear started during the resets; apb_reset for core accesses
-       after an APB reset. The four-state reset simulation is planned.
+       after an APB reset. The four-state reset simulation (``make fourstate``, tests/scan/fourstate_tb.sv) checks that
+       no control output is unknown from the reset on, through the bank clear and the first APB accesses. It passes
+       in the clean sign-off run (runs/signoff-clean.rst), and ``make fourstate-selftest`` fails it with the APB
+       error flag's reset removed.
    * - R9
      - A toggle handshake let a core reset alone acknowledge a write never applied or replay a finished clear, and an
        APB reset alone loaded default settings into the core.
@@ -133,7 +136,8 @@ results are in doc/models.rst. Items marked planned have no run yet.
      - minor
      - fixed
      - pclk is 5 ns in shift, in the locked limits and the shift constraints.
-     - Shift-mode timing at sign-off, planned.
+     - Shift-mode timing at sign-off: the slack check judges shift at every corner with pclk at 5 ns (runs/signoff.rst,
+       +247.5 ps setup at SS; runs/signoff-clean.rst).
    * - R14
      - A release named its cell by pointer and class, which two IMs can share.
      - minor
@@ -146,8 +150,9 @@ results are in doc/models.rst. Items marked planned have no run yet.
      - minor
      - fixed
      - North band at 60% at most, descriptor stages from E2 on in the middle band.
-     - Per-band utilization from ``scripts/check_bands.tcl``: the north band measured 60.3% after placement against
-       60%, open (signoff/pending).
+     - Per-band utilization from ``scripts/check_bands.tcl`` in ``make checks``: the north band holds 54.33% after
+       placement against 60%, and 60.02% once routed with its hold delay cells (runs/hold-buffers.rst,
+       runs/signoff-clean.rst).
    * - R16
      - An OM that returns no credits fills every residue engine and, since tokens need residue space, stops every
        link.
@@ -189,14 +194,16 @@ results are in doc/models.rst. Items marked planned have no run yet.
      - core_reset and apb_reset exercise the reset logic of the csr: handshake outputs low while their domain is in
        reset, and ``apb_pslverr`` on core accesses that start while the core is held in reset. The test bypass of the
        reset synchronizers was removed (commit a26c3c9), since synthesis mapped it so that the raw ``rst_n`` reached
-       7,860 registers with ``test_mode`` low; the sign-off crossing check waits for a routed netlist.
+       7,860 registers with ``test_mode`` low; sign-off's crossing check passes on the routed netlist
+       (runs/signoff.rst, runs/signoff-clean.rst).
    * - S4
      - A serial reassignment of up to 14 losers is about 70 gates in series and cannot meet 952 ps.
      - serious
      - fixed
      - Three parallel rounds, one per cycle. Dispatch latency 7, loop 10, windows and reserves recomputed.
      - The allocator rounds in one_mm and workload (16.000 per cycle at latency 7); model/pipeline.m. Round 3 misses
-       by 10.6 ps after detailed placement (runs/trial-placement.rst), open.
+       by 10.6 ps after detailed placement in the first trial (runs/trial-placement.rst); on the routed layouts every
+       func path meets 952 ps at the slow corner (runs/signoff.rst, runs/signoff-clean.rst).
    * - S5
      - The link held the old tail pointer. An IM that reuses a pointer while its earlier cell is still in the switch
        makes the OM follow the wrong predecessor and deliver out of order.
