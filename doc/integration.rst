@@ -8,11 +8,10 @@ modules, the east edge the output modules, whose credits enter there, and the we
 ports beside it. The block is built and signed off in orientation R0, and slice ``i`` (counted from the west) serves IM
 ``i`` on the north edge and MM ``i`` on the south edge, so IM ``i`` belongs above slice ``i`` and MM ``i`` below it.
 
-Every figure names the run that made it. "Sign-off" stands for the whole sign-off run recorded in runs/signoff.rst,
-on the layout of the flow of 61befbc with the constraints of 8eab9f2, whose report also gives the clock figures.
-"Flow" stands for the final report of ``make final`` at 8b99ceb. The strap share and the project's own IR estimate
-are those of the README's table, from ``scripts/check_straps.tcl`` and ``scripts/check_ir.tcl`` on the routed
-layout.
+Every figure names the run that made it. "Sign-off" stands for the whole sign-off run of the clean ``make signoff``
+at 7cb4ada (runs/signoff-clean.rst), whose report also gives the clock figures. "Flow" stands for the final report
+of ``make final`` in that run. The strap share and the project's own IR estimate come from
+``scripts/check_straps.tcl`` and ``scripts/check_ir.tcl`` on the same routed layout.
 
 Outline
 =======
@@ -39,7 +38,7 @@ Pins
 
 The 2,601 signal pins lie on the die boundary, 0.024 x 0.084 um on M5 at the north and south edges and 0.084 x 0.024
 um on M4 at the east and west edges. Positions are pin centres in die coordinates, taken from the routed DEF of the
-flow at 8b99ceb, which ``flow/pins.tcl`` places.
+clean run, which ``flow/pins.tcl`` places.
 
 .. list-table::
    :header-rows: 1
@@ -140,18 +139,18 @@ The block's supply pins are its M7 straps. ``VDD`` and ``VSS`` have 45 straps ea
 so the two nets alternate every 5.4 um. The positions below are strap centres from the routed DEF, and they follow
 from the offset of 5.4 um to the first strap from the west core edge in ``flow/pdn.tcl``.
 
-=====  ===================================  ==============================
-Net    Strap centres x (um), k = 0 to 44    Strap ends y (um)
-=====  ===================================  ==============================
-VSS    7.56 + 10.8k                         4.311 to 101.529
-VDD    12.96 + 10.8k                        4.311 to 101.664
-=====  ===================================  ==============================
+=====  ===================================  ==========================================
+Net    Strap centres x (um), k = 0 to 44    Pin shapes
+=====  ===================================  ==========================================
+VSS    7.56 + 10.8k                         y = 0 to 103.68, the full height of the die
+VDD    12.96 + 10.8k                        y = 0 to 103.68, the full height of the die
+=====  ===================================  ==========================================
 
 The seven-metal stack has no layer above M7, so the chip grid joins these straps on M7 itself, with straps at the same
-x positions and width that continue them across the north and south edges. A chip grid with a period of 10.8 um per
-net and the block's origin on that period meets every strap. Note that the straps end 4.311 um inside the south edge
-and about 2 um inside the north edge, and the abstract obstructs M7 over the whole outline, so a chip strap must be
-allowed to run inside the outline up to the strap's end.
+x positions and width that meet them at the north and south edges. A chip grid with a period of 10.8 um per net and
+the block's origin on that period meets every strap. The straps end on the die edge (``flow/strap_ends.tcl``), and
+the abstract obstructs M7 everywhere else over the outline, so the chip's straps stop at the edge and no chip wire
+runs inside the block. Feeding at the edges alone is not enough for the IR limit (Static IR drop below).
 
 Inside the block the straps feed M6 straps (0.288 um wide, 5.76 um pitch per net), M5 straps (0.12 um, 2.7 um pitch
 per net) and the M1 and M2 cell rails. The register files take their supply from M4 pins that join the M5 straps
@@ -161,8 +160,8 @@ Layers for signals
 ------------------
 
 The block routes its signals on M2 to M7 and leaves no layer over its outline free. The abstract obstructs M1 to M7
-over the whole outline, so the chip routes no wire across the block. Sign-off counts 50,673 um of the block's
-1,458,353 um of wire on M7.
+over the whole outline, so the chip routes no wire across the block. Sign-off counts 51,343 um of the block's
+1,452,534 um of wire on M7.
 
 =====  ==========  ==================  ===========  ===========  =================
 Layer  Direction   Strap width, pitch  Strap share  Limit        Left for signals
@@ -182,19 +181,37 @@ The block's static drop is measured from its M7 pins to the cells and register f
 0.7 V. Sign-off holds every M7 pin shape at the ideal supply over its whole length, and its limits give 1.0 mW to
 each register file (``signoff/msd.limits.toml``). The project's own estimate (``scripts/check_ir.tcl``) takes 10%
 activity on the inputs and the register files at their Liberty power. Both rest on the register files' typical-only
-models and are estimates. Sign-off gives the block 203.8 mW at the typical corner for the workload run.
+models and are estimates. Sign-off gives the block 203.3 mW at the typical corner for the workload run.
 
 =====  ===========================================  =======================  ==============================
 Rail   Sign-off                                     Own estimate             Left for the chip grid
 =====  ===========================================  =======================  ==============================
-VDD    1.46% (10.2 mV, at a queue-state macro)      1.70% (11.9 mV)          1.30% (9.1 mV)
-VSS    1.14% (7.99 mV, at a residue macro)          1.64% (11.5 mV)          1.36% (9.5 mV)
+VDD    1.46% (10.2 mV, at a queue-state macro)      1.69% (11.9 mV)          1.31% (9.1 mV)
+VSS    1.14% (7.99 mV, at a residue macro)          1.53% (10.7 mV)          1.47% (10.3 mV)
 =====  ===========================================  =======================  ==============================
 
 The drop of the chip grid up to the block's M7 pins and the block's own drop add. The limit of 3% per rail is 21 mV at
-0.7 V, so the last column is what remains for the chip after the larger of the two block figures. Because sign-off
-holds the straps at the supply along their whole length, any drop along a block strap between the points where the
-chip feeds it belongs to the chip's share.
+0.7 V, so the last column is what remains for the chip after the larger of the two block figures.
+
+Both figures hold the straps at the supply along their whole length. The M7 straps are resistive (0.4 ohm a square in
+the platform's RC table), so the drop along a strap between the points where the chip feeds it is large, and it belongs
+to the chip's share. ``make ir-feed`` repeats the own estimate with each of the 90 straps fed at a few points spread
+evenly from end to end (run at 1345588 on a rebuild of the clean run's layout, whose DEF and SPEF are identical to it):
+
+=====================  ========================  ====================  ====================
+Feed points a strap    Largest gap between them  VDD                   VSS
+=====================  ========================  ====================  ====================
+2 (die edges alone)    103.1 um                  17.30% (121.1 mV)     17.42% (122.0 mV)
+3                      51.5 um                   5.10% (35.7 mV)       4.79% (33.6 mV)
+5                      25.8 um                   3.06% (21.4 mV)       2.93% (20.5 mV)
+9                      12.9 um                   2.07% (14.5 mV)       1.99% (13.9 mV)
+along the whole strap  none                      1.69% (11.9 mV)       1.53% (10.7 mV)
+=====================  ========================  ====================  ====================
+
+The own estimate takes 387 mW, against the 203.3 mW that sign-off's workload gives, so it is pessimistic by nearly a
+factor of two. Even so, a chip grid that joins the straps only at the north and south edges cannot meet 3%. The chip
+must feed every strap along its length, with bumps or a redistribution layer landing on the straps. With feeds
+12.9 um apart, the own estimate leaves 0.9% of the 3% to the chip's grid up to those points.
 
 Clocks
 ======
@@ -215,18 +232,18 @@ delay as clock tree paths of ``clk`` and ``pclk``.
 Clock  Corner  Mean arrival  Register arrivals   Port registers against the  Source
                              (ps)                mean
 =====  ======  ============  ==================  ==========================  ==========
-clk    SS      335.7 ps      302.6 to 357.1      -17.6 to +20.4 ps (2,641)   flow
-clk    FF      209.8 ps      188.6 to 224.8      -9.6 to +15.0 ps (2,641)    flow
-clk    SS      339.5 ps                          at most 19.5 ps (2,671)     sign-off
-clk    TT      258.9 ps                          at most 15.9 ps (2,671)     sign-off
-clk    FF      214.4 ps                          at most 14.0 ps (2,671)     sign-off
-pclk   SS      172.0 ps                          at most 2.6 ps (166)        sign-off
-pclk   TT      130.5 ps                          at most 3.5 ps (166)        sign-off
-pclk   FF      107.3 ps                          at most 3.9 ps (166)        sign-off
+clk    SS      338.8 ps      315.9 to 366.7      -18.4 to +18.9 ps (2,641)   flow
+clk    FF      211.4 ps      194.8 to 225.6      -12.3 to +13.7 ps (2,641)   flow
+clk    SS      343.2 ps                          at most 17.6 ps (2,671)     sign-off
+clk    TT      262.1 ps                          at most 14.1 ps (2,671)     sign-off
+clk    FF      217.0 ps                          at most 12.2 ps (2,671)     sign-off
+pclk   SS      171.3 ps                          at most 2.6 ps (166)        sign-off
+pclk   TT      130.0 ps                          at most 3.6 ps (166)        sign-off
+pclk   FF      106.9 ps                          at most 4.1 ps (166)        sign-off
 =====  ======  ============  ==================  ==========================  ==========
 
-The flow counts 28,944 registers on ``clk``. Sign-off reports a clock skew of 39.2 ps and a worst clock slew of
-30.8 ps at the typical corner. The port registers stay within the 30 ps that the specification allows around the
+The flow counts 28,944 registers on ``clk``. Sign-off reports a clock skew of 35.0 ps and a worst clock slew of
+30.6 ps at the typical corner. The port registers stay within the 30 ps that the specification allows around the
 mean (doc/plan.rst, Clock plan).
 
 ``clk`` and ``pclk`` need no phase relation. Every path between them passes a four-phase handshake with two-flop
@@ -302,7 +319,7 @@ Ports                                       Clock   func                     shi
 ==========================================  ======  =======================  ====================
 
 The budgets are the constraints in ``constraints/func.sdc`` and ``constraints/shift.sdc``. The worst setup path of
-the block in func at the slow corner starts at ``im_valid[6]`` and has +63.9 ps (sign-off), so an IM link that takes
+the block in func at the slow corner starts at ``im_valid[3]`` and has +48.1 ps (sign-off), so an IM link that takes
 more than its 420 ps eats into that margin first.
 
 Timing models
@@ -341,14 +358,15 @@ Chains                              Clock  Flops  scan_out against scan_in
 The 17 chains hold all 29,247 flops. "Inverted" means that the chain has an odd number of inversions, so
 ``scan_out[k]`` shows the complement of the bit shifted in at ``scan_in[k]``. The lengths, inversions and a shift of
 walking and random patterns through every chain come from the scan shift simulation (``make scan-sim``) of the final
-netlist, with no mismatch. Sign-off closes shift mode with +247.5 ps of setup at the slow corner and +8.1 ps of hold
+netlist, with no mismatch. Sign-off closes shift mode with +201.5 ps of setup at the slow corner and +8.0 ps of hold
 at the fast corner.
 
 Hand-off files
 ==============
 
 ``make handoff`` writes the views into ``build/msd/handoff`` from the routed layout that ``make final`` builds, and
-reads each view back before it finishes.
+reads each view back before it finishes. runs/handoff-views.rst gives the read-backs and their figures, and
+``make handoff-selftest`` shows each read-back failing on a damaged view.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +391,7 @@ reads each view back before it finishes.
    * - ``msd.v``
      - final netlist without supply ports
      - the register files as instances of their cells, with simulation models in ``tb/model/``
-   * - ``msd_pg.v``
+   * - ``msd_supply.v``
      - final netlist with ``VDD`` and ``VSS`` ports, for LVS
      - as ``msd.v``
    * - ``msd.spef``
@@ -383,8 +401,11 @@ reads each view back before it finishes.
      - the constraints of each mode as the timer wrote them for the routed layout
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
    * - ``asap7_tech_seven_metal.lef``
-     - technology LEF with M1 to M7
+     - technology LEF with M1 to M7, which the LEF abstract is read back with
      - the kit's technology LEF, through ``flow/platform/seven_metal.py``
+   * - ``technology/``
+     - the seven-metal platform that ``flow/platform/seven_metal.py`` writes afresh for the hand-off
+     - the installed ASAP7 platform
 
 The 20 register files appear in ``msd.gds`` as instances of the empty cells ``fakeregfile_128x64`` and
 ``fakeregfile_64x64``. The chip's DRC must therefore treat their areas as filled by a macro, and its LVS must take
@@ -401,9 +422,9 @@ Cell                    Orientation  Count  Lower-left x (um)                   
 Seven-metal technology
 ----------------------
 
-``python3 flow/platform/seven_metal.py DIR`` copies the installed ASAP7 platform into ``DIR`` and removes V7, M8, V8
-and M9, with V9 and the pad layer above them, from the technology LEF, the routing tracks, the RC table and the layer
-maps. Nothing else is changed, so the kit's DRC and LVS decks apply unchanged. The script then searches every file of
-``DIR`` for a removed layer and fails if one remains or if M7 is not the top layer. ``seven_metal.py DIR --check``
-repeats that search on an existing folder. The script is handed over so that the chip's other blocks are built on
-the same technology.
+``python3 flow/platform/seven_metal.py DIR`` copies the installed ASAP7 platform (``$FLOW_HOME/platforms/asap7``) into
+``DIR``, which it creates, and removes V7, M8, V8 and M9, with V9 and the pad layer above them, from the technology LEF,
+the routing tracks, the RC table and the layer maps. Nothing else is changed, so the kit's DRC and LVS decks apply
+unchanged. The script then searches every file of ``DIR`` for a removed layer and fails if one remains or if M7 is not
+the top layer. ``seven_metal.py DIR --check`` repeats that search on an existing folder. The script is handed over so
+that the chip's other blocks are built on the same technology.
