@@ -6,10 +6,11 @@ committed files at ``THREADS = 8``, the whole sign-off run (``signoff run signof
 with its ``record`` check judged against runs/signoff.csv, and the 12 own checks ran beside it one after another.
 From synthesis to GDS the flow took 7 minutes, and the target ended after 8,257 s (2 hours 18 minutes) with exit 0.
 The clone has no copy of the locked limits beside it, so its ``lock`` check was N/A; ``signoff run --only lock`` in
-the working checkout passed it (2 of 2 items). The verdict and summary, as printed (notes shortened)::
+the working checkout passed it (2 of 2 items). The verdict and summary, as printed (notes and the lock line
+shortened)::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         no locked copy beside the clone, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 53 s
