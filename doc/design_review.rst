@@ -5,14 +5,18 @@ Linsang-MSD design review
 The plan was reviewed twice before design work, each time from the requirements and the plan alone, by working
 concrete cases through it. Findings R1 to R17 come from the first review and S1 to S6 from the second, which examined
 the plan as changed after the first. Each of them was adopted, and the specification (doc/plan.rst) holds the fixes.
-S7 and S8 are weaknesses that remain after the second review. They are not fixed, and the specification and the
-interface (doc/interface.rst) state them. T1 and T2 are faults that the testbench found in the APB slave, fixed in the
-RTL. A serious finding breaks function, a bound or a limit. A minor one is a local error or an unstated behaviour.
+S7 and S8 are weaknesses that remain after the second review, and the specification and the interface
+(doc/interface.rst) state them. T1 and T2 are faults that the testbench found in the APB slave, fixed in the RTL.
+Release 1.1 fixes S8 by an ECO on the routed layout of release 1.0 (runs/eco-readback.rst). Its change of the
+specification was reviewed from the requirements and the changed specification alone, before the ECO was written.
+V1 to V5 come from that review, and T3 and T4 from the testbench of release 1.1. A serious finding breaks function, a
+bound or a limit. A minor one is a local error or an unstated behaviour.
 
 Coverage names testbench runs (``+test=NAME``): workload, random with seeds 1 and 2, silent_om, full_mm, one_mm,
 residue, release, core_reset, apb_reset, wrap and queue_ops. The reference model checks every run in full, so only the part of
 a run that aims at the finding is given. All twelve runs pass on the RTL of commit 6b42d1b, with dispatch latency 7 and
-credit latency 3 in every run and 16.000 descriptors per cycle in the workload run. The Murphi models and their
+credit latency 3 in every run and 16.000 descriptors per cycle in the workload run. The runs named for S8, V1 to V5,
+T3 and T4 are those of release 1.1, the 1.0 tree with eco/rtl.patch and eco/tests.patch. The Murphi models and their
 results are in doc/models.rst.
 
 .. list-table::
@@ -233,10 +237,12 @@ results are in doc/models.rst.
      - After an APB reset alone, LEVEL_SHIFT and CAPACITY read their defaults while the core keeps running on the
        values it holds.
      - minor
-     - open, documented
-     - None in the RTL. Sending defaults would change the core's settings without a write, so software writes the
-       configuration again after an APB reset.
-     - apb_reset: the registers must read their defaults after the reset while the model holds MM 2 to 45.
+     - fixed in 1.1
+     - Reads of both registers are core accesses, answered from the settings that the core uses (eco/rtl.patch, made
+       on the 1.0 layout by eco/readback.tcl).
+     - apb_reset: all nine settings loaded, an APB reset in mid-traffic during a CAPACITY read, an access in the first
+       cycle after it, then every setting read against the core's values with traffic and counter reads checked. The
+       run fails on the 1.0 RTL (LEVEL_SHIFT read 4 where the core uses 5).
    * - T1
      - Found by testing. STATUS[0] read 1 for two pclk cycles after power-on while the core was in reset, because the
        pclk copy of ``core_ready`` reset to 1.
@@ -254,3 +260,67 @@ results are in doc/models.rst.
        phase once the reset ends.
      - apb_reset: after each APB reset the master starts an access at once, so its setup phase falls while the reset
        flop still holds the slave, and it must complete.
+   * - V1
+     - The first configuration write after an APB reset alone sends the slave's defaults for every other setting.
+       With MMs of 128 cells and CAPACITY[6] and CAPACITY[7] at 128, a write of CAPACITY[6] after the reset loads 256
+       into CAPACITY[7] until the next transfer, and MM 7 can be granted past 128 cells.
+     - serious
+     - open, documented
+     - None in 1.1, and 1.0 behaves the same. A fix needs new state in the slave (a written flag for each setting
+       that holds the transfer until all nine are written, or a fetch of the core's values after the reset), which
+       is more than the read-back. Software that writes one setting after an APB reset alone writes all nine, and
+       where an MM holds fewer than 256 cells it does so with the switch drained (doc/interface.rst).
+     - apb_reset: one write after an APB reset must leave every other setting at its default.
+   * - V2
+     - A core reset that cuts an answer short was specified as ending with correct data if the core answered before
+       the reset. The ports cannot show when the core answered, and an acknowledge that no pclk edge sees ends with
+       ``apb_pslverr``.
+     - minor
+     - fixed
+     - The outcome is free between the data of before the reset and ``apb_pslverr``. The answer's status resets with
+       the core and its data has no reset, so data that ends without ``apb_pslverr`` is never a reset value. A core
+       reset inside the setup window of the pclk edge that takes the answer can still give a mixed answer, as any
+       asynchronous reset of a crossing can.
+     - core_reset: a counter read in flight across each core reset.
+   * - V3
+     - Back-to-back core accesses held a configuration write back: a loop that reads CAPACITY[3] until it returns the
+       value just written never ended, since each read went ahead of the waiting transfer.
+     - serious
+     - fixed in 1.1
+     - A wanted configuration transfer goes ahead of a waiting core access (eco/rtl.patch), so a read after a write
+       returns the written value.
+     - apb_reset: two writes in a row, each followed at once by a read that must return it. The run fails with the
+       access sent first (CAPACITY[5] read 333 after a write of 77).
+   * - V4
+     - Whether a read right after a write returned the old or the new value depended on an edge that the
+       specification did not give.
+     - minor
+     - fixed in 1.1
+     - Resolved with V3: every read after a completed write returns the written value.
+     - as V3
+   * - V5
+     - An APB reset discards a configuration write that has completed but not been sent, which the specification
+       did not say.
+     - minor
+     - fixed
+     - doc/interface.rst states it. A transfer whose request has risen when the reset flop asserts is loaded, a
+       write not yet sent is discarded, and the outcome is free for a write that ends within three pclk edges of
+       ``presetn`` falling or then waits behind another transfer.
+     - apb_reset: a write that ended 10 edges before an APB reset must be kept, and the model accepts either value in
+       the free window.
+   * - T3
+     - Found by testing. No run reaches the core's error answer to an access that reaches it while the core is not
+       ready, so that outcome after a core reset is not tested. The same holds in 1.0.
+     - minor
+     - open
+     - None. Reaching it needs an access timed into the few clk cycles between the core's reset and STATUS[0]
+       falling, which the bench does not aim at.
+     - none (sign-off ``coverage`` lists the lines as not reached)
+   * - T4
+     - Found by testing. During a write to LEVEL_SHIFT or CAPACITY the slave still drives its own copy on
+       ``apb_prdata``, as in 1.0, although reads now come from the core.
+     - minor
+     - open, documented
+     - None. APB gives read data no meaning in a write, and removing the copy's path would change the 1.0 gates
+       beyond the change.
+     - none

@@ -149,7 +149,8 @@ Register map
 ============
 
 Byte addresses, 32-bit registers, unused bits read 0. Registers in the pclk domain answer with no wait state. Core
-accesses cross to the core and wait for its answer.
+accesses cross to the core and wait for its answer. LEVEL_SHIFT and CAPACITY are written in the pclk domain and read
+from the core (release 1.1).
 
 =================  ============================  ==========  ======  =====================================================
 Address            Name                          Access      Domain  Fields
@@ -158,8 +159,8 @@ Address            Name                          Access      Domain  Fields
 0x004              STATUS                        RO          pclk    [0] core ready, synchronized to pclk, 0 in and
                                                                      after an APB reset; [1] configuration transfer
                                                                      pending or in progress
-0x010              LEVEL_SHIFT                   RW          pclk    [2:0] level shift, default 4
-0x020 + 4m         CAPACITY[m]                   RW          pclk    [9:0] cells counted for MM ``m``, default 256
+0x010              LEVEL_SHIFT                   RW          both    [2:0] level shift, default 4
+0x020 + 4m         CAPACITY[m]                   RW          both    [9:0] cells counted for MM ``m``, default 256
 0x040              QUEUE_CMD                     WO          core    [2:0] IM, [10:3] class, [16] 1 clear, 0 read
 0x044              QUEUE_DATA_LO                 RO          pclk    [31:0] of the old word of the last queue command
 0x048              QUEUE_DATA_HI                 RO          pclk    [63:32] of that word
@@ -174,6 +175,18 @@ Rules that the map alone does not give:
 
 * A write to LEVEL_SHIFT or CAPACITY completes at once, sets STATUS[1], and is sent to the core with the whole
   configuration afterwards. The core uses a value from the cycle after it loads the transfer.
+* Release 1.1: a read of LEVEL_SHIFT or CAPACITY[m] is a core access. It returns the value that the core uses at the
+  cycle after it takes the access, and the core answers it as late as a counter read. A read that ends without
+  ``apb_pslverr`` therefore never returns a value that the core does not use.
+* Release 1.1: a configuration transfer that is wanted when the channel falls idle goes ahead of a waiting core
+  access. A core access therefore waits for at most the transfers of writes that completed before it, and every read
+  of LEVEL_SHIFT or CAPACITY after a completed write returns the written value. (Release 1.0 sent the access first,
+  so back-to-back core accesses could hold a write back indefinitely.)
+* The transfer carries the slave's whole configuration. An APB reset returns the slave's copies to their defaults
+  and leaves the core's, so the first write to LEVEL_SHIFT or any CAPACITY[m] after an APB reset also sends the
+  defaults of the others. Software that writes one of them after an APB reset writes all nine, reading back first
+  what it keeps. Where an MM holds fewer than 256 cells, the default capacity can exceed it between these writes, so
+  software writes them with the switch drained, or resets the core instead.
 * A QUEUE_CMD write ends when the lane has read the word (and cleared it for a clear), and the old word is then in
   QUEUE_DATA. The word is registered in its IM and once more in the slave, so the core answers three clk cycles after
   the bank returns it. Reading QUEUE_CMD returns 0 and does not reach the core. The queue word layout is valid [63], head
@@ -218,8 +231,9 @@ apb_pready, apb_pslverr  low from the cycle in which the pclk reset flop asserts
 apb_prdata               0 after an APB reset until the first access
 core accesses            end with ``apb_pslverr`` while STATUS[0] reads 0, and when they reach the core while it is
                          not ready; an access that the core has not answered by R ends with ``apb_pslverr``
-configuration registers  take their defaults at an APB reset; the core keeps the values it holds until the next
-                         configuration write or core reset, and nothing is sent after an APB reset alone
+configuration registers  the slave's copies take their defaults at an APB reset; the core keeps the values it
+                         holds until the next configuration write or core reset, and nothing is sent after an APB
+                         reset alone; reads return the core's values (release 1.1)
 scan_out                 0 in the RTL before the chains are stitched
 =======================  ===========================================================================================
 
@@ -235,9 +249,11 @@ Access                             Outcome
 IM transfer, first edge with       accepted and dispatched 7 cycles later with ``mm_link_valid`` 1 and ``seq`` 0, the
 ``im_ready`` high after X (core)   counters at their reset values (occupancy 0, credit 32)
 APB core access after X (core)     ``apb_pslverr`` until STATUS[0] reads 1, then served normally
-APB access in the first cycle      pclk registers answer with defaults at once; a core access ends with
-after an APB reset                 ``apb_pslverr`` at once, since STATUS[0] reads 0 for two pclk edges after the reset;
-                                   core accesses that start later are served normally
+APB access in the first cycle      ID, STATUS and QUEUE_DATA answer at once (STATUS reads 0, QUEUE_DATA 0); a core
+after an APB reset                 access, a read of LEVEL_SHIFT or CAPACITY among them, ends with ``apb_pslverr`` and
+                                   data 0 at once, since STATUS[0] reads 0 for two pclk edges after the reset; core
+                                   accesses that start later are served normally, and a read of LEVEL_SHIFT or
+                                   CAPACITY then returns the value that the core kept through the APB reset
 configuration write after an       stored and sent; the core uses it once STATUS[1] reads 0
 APB reset
 =================================  ==================================================================================
@@ -278,10 +294,25 @@ transfer at the edge a reset asserts        accepted at R and discarded at R+1 (
                                             at R ends normally, and none completes after R
 APB access whose setup phase falls inside   taken in its access phase once the reset ends, and answered as an
 an APB reset                                access in the first cycle after the reset
-APB core access and a core reset            ends with ``apb_pready`` and correct data if the core answered
-                                            before the reset, otherwise with ``apb_pslverr``
-configuration transfer and an APB core      the APB access is sent first
+APB core access and a core reset            free between ``apb_pready`` with the data that the core held before
+                                            the reset and ``apb_pslverr``; the answer's status resets with the
+                                            core, so an answer that the reset cuts short ends with
+                                            ``apb_pslverr``, and data that ends without it is never a reset value
+configuration transfer and an APB core      the configuration transfer is sent first (release 1.1)
 access
+configuration write and a read of           ordered: the write completes at once, and the read, which can only
+LEVEL_SHIFT or CAPACITY                     follow it on APB, waits for the transfer and returns the written
+                                            value
+core reset during a read of LEVEL_SHIFT     as any core access: free between the value that the core used before
+or CAPACITY                                 the reset and ``apb_pslverr``; after the reset the core runs on
+                                            defaults until the slave's configuration is loaded, and reads end with
+                                            ``apb_pslverr`` until STATUS[0] reads 1
+APB reset during a read of LEVEL_SHIFT or   the access is abandoned and the core's answer is dropped; the core's
+CAPACITY                                    settings are unchanged
+configuration write and an APB reset        a transfer whose request has risen when the pclk reset flop asserts
+                                            is loaded by the core; a write not yet sent is discarded; free for a
+                                            write that ends within three pclk edges of ``presetn`` falling or then
+                                            waits behind another transfer
 ERROR bit set and cleared in one cycle      the bit stays set
 CAPACITY write and grants in flight         grants decided on the old value are not revoked
 two links of one IM on one bank             not possible with two lanes; with one lane the two links take

@@ -369,9 +369,10 @@ APB access, core not       a core access ends with ``apb_pslverr`` and read data
 ready
 APB reset asserts          ``apb_pready`` and ``apb_pslverr`` fall with the pclk reset flop; an access in progress is
                            abandoned; STATUS[0] reads 0; the core keeps running
-APB reset releases         APB registers read their defaults; STATUS[0] reads 0 until two pclk edges after the reset
-                           flop releases; an access whose setup phase fell inside the reset is taken in its access
-                           phase; the core keeps the configuration it holds and nothing is sent until the next
+APB reset releases         the slave's registers and its copies of the configuration hold their defaults; STATUS[0]
+                           reads 0 until two pclk edges after the reset flop releases; an access whose setup phase
+                           fell inside the reset is taken in its access phase; the core keeps the configuration it
+                           holds, reads of it return the core's values, and nothing is sent until the next
                            configuration write or the next core reset
 =========================  ==============================================================================================
 
@@ -379,8 +380,18 @@ After a core reset alone the core would otherwise run on default settings while 
 core therefore clears its own loaded flag at the reset and sets it when it loads a configuration transfer, and the APB
 side sends its whole configuration whenever the pclk copy of that flag reads 0. An APB reset sets the pclk copy to 1,
 so the configuration is sent after every core reset and never after an APB reset alone. The core counts only a
-transfer whose request rises after its reset. After an APB reset alone the registers read defaults while the core runs
-on the old values, until software writes them again (S8 in doc/design_review.rst).
+transfer whose request rises after its reset.
+
+In release 1.0 an APB reset alone left LEVEL_SHIFT and CAPACITY reading their defaults while the core ran on the old
+values (S8 in doc/design_review.rst). Release 1.1 reads both registers from the core. A read of either is a core access
+that the core answers as a counter read with the read select at none, for which no MM drives a value, and the csr ORs
+the setting that the select's index names into the eight MMs' values. That takes the existing handshake, select and
+answer registers, adds no register and changes no crossing, so it could be made as an ECO on the routed layout with a
+few dozen gates beside the csr. The other choice, a fetch of the core's 83 bits into the slave's copies after an APB
+reset, needs a new transfer kind, a wider answer or two answers, and new state in the slave, and leaves a window after
+the reset in which the copies are not yet known. Its one gain would be that a single write after an APB reset sends
+the core's other values instead of defaults; the chosen change states instead that software writes all of them then
+(doc/interface.rst, Register map).
 
 Clock-domain crossings
 ======================
@@ -393,8 +404,11 @@ rising synchronized request only. Its request synchronizer and previous-request 
 high across a core reset makes no event and is answered with an error once the synchronizer shows it. The pclk copy of
 the acknowledge also resets to 1, so after an APB reset no transfer starts before the core has dropped an acknowledge
 that it may still hold. The held transfer data has no reset, so an APB reset does not change what the core may still
-load. A configuration write completes at once on the pclk side and is sent afterwards, and a waiting APB access goes
-ahead of it.
+load. A configuration write completes at once on the pclk side and is sent afterwards. Since release 1.1 a wanted
+configuration transfer goes ahead of a waiting APB access when the channel falls idle, so that a read after a write
+returns the written value and a stream of core accesses cannot hold a write back. The answer's status resets with the
+core and its data has no reset, so a core reset during an access ends it with an error or with the data of before the
+reset, never with a reset value.
 
 Two flags of the core cross to pclk through their own two-flop synchronizers.
 
@@ -745,7 +759,9 @@ one_mm        every lane picks MM 3 first, links 0 and 9 carry fanout {6} that o
               on an MM of least level
 residue       every MM below the credit reserve toward OM 2, with slow returns
 core_reset    two core resets in mid-traffic with a counter read and a queue clear in flight
-apb_reset     APB resets during a queue clear and after a configuration write
+apb_reset     APB resets during a queue clear, after a configuration write and in mid-traffic during a
+              CAPACITY read; since release 1.1 every setting is read back after each reset and checked
+              against the core's values, and reads follow writes at once
 wrap          every link on one queue past the sequence wrap, then queue reads and a clear
 queue_ops     queue reads and clears in traffic, wrong classes, fanout mismatches, pointer reuse
 release       full residue rings with credits held at exactly 4, then 5, exact RESIDUE and CREDIT reads,
