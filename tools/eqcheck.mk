@@ -5,13 +5,13 @@ EQCHECK_SELFTEST_WALL_S := 600
 
 # The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in the real
 # folder behind build/ and reads everything from in/ below it.
-EQCHECK_DIR := $(shell realpath -m $(DESIGN_DIR))/eqcheck
+EQCHECK_DIR := $(shell realpath -m $(CHECKED_DIR))/eqcheck
 EQCHECK_IN := $(EQCHECK_DIR)/in
 EQCHECK_SELFTEST_DIR := $(EQCHECK_DIR)/selftest
 EQCHECK_INPUTS := $(EQCHECK_IN)/ready
 
 EQCHECK_PNR_RUN := $(PNR_TOOL) -threads $(EQCHECK_THREADS) -no_init -no_splash -exit
-EQCHECK_SOURCES = $(abspath rtl/msd_pkg.sv $(filter-out rtl/msd_pkg.sv,$(RTL)))
+EQCHECK_SOURCES = $(abspath $(CHECKED_TREE)/rtl/msd_pkg.sv $(filter-out %/msd_pkg.sv,$(CHECKED_RTL)))
 
 # the libraries of synthesis, slow corner, register files last
 EQCHECK_LIB_NAMES = $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)) \
@@ -19,18 +19,15 @@ EQCHECK_LIB_NAMES = $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO O
 
 .PHONY: equivalence equivalence-selftest
 
-# This file is read before the Makefile names its stamps, so the stamps are expanded a second time.
-.SECONDEXPANSION:
-
 # The final netlist, with its reference, libraries and stages. The tree builder's copies of clock gates are merged
 # back into their gates in the compared copy (tools/eqcheck_netlist.tcl, MERGE_GATE_COPIES), after a check that each
 # copy has its gate's inputs: without that the search ended without an answer after 600 to 2,400 s, with
 # cloned_gates, settle_ticks, clock_gates as_enables or a named reset, since 388 registers, 26 of the copies among
 # them, found no partner.
-$(EQCHECK_INPUTS): $$(SYNTH_STAMP) $$(FINAL_STAMP) tools/eqcheck.mk tools/eqcheck_netlist.tcl tools/eqcheck_job.yaml
+$(EQCHECK_INPUTS): $(CHECKED_SYNTH_STAMP) $(CHECKED_STAMP) tools/eqcheck.mk tools/eqcheck_netlist.tcl tools/eqcheck_job.yaml
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_IN)/lib
-	MERGE_GATE_COPIES=1 DATABASE=$(FLOW_RESULTS)/6_final.odb NETLIST=$(EQCHECK_IN)/final.v \
+	MERGE_GATE_COPIES=1 DATABASE=$(CHECKED_RESULTS)/6_final.odb NETLIST=$(EQCHECK_IN)/final.v \
 		COMPARED_NETLIST=$(EQCHECK_IN)/net.v $(EQCHECK_PNR_RUN) tools/eqcheck_netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(EQCHECK_DIR)/netlist.log; exit 1; }
 	grep '^clock gate copies merged' $(EQCHECK_DIR)/netlist.log
@@ -50,8 +47,8 @@ $(EQCHECK_INPUTS): $$(SYNTH_STAMP) $$(FINAL_STAMP) tools/eqcheck.mk tools/eqchec
 		--remove-port scan_out --threads $(EQCHECK_THREADS) --findings $(EQCHECK_IN)/ref.findings \
 		-o $(EQCHECK_IN)/ref.v $(EQCHECK_SOURCES) > $(EQCHECK_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	test -d $(DESIGN_DIR)/synth/stages || { echo "synthesis left no stages"; exit 1; }
-	cp -r $(DESIGN_DIR)/synth/stages $(EQCHECK_IN)/stages
+	test -d $(CHECKED_DIR)/synth/stages || { echo "synthesis left no stages"; exit 1; }
+	cp -r $(CHECKED_DIR)/synth/stages $(EQCHECK_IN)/stages
 	touch $@
 
 # job file from the template, as run in folder $(1) with a wall budget of $(2) seconds
@@ -87,7 +84,7 @@ equivalence-selftest: $(EQCHECK_INPUTS)
 	grep -v 'search is at work' $(EQCHECK_SELFTEST_DIR)/run.log | tail -15; \
 	test $$status -eq 1
 	grep -F 'Found difference for PO: im_ready[0]' $(EQCHECK_SELFTEST_DIR)/run.log
-	ROUTED_DB=$(FLOW_RESULTS)/6_final.odb BAD_DB=$(EQCHECK_SELFTEST_DIR)/rewired.odb $(EQCHECK_PNR_RUN) \
+	ROUTED_DB=$(CHECKED_RESULTS)/6_final.odb BAD_DB=$(EQCHECK_SELFTEST_DIR)/rewired.odb $(EQCHECK_PNR_RUN) \
 		tests/cases/gate_copy_rewired.tcl > $(EQCHECK_SELFTEST_DIR)/rewired.log 2>&1 \
 		|| { tail -5 $(EQCHECK_SELFTEST_DIR)/rewired.log; exit 1; }
 	grep '^enable of' $(EQCHECK_SELFTEST_DIR)/rewired.log

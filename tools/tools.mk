@@ -6,6 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 SYNTH_RUN = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) PROJECT_ROOT=$(CURDIR) THREADS=$(THREADS) \
 	$(SYNTH_TOOL) tools/synth.tcl
 
+# synthesis of one small module for an ECO, run as tools/eco_synth.tcl TOP SOURCE NETLIST
+ECO_SYNTH_RUN = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) $(SYNTH_TOOL) tools/eco_synth.tcl
+
 # the stock flow on the router
 # flow/cts.tcl builds the trees, so the stock step keeps them (-keep_tree). Only the trunk gets the wider spacing
 # rule, since the rule on half the levels of every slice tree took M4 and M6 tracks where the lane buses cross.
@@ -21,8 +24,8 @@ export TOOL_REPORTS_TCL := $(abspath tools/reports.tcl)
 # one script in the router
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 
-# equivalence of the placed netlist
-include tools/eqcheck.mk
+# equivalence of the checked layout's netlist, included by the Makefile once mk/eco.mk has chosen that layout
+TOOL_RULES := tools/eqcheck.mk
 
 # the router's own checks of a routed stage, and its repair loop for the ECO stage
 export TOOL_ROUTE_REPORTS_TCL := $(abspath tools/route_reports.tcl)
