@@ -1,6 +1,7 @@
 #!/bin/bash
-# CI steps in lanes that run side by side: the RTL's checks beside the layout flow, and after detailed routing the
-# sign-off checks of the routed layout beside equivalence, scan, the own checks and the hand-off views. Each step's
+# CI steps in lanes that run side by side: the RTL's checks beside the layout flow, and after detailed routing and
+# the ECO of release 1.1 the sign-off checks of its layout beside equivalence, scan, the own checks and the hand-off
+# views. The RTL's checks and every check after the ECO read release 1.1, the patched copy. Each step's
 # output is printed whole once the step ends, and the last line counts the steps. A step whose input stage failed
 # counts as failed.
 # Usage: mk/ci.sh FOLDER RTL_JOBS LAYOUT_JOBS
@@ -44,8 +45,9 @@ skip() {
     } 9> "$folder/print.lock"
 }
 
-# the kit's copy, which both lanes read, is made first
+# the kit's copy and the patched copy of the sources, which both lanes read, are made first
 step ci-platform platform || { echo "0 passed, 1 failed"; exit 1; }
+step ci-eco-tree eco-tree || { echo "1 passed, 1 failed"; exit 1; }
 
 rtl_lane() {
     step ci-design signoff-design SIGNOFF_JOBS=$rtl_jobs
@@ -69,7 +71,7 @@ routed_checks() {
 layout_lane() {
     local early after
     if ! step ci-place place; then
-        for after in ci-early ci-floorplan ci-floorplan-selftest ci-final ci-layout ci-equivalence \
+        for after in ci-early ci-floorplan ci-floorplan-selftest ci-final ci-eco ci-layout ci-equivalence \
                 ci-equivalence-selftest ci-scan-sim ci-scan-sim-selftest ci-checks ci-checks-selftest ci-handoff \
                 ci-handoff-selftest; do
             skip $after "there is no placement"
@@ -80,17 +82,16 @@ layout_lane() {
     early=$!
     step ci-floorplan check-floorplan
     step ci-floorplan-selftest check-floorplan-selftest
-    if step ci-final final; then
+    if step ci-final final && step ci-eco eco; then
         step ci-layout signoff-layout SIGNOFF_JOBS=$layout_jobs &
         routed_checks
         wait $!
     else
-        for after in ci-layout ci-equivalence ci-equivalence-selftest ci-checks ci-handoff ci-handoff-selftest; do
-            skip $after "there is no routed layout"
+        for after in ci-layout ci-equivalence ci-equivalence-selftest ci-scan-sim ci-scan-sim-selftest ci-checks \
+                ci-checks-selftest ci-handoff ci-handoff-selftest; do
+            skip $after "there is no routed layout of release 1.1"
         done
-        step ci-scan-sim scan-sim
-        step ci-scan-sim-selftest scan-sim-selftest
-        step ci-checks-selftest checks-selftest
+        [ -f "$folder/ci-eco.status" ] || skip ci-eco "there is no routed layout of release 1.0"
     fi
     wait $early
 }

@@ -1,24 +1,24 @@
 # views for chip integration, each read back: GDS, LEF abstract, a timing model for each mode and corner, netlists,
 # SPEF, constraints by mode and the seven-metal technology
-HANDOFF_DIR := $(DESIGN_DIR)/handoff
+HANDOFF_DIR := $(CHECKED_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/checks
 HANDOFF_CORNERS := slow typical fast
 
 # modes as sign-off gives them, each as NAME=SDC[,SDC]
 HANDOFF_MODES := $(shell python3 -c 'import tomllib; \
-	[print(m["name"] + "=" + ",".join(m["sdc"])) for m in tomllib.load(open("signoff/msd.toml", "rb"))["mode"]]')
+	[print(m["name"] + "=" + ",".join(m["sdc"])) for m in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["mode"]]')
 HANDOFF_MODE_NAMES := $(foreach entry,$(HANDOFF_MODES),$(firstword $(subst =, ,$(entry))))
 
 HANDOFF_VIEW_SCRIPTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_layout.tcl flow/platform/seven_metal.py \
-	scripts/handoff_common.tcl scripts/layout_common.tcl signoff/msd.toml $(wildcard constraints/*.sdc) mk/handoff.mk
+	scripts/handoff_common.tcl scripts/layout_common.tcl $(SIGNOFF_CONFIG) $(wildcard constraints/*.sdc) mk/handoff.mk
 HANDOFF_CHECK_SCRIPTS := scripts/handoff_port_timing.tcl $(wildcard scripts/check_handoff_*.tcl) \
 	scripts/check_gds_layers.py
-HANDOFF_VIEWS_HASH := $(call content_hash,$(FINAL_HASH) $(HANDOFF_MODES),$(HANDOFF_VIEW_SCRIPTS))
+HANDOFF_VIEWS_HASH := $(call content_hash,$(CHECKED_HASH) $(HANDOFF_MODES),$(HANDOFF_VIEW_SCRIPTS))
 HANDOFF_HASH := $(call content_hash,$(HANDOFF_VIEWS_HASH),$(HANDOFF_CHECK_SCRIPTS))
-HANDOFF_VIEWS_STAMP := $(STAMPS)/handoff-views-$(HANDOFF_VIEWS_HASH)
-HANDOFF_STAMP := $(STAMPS)/handoff-$(HANDOFF_HASH)
+HANDOFF_VIEWS_STAMP := $(CHECKED_STAMPS)/handoff-views-$(HANDOFF_VIEWS_HASH)
+HANDOFF_STAMP := $(CHECKED_STAMPS)/handoff-$(HANDOFF_HASH)
 
-HANDOFF_RUN = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) FLOW_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+HANDOFF_RUN = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) FLOW_RESULTS=$(CHECKED_RESULTS) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 # one view-building session, logged, stopping the stage on a failure: $(1) log name, $(2) settings and script
 HANDOFF_VIEW = $(HANDOFF_RUN) $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
 # one read-back, logged, its figures printed, a failure noted and the rest run: $(1) log name, $(2) command
@@ -30,16 +30,16 @@ HANDOFF_CHECK = { $(HANDOFF_RUN) $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 || failed=
 handoff: $(HANDOFF_STAMP)
 handoff-views: $(HANDOFF_VIEWS_STAMP)
 
-$(HANDOFF_VIEWS_STAMP): $(FINAL_STAMP)
-	rm -f $(STAMPS)/handoff-*
-	test -n "$(HANDOFF_MODE_NAMES)" || { echo "handoff: no mode in signoff/msd.toml"; exit 1; }
+$(HANDOFF_VIEWS_STAMP): $(CHECKED_STAMP)
+	rm -f $(CHECKED_STAMPS)/handoff-*
+	test -n "$(HANDOFF_MODE_NAMES)" || { echo "handoff: no mode in $(SIGNOFF_CONFIG)"; exit 1; }
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
 	python3 flow/platform/seven_metal.py $(HANDOFF_DIR)/technology > $(HANDOFF_WORK)/technology.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/technology.log; exit 1; }
 	cp $(HANDOFF_DIR)/technology/lef/asap7_tech_1x_201209.lef $(HANDOFF_DIR)/asap7_tech_seven_metal.lef
-	cp $(DESIGN_DIR)/final.gds $(HANDOFF_DIR)/msd.gds
-	cp $(DESIGN_DIR)/final.v $(HANDOFF_DIR)/msd.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/msd.spef
+	cp $(CHECKED_DIR)/final.gds $(HANDOFF_DIR)/msd.gds
+	cp $(CHECKED_DIR)/final.v $(HANDOFF_DIR)/msd.v
+	cp $(CHECKED_RESULTS)/6_final.spef $(HANDOFF_DIR)/msd.spef
 	$(call HANDOFF_VIEW,layout,$(PNR_RUN) flow/handoff_layout.tcl)
 	for entry in $(HANDOFF_MODES); do \
 		mode=$${entry%%=*}; \
@@ -55,12 +55,12 @@ $(HANDOFF_VIEWS_STAMP): $(FINAL_STAMP)
 
 # Every read-back runs, and the stage fails after them if any failed.
 $(HANDOFF_STAMP): $(HANDOFF_VIEWS_STAMP)
-	rm -f $(STAMPS)/handoff-[0-9a-f]*
+	rm -f $(CHECKED_STAMPS)/handoff-[0-9a-f]*
 	failed=""; \
 	$(call HANDOFF_CHECK,gds,python3 scripts/check_gds_layers.py $(HANDOFF_DIR)/msd.gds); \
-	if cmp $(DESIGN_DIR)/final.gds $(HANDOFF_DIR)/msd.gds; then verdict=ok; else verdict=FAIL; failed="$$failed gds_copy"; fi; \
+	if cmp $(CHECKED_DIR)/final.gds $(HANDOFF_DIR)/msd.gds; then verdict=ok; else verdict=FAIL; failed="$$failed gds_copy"; fi; \
 	printf '%-34s %-14s %-28s %s\n' gds_same_as_final gds "byte for byte" $$verdict; \
-	$(call HANDOFF_CHECK,lef,ROUTED_DEF=$(abspath $(DESIGN_DIR))/final.def $(PNR_RUN) scripts/check_handoff_lef.tcl); \
+	$(call HANDOFF_CHECK,lef,ROUTED_DEF=$(abspath $(CHECKED_DIR))/final.def $(PNR_RUN) scripts/check_handoff_lef.tcl); \
 	$(call HANDOFF_CHECK,netlist,HANDOFF_NETLIST=$(HANDOFF_DIR)/msd.v $(PNR_RUN) scripts/check_handoff_netlist.tcl); \
 	$(call HANDOFF_CHECK,netlist_supply,HANDOFF_NETLIST=$(HANDOFF_DIR)/msd_supply.v HANDOFF_SUPPLIES="VDD VSS" \
 		$(PNR_RUN) scripts/check_handoff_netlist.tcl); \
@@ -91,12 +91,12 @@ handoff-selftest: $(HANDOFF_VIEWS_STAMP)
 	grep -E '^gds_shapes_above_M7 +1 .*FAIL$$' $(HANDOFF_SELFTEST)/gds.log
 	sed '/^  PIN im_valid\[0\]$$/,/^  END im_valid\[0\]$$/ s/RECT .*/RECT  245 50 245.024 50.084 ;/' \
 		$(HANDOFF_DIR)/msd.lef > $(HANDOFF_SELFTEST)/moved_pin.lef
-	$(call HANDOFF_DAMAGED,lef_pin,ROUTED_DEF=$(abspath $(DESIGN_DIR))/final.def \
+	$(call HANDOFF_DAMAGED,lef_pin,ROUTED_DEF=$(abspath $(CHECKED_DIR))/final.def \
 		HANDOFF_LEF=$(HANDOFF_SELFTEST)/moved_pin.lef $(PNR_RUN) scripts/check_handoff_lef.tcl)
 	grep -E '^lef_pins_off_their_edge +1 .*FAIL$$' $(HANDOFF_SELFTEST)/lef_pin.log
 	grep -F 'off its edge: im_valid[0]:inside' $(HANDOFF_SELFTEST)/lef_pin.log
 	sed 's/^  OBS$$/  OBS\n    LAYER M8 ;\n     RECT  0 0 10 10 ;/' $(HANDOFF_DIR)/msd.lef > $(HANDOFF_SELFTEST)/m8.lef
-	$(call HANDOFF_DAMAGED,lef_layer,ROUTED_DEF=$(abspath $(DESIGN_DIR))/final.def \
+	$(call HANDOFF_DAMAGED,lef_layer,ROUTED_DEF=$(abspath $(CHECKED_DIR))/final.def \
 		HANDOFF_LEF=$(HANDOFF_SELFTEST)/m8.lef $(PNR_RUN) scripts/check_handoff_lef.tcl)
 	grep -E '^lef_layers_outside_technology +1 .*FAIL$$' $(HANDOFF_SELFTEST)/lef_layer.log
 	python3 tests/cases/drop_liberty_arc.py $(HANDOFF_DIR)/msd_func_slow.lib $(HANDOFF_SELFTEST)/msd_func_slow.lib \

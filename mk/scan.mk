@@ -1,9 +1,9 @@
 include tools/simulator.mk
 
-SCAN_DIR ?= $(DESIGN_DIR)/scan
-SCAN_RESULTS ?= $(FLOW_RESULTS)
+SCAN_DIR ?= $(CHECKED_DIR)/scan
+SCAN_RESULTS ?= $(CHECKED_RESULTS)
 SCAN_SEED ?= 1
-FOURSTATE_DIR ?= $(DESIGN_DIR)/fourstate
+FOURSTATE_DIR ?= $(CHECKED_DIR)/fourstate
 CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v))
 ICG_MODEL = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_*.v)
@@ -71,7 +71,7 @@ scan-sim-selftest: $(SCAN_NETLIST)
 		|| { echo "scan-sim-selftest FAIL: the shift did not fail on the swapped netlist"; exit 1; }
 	@echo "scan-sim-selftest PASS: the swapped scan inputs broke the trace and failed the shift"
 
-FOURSTATE_SOURCES := $(abspath rtl/msd_pkg.sv $(filter-out rtl/msd_pkg.sv,$(RTL)) $(MACRO_MODELS))
+FOURSTATE_SOURCES := $(abspath $(CHECKED_TREE)/rtl/msd_pkg.sv $(filter-out %/msd_pkg.sv,$(CHECKED_RTL)) $(MACRO_MODELS))
 
 # four-state run of the RTL from sources $(1), in folder $(2)
 define fourstate_run
@@ -84,7 +84,7 @@ define fourstate_run
 endef
 
 # no control output unknown from the reset on, through the bank clear and the first APB accesses
-fourstate:
+fourstate: $(CHECKED_SOURCES)
 	rm -rf $(FOURSTATE_DIR) && mkdir -p $(FOURSTATE_DIR)
 	$(call fourstate_run,$(FOURSTATE_SOURCES),$(FOURSTATE_DIR))
 	grep -E ' is .* after |read .* expected|^exit ' $(FOURSTATE_DIR)/sim.log | head -20
@@ -93,14 +93,14 @@ fourstate:
 			echo "fourstate FAIL: see $(FOURSTATE_DIR)/sim.log"; exit 1; }
 	@grep '^fourstate PASS' $(FOURSTATE_DIR)/sim.log
 
-FOURSTATE_SELFTEST_SOURCES = $(subst $(abspath rtl/msd_csr.sv),$(abspath $(FOURSTATE_DIR)/selftest/msd_csr.sv),\
+FOURSTATE_SELFTEST_SOURCES = $(subst $(abspath $(CHECKED_TREE)/rtl/msd_csr.sv),$(abspath $(FOURSTATE_DIR)/selftest/msd_csr.sv),\
 	$(FOURSTATE_SOURCES))
 
 # The APB error flag without its reset must show up as an unknown apb_pslverr.
-fourstate-selftest:
+fourstate-selftest: $(CHECKED_SOURCES)
 	rm -rf $(FOURSTATE_DIR)/selftest && mkdir -p $(FOURSTATE_DIR)/selftest
-	sed '0,/pslverr_reg <= 1.b0;/{//d}' rtl/msd_csr.sv > $(FOURSTATE_DIR)/selftest/msd_csr.sv
-	test $$(diff rtl/msd_csr.sv $(FOURSTATE_DIR)/selftest/msd_csr.sv | grep -c '^<') -eq 1 \
+	sed '0,/pslverr_reg <= 1.b0;/{//d}' $(CHECKED_TREE)/rtl/msd_csr.sv > $(FOURSTATE_DIR)/selftest/msd_csr.sv
+	test $$(diff $(CHECKED_TREE)/rtl/msd_csr.sv $(FOURSTATE_DIR)/selftest/msd_csr.sv | grep -c '^<') -eq 1 \
 		|| { echo "fourstate-selftest FAIL: no reset line removed"; exit 1; }
 	$(call fourstate_run,$(FOURSTATE_SELFTEST_SOURCES),$(FOURSTATE_DIR)/selftest)
 	grep -E ' is .* after |^exit ' $(FOURSTATE_DIR)/selftest/sim.log | head -5

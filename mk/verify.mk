@@ -1,32 +1,31 @@
-SIGNOFF_CONFIG := signoff/msd.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_JOBS ?= 2
 CHECK_RUN := PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) FLOW_CONFIG=flow/config.mk openroad -no_init -no_splash -exit
 
 FLOORPLAN_DEF ?= $(DESIGN_DIR)/floorplan.def
 PLACED_DEF ?= $(DESIGN_DIR)/placed.def
-ROUTED_DEF ?= $(DESIGN_DIR)/final.def
-ROUTED_GDS ?= $(DESIGN_DIR)/final.gds
-SELFTEST_DIR ?= $(BUILD)/selftest
+ROUTED_DEF ?= $(CHECKED_DIR)/final.def
+ROUTED_GDS ?= $(CHECKED_DIR)/final.gds
+SELFTEST_DIR ?= $(CHECKED_DIR)/selftest
 
 .PHONY: ir-feed sim signoff-design signoff-mutants signoff-coverage signoff-layout signoff signoff-early check-floorplan \
 	check-floorplan-selftest check-routed checks-selftest checks
 
 # bench on the RTL
-sim signoff-design: $(PLATFORM_STAMP)
+sim signoff-design: $(PLATFORM_STAMP) $(CHECKED_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/design
 
-signoff-mutants: $(PLATFORM_STAMP)
+signoff-mutants: $(PLATFORM_STAMP) $(CHECKED_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
 
-signoff-coverage: $(PLATFORM_STAMP)
+signoff-coverage: $(PLATFORM_STAMP) $(CHECKED_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/coverage
 
-# The routed layout's placement, macros, grid, routing, slack and limits, and the goals, which need the bench's
-# figures and the outline from one run. Its constraints are judged on the placed design (signoff-early), since on
-# the routed one their audit took two hours.
-signoff-layout: $(FINAL_STAMP)
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,electrical,bench,goals \
+# The routed layout's placement, macros, grid, routing, slack and limits, what the ECO keeps frozen, and the goals,
+# which need the bench's and the frozen check's figures and the outline from one run. Its constraints are judged on
+# the placed design (signoff-early), since on the routed one their audit took two hours.
+signoff-layout: $(CHECKED_STAMP) $(CHECKED_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,electrical,frozen,bench,goals \
 		-j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/layout
 
 # Everything from the sources to GDS, the whole sign-off and every own check. The stages run at THREADS and the
@@ -37,7 +36,7 @@ OWN_CHECKS := check-floorplan check-floorplan-selftest check-routed checks-selft
 	scan-sim scan-sim-selftest fourstate fourstate-selftest handoff handoff-selftest
 OWN_CHECKS_DIR := $(SIGNOFF_OUT)/own
 
-signoff: $(FINAL_STAMP)
+signoff: $(CHECKED_STAMP) $(CHECKED_SYNTH_STAMP) $(CHECKED_SOURCES)
 	rm -rf $(OWN_CHECKS_DIR) && mkdir -p $(OWN_CHECKS_DIR)
 	status=0; \
 	{ failed=0; for check in $(OWN_CHECKS); do \
@@ -46,7 +45,8 @@ signoff: $(FINAL_STAMP)
 		else outcome=FAILED; failed=1; fi; \
 		echo "own check $$check $$outcome in $$(( $$(date +%s) - start )) s" >> $(OWN_CHECKS_DIR)/summary.txt; \
 	done; exit $$failed; } & own=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_OUT)/msd || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_OUT)/$(basename $(notdir $(SIGNOFF_CONFIG))) \
+		|| status=$$?; \
 	wait $$own || status=1; \
 	for check in $(OWN_CHECKS); do echo "== $$check"; cat $(OWN_CHECKS_DIR)/$$check.log; done; \
 	cat $(OWN_CHECKS_DIR)/summary.txt; \
@@ -55,7 +55,7 @@ signoff: $(FINAL_STAMP)
 	exit $$status
 
 # constraints and taps on the placed design
-signoff-early: $(PLACE_STAMP)
+signoff-early: $(PLACE_STAMP) $(CHECKED_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 $(FLOORPLAN_DEF): $(FLOORPLAN_STAMP)
@@ -78,28 +78,28 @@ check-floorplan-selftest: $(PLACE_STAMP)
 	grep -F 'wrong side: im_valid[0]:W' $(SELFTEST_DIR)/floorplan/check.log
 
 # targets that sign-off does not measure, on the routed design
-check-routed: $(FINAL_STAMP)
+check-routed: $(CHECKED_STAMP)
 	ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_straps.tcl
 	ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_vt.tcl
 	PLACED_DEF=$(PLACED_DEF) ROUTED_DEF=$(ROUTED_DEF) $(CHECK_RUN) scripts/check_bands.tcl
 	python3 scripts/check_gds_layers.py $(ROUTED_GDS)
 	mkdir -p $(IR_DIR)
-	$(IR_CHECK) ROUTED_DB=$(FLOW_RESULTS)/6_final.odb $(PNR_RUN) scripts/check_ir.tcl
+	$(IR_CHECK) ROUTED_DB=$(CHECKED_RESULTS)/6_final.odb $(PNR_RUN) scripts/check_ir.tcl
 
-IR_DIR := $(DESIGN_DIR)/ir
-IR_CHECK = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) ROUTED_SPEF=$(FLOW_RESULTS)/6_final.spef \
+IR_DIR := $(CHECKED_DIR)/ir
+IR_CHECK = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) ROUTED_SPEF=$(CHECKED_RESULTS)/6_final.spef \
 	CLOCKED_SDC_FILE=constraints/func.sdc REPORT_DIR=$(IR_DIR)
 
 # drop with the straps fed at a few points each, for the chip's grid (doc/integration.rst); outside sign-off
 FEED_POINTS ?= 2 3 5 9
-ir-feed: $(FINAL_STAMP)
+ir-feed: $(CHECKED_STAMP)
 	mkdir -p $(IR_DIR)/feed
-	$(IR_CHECK) REPORT_DIR=$(IR_DIR)/feed ROUTED_DB=$(FLOW_RESULTS)/6_final.odb FEED_POINTS="$(FEED_POINTS)" \
+	$(IR_CHECK) REPORT_DIR=$(IR_DIR)/feed ROUTED_DB=$(CHECKED_RESULTS)/6_final.odb FEED_POINTS="$(FEED_POINTS)" \
 		$(PNR_RUN) scripts/ir_feed.tcl > $(IR_DIR)/feed/ir_feed.log 2>&1 || { tail -20 $(IR_DIR)/feed/ir_feed.log; exit 1; }
 	grep '^ir_feed_' $(IR_DIR)/feed/ir_feed.log
 
 # each of those checks fails on an input made bad on purpose
-checks-selftest: $(PLACE_STAMP) $(FINAL_STAMP)
+checks-selftest: $(PLACE_STAMP) $(CHECKED_STAMP)
 	rm -rf $(SELFTEST_DIR)/routed && mkdir -p $(SELFTEST_DIR)/routed
 	sed -E 's/((ROUTED|NEW) M7) [0-9]+ \+ SHAPE STRIPE/\1 20000 + SHAPE STRIPE/' $(PLACED_DEF) \
 		> $(SELFTEST_DIR)/routed/wide_straps.def
@@ -118,7 +118,7 @@ checks-selftest: $(PLACE_STAMP) $(FINAL_STAMP)
 		t.shapes(l.layer(80, 0)).insert(k.Box(0, 0, 1000, 1000)); l.write("$(SELFTEST_DIR)/routed/m8.gds")'
 	! PENDING=/dev/null python3 scripts/check_gds_layers.py $(SELFTEST_DIR)/routed/m8.gds > $(SELFTEST_DIR)/routed/gds.log 2>&1
 	grep -E '^gds_shapes_above_M7 +1 .*FAIL$$' $(SELFTEST_DIR)/routed/gds.log
-	ROUTED_DB=$(FLOW_RESULTS)/6_final.odb BAD_DB=$(SELFTEST_DIR)/routed/thin_m5.odb $(PNR_RUN) tests/cases/thin_m5_straps.tcl \
+	ROUTED_DB=$(CHECKED_RESULTS)/6_final.odb BAD_DB=$(SELFTEST_DIR)/routed/thin_m5.odb $(PNR_RUN) tests/cases/thin_m5_straps.tcl \
 		> $(SELFTEST_DIR)/routed/thin_m5.log 2>&1 || { tail -5 $(SELFTEST_DIR)/routed/thin_m5.log; exit 1; }
 	mkdir -p $(IR_DIR)
 	! $(IR_CHECK) PENDING=/dev/null ROUTED_DB=$(SELFTEST_DIR)/routed/thin_m5.odb $(PNR_RUN) scripts/check_ir.tcl \
