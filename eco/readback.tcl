@@ -65,15 +65,34 @@ proc output_net {name} {
   return [[[flop $name] findITerm QN] getNet]
 }
 
-# the net after an input port's buffer
+# A copy of an input port's value behind its port buffer: the first net of even inversion through the buffers and
+# inverters that follow the port. Sign-off asks every port to meet a buffer before any logic.
 proc port_net {name} {
   global block
-  set net [[$block findBTerm $name] getNet]
-  set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-  if {[llength $loads] == 1 && [regexp {^BUFx} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  set front [list [list [[$block findBTerm $name] getNet] 0]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net parity
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+          continue
+        }
+        set master [[[$pin getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV)x} $master -> kind]} {
+          continue
+        }
+        set output [[[$pin getInst] findITerm Y] getNet]
+        set odd [expr {$parity ^ ($kind eq "INV")}]
+        if {!$odd} {
+          return $output
+        }
+        lappend next [list $output $odd]
+      }
+    }
+    set front $next
   }
-  return $net
+  error "no buffered copy of $name"
 }
 
 # registers by their RTL names
