@@ -54,3 +54,6 @@ signoff,61befbc,2,sign-off,63.9,0.0,8.1,,0,24001,158855,signoff run signoff/msd.
 signoff-clean,7cb4ada,2,global route,20.9,0.0,8.7,6,,23621,155827,make signoff (grt stage),clean clone; 6852 hold cells (runs/global-route-zero.rst)
 signoff-clean,7cb4ada,2,final,37.3,0.0,8.4,,0,23663,156362,make signoff (final stage),0 wiring faults; 7301 hold cells (runs/hold-buffers.rst)
 signoff-clean,7cb4ada,2,sign-off,48.1,0.0,8.0,,0,23719,157636,make signoff,SIGNOFF PASS; 12 of 12 own checks; record within 2% (runs/signoff-clean.rst)
+eco-readback,a381858,2,sign-off,,,,,,,,make signoff,stopped after about 4300 s; electrical failed at 2452 s (port_buffers: apb_psel meets logic); 19 other checks passed (runs/eco-readback.rst)
+eco-readback,acb07d2,2,eco,37.3,0.0,8.4,,0,23676,156494,make signoff (eco stage),132 cells added beside the csr; 289 nets routed again; 0 router DRC
+eco-readback,acb07d2,2,sign-off,48.1,0.0,8.0,,0,23732,157768,make signoff,SIGNOFF PASS for signoff/msd_eco.toml (30 checks with lock and frozen); 12 of 12 own checks; 386 nets rerouted (runs/eco-readback.rst)
