@@ -8,8 +8,8 @@ the plan as changed after the first. Each of them was adopted, and the specifica
 S7 and S8 are weaknesses that remain after the second review, and the specification and the interface
 (doc/interface.rst) state them. T1 and T2 are faults that the testbench found in the APB slave, fixed in the RTL.
 Release 1.1 fixes S8 by an ECO on the routed layout of release 1.0 (runs/eco-readback.rst). Its change of the
-specification was reviewed from the requirements and the changed specification alone, before the ECO was written.
-V1 to V5 come from that review, and T3 and T4 from the testbench of release 1.1. A serious finding breaks function, a
+specification was reviewed from the requirements and the changed specification alone, and the RTL patch and the ECO
+take in the review's fixes. V1 to V5 come from that review, and T3 and T4 from the testbench of release 1.1. A serious finding breaks function, a
 bound or a limit. A minor one is a local error or an unstated behaviour.
 
 Coverage names testbench runs (``+test=NAME``): workload, random with seeds 1 and 2, silent_om, full_mm, one_mm,

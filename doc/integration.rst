@@ -8,10 +8,34 @@ modules, the east edge the output modules, whose credits enter there, and the we
 ports beside it. The block is built and signed off in orientation R0, and slice ``i`` (counted from the west) serves IM
 ``i`` on the north edge and MM ``i`` on the south edge, so IM ``i`` belongs above slice ``i`` and MM ``i`` below it.
 
-Every figure names the run that made it. "Sign-off" stands for the whole sign-off run of the clean ``make signoff``
-at 7cb4ada (runs/signoff-clean.rst), whose report also gives the clock figures. "Flow" stands for the final report
-of ``make final`` in that run. The strap share and the project's own IR estimate come from
+The block is delivered as release 1.1, an ECO on the routed layout of release 1.0 that adds 132 gates beside the
+APB slave and moves nothing (runs/eco-readback.rst). The outline, pins, supply straps, placement of every 1.0 cell,
+clock tree and scan chains are those of 1.0, so the figures of this document come from 1.0's runs unless the section
+Release 1.1 below gives a new one. "Sign-off" stands for the whole sign-off run of the clean ``make signoff`` at
+7cb4ada (runs/signoff-clean.rst), whose report also gives the clock figures. "Flow" stands for the final report of
+``make final`` in that run. The strap share and the project's own IR estimate come from
 ``scripts/check_straps.tcl`` and ``scripts/check_ir.tcl`` on the same routed layout.
+
+Release 1.1
+===========
+
+The ECO changes the APB slave's behaviour, not its ports: LEVEL_SHIFT and CAPACITY are read from the core, and a
+wanted configuration transfer goes ahead of a waiting core access (doc/interface.rst, Register map). Sign-off's
+``frozen`` check holds the ECO's layout to 1.0's ports, pins, pin order, outline, placement and clock tree. The
+figures below come from the clean ``make signoff`` at acb07d2, which signed off release 1.1.
+
+================================  ==========================================  ==========================================
+Figure                            Release 1.0 (7cb4ada)                       Release 1.1 (acb07d2)
+================================  ==========================================  ==========================================
+cells placed (sign-off)           157,636                                     157,768
+setup, func, SS (sign-off)        +48.1 ps                                    +48.1 ps
+hold, FF (sign-off)               +8.0 ps                                     +8.0 ps
+port registers against the mean   -18.4 to +18.9 ps at SS                     -18.5 to +19.0 ps at SS
+static IR drop (sign-off)         VDD 1.46%, VSS 1.14%                        VDD 1.46%, VSS 1.14%
+static IR drop (own estimate)     VDD 1.69%, VSS 1.53%                        VDD 1.69%, VSS 1.53%
+power at TT, workload run         203.3 mW                                    203.3 mW
+scan chains                       17, 29,247 flops                            the same
+================================  ==========================================  ==========================================
 
 Outline
 =======
@@ -278,17 +302,19 @@ reset must not arrive afterwards.
        ``clk`` cycles after ``rst_n`` rose (sign-off bench, seed 1). APB core accesses are served once STATUS[0]
        reads 1.
    * - ``presetn``
-     - ``apb_pready`` and ``apb_pslverr`` fall and an access in progress is abandoned. The configuration registers
-       return to their defaults, while the core keeps running on the configuration it holds and nothing is sent to
-       it. IM, MM and OM traffic is not affected.
-     - An access in the first cycle after the release is answered at once, with defaults from the pclk registers
-       and with ``apb_pslverr`` for a core access, since STATUS[0] reads 0 for two ``pclk`` edges. An access whose
-       setup phase fell inside the reset is taken in its access phase. The ``apb_reset`` run covers both.
+     - ``apb_pready`` and ``apb_pslverr`` fall and an access in progress is abandoned. The slave's copies of the
+       configuration return to their defaults, while the core keeps running on the configuration it holds and
+       nothing is sent to it. IM, MM and OM traffic is not affected.
+     - An access in the first cycle after the release is answered at once: ID, STATUS and QUEUE_DATA from the pclk
+       registers, and a core access (a read of LEVEL_SHIFT or CAPACITY among them) with ``apb_pslverr``, since
+       STATUS[0] reads 0 for two ``pclk`` edges. An access whose setup phase fell inside the reset is taken in its
+       access phase. The ``apb_reset`` run covers both.
 
 After a core reset the core reports ready only once it has loaded a configuration from the APB side, so ``pclk`` must
-run and ``presetn`` must be high for the block to accept descriptors. After an APB reset alone, software writes the
-configuration again, or the registers read defaults while the core runs on the old values (doc/design_review.rst,
-S8).
+run and ``presetn`` must be high for the block to accept descriptors. Since release 1.1, LEVEL_SHIFT and CAPACITY are
+read from the core, so after an APB reset alone they return the values that the core kept. The first configuration
+write after it sends the slave's defaults for the other settings, so software then writes all nine
+(doc/interface.rst, Register map, and doc/design_review.rst, V1).
 
 Timing
 ======
@@ -355,7 +381,9 @@ Chains                              Clock  Flops  scan_out against scan_in
 16                                  pclk   323    inverted
 ==================================  =====  =====  ========================
 
-The 17 chains hold all 29,247 flops. "Inverted" means that the chain has an odd number of inversions, so
+The 17 chains hold all 29,247 flops. The ECO of release 1.1 adds no register, so its chains are those of 1.0, and
+the scan shift simulation runs through every chain of the ECO's final netlist with no mismatch. "Inverted" means that
+the chain has an odd number of inversions, so
 ``scan_out[k]`` shows the complement of the bit shifted in at ``scan_in[k]``. The lengths, inversions and a shift of
 walking and random patterns through every chain come from the scan shift simulation (``make scan-sim``) of the final
 netlist, with no mismatch. Sign-off closes shift mode with +201.5 ps of setup at the slow corner and +8.0 ps of hold
@@ -364,8 +392,9 @@ at the fast corner.
 Hand-off files
 ==============
 
-``make handoff`` writes the views into ``build/msd/handoff`` from the routed layout that ``make final`` builds, and
-reads each view back before it finishes. runs/handoff-views.rst gives the read-backs and their figures, and
+``make handoff`` writes the views into ``build/msd_eco/handoff`` from the routed layout of release 1.1 that
+``make eco`` builds, and reads each view back before it finishes. ``make handoff LAYOUT=base`` writes those of
+release 1.0 into ``build/msd/handoff``. runs/handoff-views.rst gives the read-backs and their figures, and
 ``make handoff-selftest`` shows each read-back failing on a damaged view.
 
 .. list-table::
