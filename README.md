@@ -121,8 +121,8 @@ routing, slack, electrical and frozen checks and to the goals (throughput, laten
 nets), proves its final netlist equal to the patched RTL, shifts patterns through every scan chain of that netlist,
 runs the project's own checks on it, builds and reads back its hand-off views, and shows each own check failing on a
 bad input. It prints `N passed, M failed` last. The RTL's checks run beside the layout flow (4 cores), and once the
-ECO is made its sign-off checks (8 cores) run beside the rest (`mk/ci.sh`). On a clean clone of acb07d2, `.ci/run` passed all 22 steps in
-23 minutes (the ECO layout's sign-off checks 16 minutes of it).
+ECO is made its sign-off checks (8 cores) run beside the rest (`mk/ci.sh`). On a clean clone of acb07d2,
+`.ci/run` passed all 22 steps in 23 minutes (the ECO layout's sign-off checks 16 minutes of it).
 
 Other targets: `make` (synthesis to placement and a placement picture), `make cts`, `make grt`, `make route`,
 `make final` (the layout of 1.0), `make eco` (the layout of 1.1), `make eco-pictures`, `make handoff` and
