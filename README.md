@@ -20,9 +20,10 @@ beside it, every stage of release 1.0 and the ECO rebuilt at 8 threads, the whol
 SIGNOFF PASS for the ECO's configuration (`signoff/msd_eco.toml`), 30 checks passed in both modes and at the slow,
 typical and fast corners with the locked limits, the outline goal and the ECO's own goals, and all 12 of the project's
 own checks passed on the ECO's layout (runs/eco-readback.rst). Release 1.0 keeps its own verdict, SIGNOFF PASS from a
-clean `make signoff` of 7cb4ada (runs/signoff-clean.rst); none of the files that its layout or its sign-off reads has
-changed since, and `make signoff LAYOUT=base` repeats that run. The commits after acb07d2 change records and
-documents only. One target of the plan stays open, in `signoff/pending` and below. Power, IR drop and paths through
+clean `make signoff` of 7cb4ada (runs/signoff-clean.rst). Its RTL, bench, constraints, flow scripts and sign-off
+configuration have not changed since, while the make rules and the documents have; `make signoff LAYOUT=base` repeats
+that run, and it was not repeated at acb07d2 (the clean run above rebuilt the 1.0 layout with the same flow figures).
+The commits after acb07d2 change records and documents only. One target of the plan stays open, in `signoff/pending` and below. Power, IR drop and paths through
 the macros rest on the register files' typical-only models and are estimates.
 
 | Target | Limit | Measured (release 1.1) | Run |
