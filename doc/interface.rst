@@ -173,8 +173,9 @@ Address            Name                          Access      Domain  Fields
 
 Rules that the map alone does not give:
 
-* A write to LEVEL_SHIFT or CAPACITY completes at once, sets STATUS[1], and is sent to the core with the whole
-  configuration afterwards. The core uses a value from the cycle after it loads the transfer.
+* A write to LEVEL_SHIFT or CAPACITY completes at once, sets STATUS[1], and is sent to the core afterwards. The core
+  uses a value from the cycle after it loads the transfer. STATUS[1] reads 0 again once every completed write has
+  been loaded.
 * Release 1.1: a read of LEVEL_SHIFT or CAPACITY[m] is a core access. It returns the value that the core uses at the
   cycle after it takes the access, and the core answers it as late as a counter read. A read that ends without
   ``apb_pslverr`` therefore never returns a value that the core does not use.
@@ -182,11 +183,16 @@ Rules that the map alone does not give:
   access. A core access therefore waits for at most the transfers of writes that completed before it, and every read
   of LEVEL_SHIFT or CAPACITY after a completed write returns the written value. (Release 1.0 sent the access first,
   so back-to-back core accesses could hold a write back indefinitely.)
-* The transfer carries the slave's whole configuration. An APB reset returns the slave's copies to their defaults
-  and leaves the core's, so the first write to LEVEL_SHIFT or any CAPACITY[m] after an APB reset also sends the
-  defaults of the others. Software that writes one of them after an APB reset writes all nine, reading back first
-  what it keeps. Where an MM holds fewer than 256 cells, the default capacity can exceed it between these writes, so
-  software writes them with the switch drained, or resets the core instead.
+* Release 1.2: a write changes its own setting in the core and no other. The transfer carries the slave's nine
+  settings with a written flag for each, set by a completed write and cleared when a transfer takes it, and the core
+  loads only the flagged settings. After an APB reset alone every setting in the core therefore keeps its value until
+  software writes that setting. (Releases 1.0 and 1.1 loaded all nine from every transfer, so the first write after
+  an APB reset also sent the slave's defaults for the other eight.)
+* The first transfer after a core reset loads all nine settings, flagged or not, from the slave's copies: the value
+  last written since the last APB reset, or the default where none was. A setting that has not been written since the
+  last APB reset therefore returns to its default at the next core reset. After an APB reset, software reads back each
+  setting that differs from its default and writes it again before a core reset can occur. Since a write changes only
+  its own setting, this can be done in traffic. A write is in use once STATUS[1] reads 0.
 * A QUEUE_CMD write ends when the lane has read the word (and cleared it for a clear), and the old word is then in
   QUEUE_DATA. The word is registered in its IM and once more in the slave, so the core answers three clk cycles after
   the bank returns it. Reading QUEUE_CMD returns 0 and does not reach the core. The queue word layout is valid [63], head
@@ -216,6 +222,10 @@ Resets at the ports
 The reset flop of a domain asserts two or three edges after its reset port falls and releases two or three edges after
 it rises. R is the edge at which the reset flop asserts, and X the edge at which it releases.
 
+At power-up ``presetn`` must be held low for at least three ``pclk`` edges, with ``pclk`` running, before ``rst_n``
+rises. The slave's transfer data has no reset, so a request that rises from the slave's power-up state while the core
+is already out of reset could load undefined settings, which an APB reset afterwards does not replace.
+
 =======================  ===========================================================================================
 Port                     Behaviour
 =======================  ===========================================================================================
@@ -230,10 +240,14 @@ apb_pready, apb_pslverr  low from the cycle in which the pclk reset flop asserts
                          an access whose setup phase falls inside the reset is taken in its access phase after it
 apb_prdata               0 after an APB reset until the first access
 core accesses            end with ``apb_pslverr`` while STATUS[0] reads 0, and when they reach the core while it is
-                         not ready; an access that the core has not answered by R ends with ``apb_pslverr``
-configuration registers  the slave's copies take their defaults at an APB reset; the core keeps the values it
-                         holds until the next configuration write or core reset, and nothing is sent after an APB
-                         reset alone; reads return the core's values (release 1.1)
+                         not ready; an access that the core has not answered by R ends with ``apb_pslverr``; an
+                         access that the slave holds and has not yet sent, for example behind a configuration
+                         transfer, ends with ``apb_pslverr`` and data 0 at the first pclk edge at which STATUS[0]
+                         reads 0
+configuration registers  the slave's copies take their defaults and its written flags clear at an APB reset;
+                         nothing is sent after an APB reset alone; each setting in the core keeps its value until
+                         that setting is written or the core is reset (release 1.2); reads return the core's values
+                         (release 1.1); a core reset loads every setting from the slave's copies
 scan_out                 0 in the RTL before the chains are stitched
 =======================  ===========================================================================================
 
@@ -254,8 +268,8 @@ after an APB reset                 access, a read of LEVEL_SHIFT or CAPACITY amo
                                    data 0 at once, since STATUS[0] reads 0 for two pclk edges after the reset; core
                                    accesses that start later are served normally, and a read of LEVEL_SHIFT or
                                    CAPACITY then returns the value that the core kept through the APB reset
-configuration write after an       stored and sent; the core uses it once STATUS[1] reads 0
-APB reset
+configuration write after an       stored and sent with its flag alone; the core loads that setting, keeps the
+APB reset                          other eight, and uses it once STATUS[1] reads 0 (release 1.2)
 =================================  ==================================================================================
 
 Meeting requests
@@ -310,9 +324,30 @@ or CAPACITY                                 the reset and ``apb_pslverr``; after
 APB reset during a read of LEVEL_SHIFT or   the access is abandoned and the core's answer is dropped; the core's
 CAPACITY                                    settings are unchanged
 configuration write and an APB reset        a transfer whose request has risen when the pclk reset flop asserts
-                                            is loaded by the core; a write not yet sent is discarded; free for a
-                                            write that ends within three pclk edges of ``presetn`` falling or then
-                                            waits behind another transfer
+                                            is loaded by the core with the flags that it carries, unless the core
+                                            is in reset; a write not yet sent is discarded, and its setting keeps
+                                            the core's value (release 1.2); free for a write that ends within
+                                            three pclk edges of ``presetn`` falling or then waits behind another
+                                            transfer
+core reset and APB reset before the core    a transfer whose request rises while the core is in reset is not
+has loaded its first transfer after the     loaded; the core ends with either the slave's copies of before the APB
+core reset                                  reset or the defaults (free); software that reads STATUS[0] at 0 after
+                                            an APB reset, once its first two pclk edges have passed, programs every
+                                            setting as after power-up
+writes of different settings before one     one transfer carries both flags, and the core loads both at one edge
+transfer                                    (release 1.2)
+two writes of one setting before one        the transfer carries the last value written
+transfer
+configuration write and a transfer that     ordered: a write that completes at the edge at which a transfer is
+starts or is in progress                    taken, or later, is not in that transfer; its flag and STATUS[1] stay
+                                            set, and the next transfer, sent once the channel falls idle, carries
+                                            it (release 1.2)
+read of a setting that has not been         returns the value that the core kept through the APB reset, never the
+written since an APB reset                  slave's default, until the next core reset (releases 1.1 and 1.2)
+core reset with a configuration write       the core takes the defaults at R; the first transfer after X loads all
+waiting or in progress                      nine settings from the slave's copies, so the write is loaded with the
+                                            rest; a transfer that the reset cuts short is answered with an error
+                                            and sent again
 ERROR bit set and cleared in one cycle      the bit stays set
 CAPACITY write and grants in flight         grants decided on the old value are not revoked
 two links of one IM on one bank             not possible with two lanes; with one lane the two links take

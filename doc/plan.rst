@@ -373,7 +373,7 @@ APB reset releases         the slave's registers and its copies of the configura
                            reads 0 until two pclk edges after the reset flop releases; an access whose setup phase
                            fell inside the reset is taken in its access phase; the core keeps the configuration it
                            holds, reads of it return the core's values, and nothing is sent until the next
-                           configuration write or the next core reset
+                           configuration write or the next core reset; a write then changes only its own setting
 =========================  ==============================================================================================
 
 After a core reset alone the core would otherwise run on default settings while APB reads back programmed ones. The
@@ -390,8 +390,20 @@ answer registers, adds no register and changes no crossing, so it could be made 
 few dozen gates beside the csr. The other choice, a fetch of the core's 83 bits into the slave's copies after an APB
 reset, needs a new transfer kind, a wider answer or two answers, and new state in the slave, and leaves a window after
 the reset in which the copies are not yet known. Its one gain would be that a single write after an APB reset sends
-the core's other values instead of defaults; the chosen change states instead that software writes all of them then
-(doc/interface.rst, Register map).
+the core's other values instead of defaults; release 1.1 stated instead that software writes all of them then.
+
+Release 1.2 removes that rule (V1 in doc/design_review.rst). The slave keeps a written flag for each of the nine
+settings, set by a completed write and cleared when a configuration transfer starts, and the transfer carries a held
+copy of the flags beside the 83 bits of settings. The core loads a setting when its flag is set, and loads all nine
+when its own loaded flag is clear, which is the first transfer after a core reset. That is 18 registers on pclk (the
+flags and their held copies) and a load enable for each setting in the core. The held copy is needed because a write
+can set a flag while a transfer is in flight, and the crossing must see stable data. The ECO builds the change with
+the 18 registers and 142 gates: 40 for the flags and 102 that give each bit of the core's load either the held value
+or the setting's own one (runs/eco-written.rst). The fetch named above would have
+kept the core's values through a following core reset as well, but it needs a wider answer or nine answers, 83
+multiplexed inputs on the slave's copies and a rule for writes that meet the fetch. With the flags a core reset still
+loads the slave's copies, which after an APB reset hold defaults for the settings not written since, so software
+writes back what it keeps before a core reset can occur (doc/interface.rst, Register map).
 
 Clock-domain crossings
 ======================
@@ -399,7 +411,8 @@ Clock-domain crossings
 All traffic between ``pclk`` and ``clk`` uses one four-phase handshake with a two-flop ``msd_sync`` on the request
 (pclk to clk) and on the acknowledge (clk to pclk). The transfer data (a configuration of 83 bits, or a core access of
 address, data and direction) is loaded before the request rises and held until the acknowledge, and the answer
-(status and 64 bits) is held while the acknowledge is high. Both are qualified by the handshake. The core acts on a
+(status and 64 bits) is held while the acknowledge is high. Both are qualified by the handshake, and so are the
+written flags that a configuration transfer carries (release 1.2). The core acts on a
 rising synchronized request only. Its request synchronizer and previous-request flop reset to 1, so a request that is
 high across a core reset makes no event and is answered with an error once the synchronizer shows it. The pclk copy of
 the acknowledge also resets to 1, so after an APB reset no transfer starts before the core has dropped an acknowledge
@@ -415,7 +428,8 @@ Two flags of the core cross to pclk through their own two-flop synchronizers.
 =================  ===========  ===================================================================================
 Flag               pclk reset   Use on the pclk side
 =================  ===========  ===================================================================================
-``core_ready``     0            STATUS[0]; a core access that starts while it reads 0 ends with ``apb_pslverr``
+``core_ready``     0            STATUS[0]; a core access that starts or waits unsent while it reads 0 ends with
+                                ``apb_pslverr``
 loaded flag        1            the whole configuration is sent while it reads 0
 =================  ===========  ===================================================================================
 
