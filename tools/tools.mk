@@ -21,8 +21,9 @@ export CTS_TREE_ARGS := -max_skew 20
 # the router's own reports, sourced by the flow's report scripts
 export TOOL_REPORTS_TCL := $(abspath tools/reports.tcl)
 
-# one script in the router
+# one script in the router, and one at two threads for reports that run four at a time
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit
+PNR_RUN_SMALL = $(PNR_TOOL) -threads 2 -no_init -no_splash -exit
 
 # equivalence of the checked layout's netlist, included by the Makefile once mk/eco.mk has chosen that layout
 TOOL_RULES := tools/eqcheck.mk
