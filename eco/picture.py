@@ -8,6 +8,7 @@ import klayout.lay as lay
 
 # a window of a routed DEF: the ECO's cells red, flops dark, other cells light, fill left out
 platform, def_file, png_file, window = sys.argv[1:5]
+added_names = re.compile(sys.argv[5] if len(sys.argv) > 5 else "eco_")
 box = db.DBox(*[float(value) for value in window.split(",")])
 
 sizes = {}
@@ -41,7 +42,7 @@ for name, master, x, y, orient in placed:
     left, bottom = float(x) / units, float(y) / units
     if not box.overlaps(db.DBox(left, bottom, left + width, bottom + height)):
         continue
-    if name.startswith("eco_"):
+    if added_names.match(name.replace("\\", "")):
         kind = "added"
         added += 1
     elif re.match(r"(SDF|DFF|ICG)", master):
