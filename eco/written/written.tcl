@@ -73,36 +73,6 @@ proc new_net {name} {
   return [odb::dbNet_create $block $name]
 }
 
-# A copy of an input port's value behind its port buffer: the first net of even inversion through the buffers and
-# inverters that follow the port. Sign-off asks every port to meet a buffer before any logic.
-proc port_net {name} {
-  global block
-  set front [list [list [[$block findBTerm $name] getNet] 0]]
-  while {[llength $front] > 0} {
-    set next {}
-    foreach entry $front {
-      lassign $entry net parity
-      foreach pin [$net getITerms] {
-        if {![$pin isInputSignal]} {
-          continue
-        }
-        set master [[[$pin getInst] getMaster] getName]
-        if {![regexp {^(BUF|INV)x} $master -> kind]} {
-          continue
-        }
-        set output [[[$pin getInst] findITerm Y] getNet]
-        set odd [expr {$parity ^ ($kind eq "INV")}]
-        if {!$odd} {
-          return $output
-        }
-        lappend next [list $output $odd]
-      }
-    }
-    set front $next
-  }
-  error "no buffered copy of $name"
-}
-
 # A load that only carries the scan chain: a scan input, or a buffer or inverter whose loads all carry it.
 proc scan_load {pin} {
   if {[$pin getMTerm] ne "NULL" && [[$pin getMTerm] getName] eq "SI"} {
@@ -164,32 +134,10 @@ foreach group {written xfer_written} {
 }
 puts "eco: [llength $flops] registers added"
 
-# written flags and their held copy
-set ports [dict create apb_psel [port_net apb_psel] apb_penable [port_net apb_penable] apb_pwrite [port_net apb_pwrite] \
-  pready_n [output_net u_csr.pready_reg] rst_n_out_n [output_net u_apb_reset.rst_n_out] \
-  start_config [$block findNet eco_start_config]]
-for {set bit 2} {$bit < 12} {incr bit} {
-  dict set ports apb_paddr\[$bit\] [port_net apb_paddr\[$bit\]]
-}
-for {set index 0} {$index < 9} {incr index} {
-  foreach group {written xfer_written} {
-    dict set ports ${group}_n\[$index\] [[[dict get $new_flops $group $index] findITerm QN] getNet]
-    dict set ports ${group}_next\[$index\] [[[dict get $new_flops $group $index] findITerm D] getNet]
-  }
-}
-if {[dict get $ports start_config] eq "NULL"} {
-  error "no net eco_start_config"
-}
-set written_gates [add_gates $gates/csr_written_gates.v eco_written_ $ports]
-lappend touched {*}[dict values $ports]
-
-# The core's load takes the setting's own value where the flag is clear. In the 1.1 netlist the held setting reaches
-# the gate before the setting's register through an inverter that the held register's own enable shares, so only
-# that gate's pins on the held value move to the new gates. Two of those gates read the held value inverted.
-set ports [dict create config_loaded_n [output_net u_csr.config_loaded]]
-for {set index 0} {$index < 9} {incr index} {
-  dict set ports xfer_written_n\[$index\] [[[dict get $new_flops xfer_written $index] findITerm QN] getNet]
-}
+# The address nets run from their port buffers at the west edge to the csr, and with the flags' gates on them as
+# well they reached 0.375 ns of slew (0.32 allowed), and the start of a transfer 0.322 ns. Each input of the flags
+# therefore reaches its gates through a buffer of its own: an APB input's buffer takes the port beside the port's
+# own buffer and leaves the 1.1 net as it was, and the others take their net beside its driver.
 proc driver_cell {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {
@@ -197,6 +145,54 @@ proc driver_cell {net} {
     }
   }
   error "net [$net getName] has no driver"
+}
+set sources [dict create pready_n [output_net u_csr.pready_reg] rst_n_out_n [output_net u_apb_reset.rst_n_out] \
+  start_config [$block findNet eco_start_config]]
+foreach port {apb_psel apb_penable apb_pwrite apb_paddr[2] apb_paddr[3] apb_paddr[4] apb_paddr[5] apb_paddr[6]
+    apb_paddr[7] apb_paddr[8] apb_paddr[9] apb_paddr[10] apb_paddr[11]} {
+  dict set sources $port [[$block findBTerm $port] getNet]
+}
+if {[dict get $sources start_config] eq "NULL"} {
+  error "no net eco_start_config"
+}
+set buffer_master [$db findMaster $::env(INPUT_BUFFER)]
+set input_buffers {}
+set ports {}
+dict for {port source} $sources {
+  set name [string map {[ _ ] {}} $port]
+  set buffered [new_net eco_written_${name}_buffered]
+  set buffer [odb::dbInst_create $block $buffer_master eco_written_buffer_$name]
+  if {[regexp {^apb_} $port]} {
+    set anchor [[lindex [input_pins $source] 0] getInst]
+  } else {
+    set anchor [driver_cell $source]
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation {*}[$anchor getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend input_buffers $buffer
+  dict set ports $port $buffered
+  lappend touched $source $buffered
+}
+
+# written flags and their held copy
+for {set index 0} {$index < 9} {incr index} {
+  foreach group {written xfer_written} {
+    dict set ports ${group}_n\[$index\] [[[dict get $new_flops $group $index] findITerm QN] getNet]
+    dict set ports ${group}_next\[$index\] [[[dict get $new_flops $group $index] findITerm D] getNet]
+  }
+}
+set written_gates [add_gates $gates/csr_written_gates.v eco_written_ $ports]
+lappend touched {*}[dict values $ports]
+puts "eco: [llength $input_buffers] input buffers for the flags' gates"
+
+# The core's load takes the setting's own value where the flag is clear. In the 1.1 netlist the held setting reaches
+# the gate before the setting's register through an inverter that the held register's own enable shares, so only
+# that gate's pins on the held value move to the new gates. Two of those gates read the held value inverted.
+set ports [dict create config_loaded_n [output_net u_csr.config_loaded]]
+for {set index 0} {$index < 9} {incr index} {
+  dict set ports xfer_written_n\[$index\] [[[dict get $new_flops xfer_written $index] findITerm QN] getNet]
 }
 set moved {}
 for {set bit 0} {$bit < 83} {incr bit} {
@@ -266,6 +262,7 @@ lappend touched {*}[dict values $ports]
 # waits for them, and where every waiting cell does, the first one with a placed neighbour on any net goes first.
 # Only new cells move in legalization.
 set new_cells [concat $flops $written_gates $load_gates]
+set added_cells [concat $new_cells $input_buffers]
 proc neighbours {inst outputs_only} {
   set points {}
   foreach pin [$inst getITerms] {
@@ -330,7 +327,7 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement
-foreach inst $new_cells {
+foreach inst $added_cells {
   lassign [$inst getLocation] x y
   puts [format "eco cell %-36s %-22s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -482,7 +479,7 @@ foreach inst $flops {
 puts "eco: chain 16 order [lmap inst $order {$inst getName}] [$after getName]"
 
 # the touched nets routed again
-foreach inst $new_cells {
+foreach inst $added_cells {
   foreach pin [$inst getITerms] {
     if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] in {SIGNAL CLOCK}} {
       lappend touched [$pin getNet]
@@ -505,6 +502,7 @@ foreach corner {slow fast} {
   puts [format "eco timing %s: setup %.1f ps, hold %.1f ps" $corner [sta::worst_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner]]
 }
+report_check_types -max_slew -max_capacitance -violators -digits 1 -corner slow
 set new_d [get_pins -of_objects [get_cells [lmap inst $flops {$inst getName}]] -filter "name == D || name == SI"]
 report_checks -to $new_d -path_delay max -digits 1 -corner slow
 report_checks -to $new_d -path_delay min -digits 1 -corner fast
