@@ -1,9 +1,9 @@
 #!/bin/bash
 # CI steps in lanes that run side by side: the RTL's checks beside the layout flow, and after detailed routing and
-# the ECO of release 1.1 the sign-off checks of its layout beside equivalence, scan, the own checks and the hand-off
-# views. The RTL's checks and every check after the ECO read release 1.1, the patched copy. Each step's
-# output is printed whole once the step ends, and the last line counts the steps. A step whose input stage failed
-# counts as failed.
+# the ECOs of releases 1.1 and 1.2 the sign-off checks of the 1.2 layout beside equivalence, scan, the own checks and
+# the hand-off views. The RTL's checks and every check after the ECOs read release 1.2, the patched copy. Each
+# step's output is printed whole once the step ends, and the last line counts the steps. A step whose input stage
+# failed counts as failed.
 # Usage: mk/ci.sh FOLDER RTL_JOBS LAYOUT_JOBS
 set -u
 folder=$1
@@ -47,7 +47,7 @@ skip() {
 
 # the kit's copy and the patched copy of the sources, which both lanes read, are made first
 step ci-platform platform || { echo "0 passed, 1 failed"; exit 1; }
-step ci-eco-tree eco-tree || { echo "1 passed, 1 failed"; exit 1; }
+step ci-written-tree written-tree || { echo "1 passed, 1 failed"; exit 1; }
 
 rtl_lane() {
     step ci-design signoff-design SIGNOFF_JOBS=$rtl_jobs
@@ -71,7 +71,7 @@ routed_checks() {
 layout_lane() {
     local early after
     if ! step ci-place place; then
-        for after in ci-early ci-floorplan ci-floorplan-selftest ci-final ci-eco ci-layout ci-equivalence \
+        for after in ci-early ci-floorplan ci-floorplan-selftest ci-final ci-eco ci-written ci-layout ci-equivalence \
                 ci-equivalence-selftest ci-scan-sim ci-scan-sim-selftest ci-checks ci-checks-selftest ci-handoff \
                 ci-handoff-selftest; do
             skip $after "there is no placement"
@@ -82,16 +82,17 @@ layout_lane() {
     early=$!
     step ci-floorplan check-floorplan
     step ci-floorplan-selftest check-floorplan-selftest
-    if step ci-final final && step ci-eco eco; then
+    if step ci-final final && step ci-eco eco && step ci-written written; then
         step ci-layout signoff-layout SIGNOFF_JOBS=$layout_jobs &
         routed_checks
         wait $!
     else
         for after in ci-layout ci-equivalence ci-equivalence-selftest ci-scan-sim ci-scan-sim-selftest ci-checks \
                 ci-checks-selftest ci-handoff ci-handoff-selftest; do
-            skip $after "there is no routed layout of release 1.1"
+            skip $after "there is no routed layout of release 1.2"
         done
         [ -f "$folder/ci-eco.status" ] || skip ci-eco "there is no routed layout of release 1.0"
+        [ -f "$folder/ci-written.status" ] || skip ci-written "there is no routed layout of release 1.1"
     fi
     wait $early
 }

@@ -107,13 +107,134 @@ $(ECO_STAMP): $(FINAL_STAMP) $(ECO_GATES_STAMP)
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/final.v
 	python3 flow/layout_picture.py $(PLATFORM_DIR) $(ECO_DIR)/final.def none $(ECO_DIR)/layout.png
-	cp $(ECO_DIR)/layout.png doc/layout.png
 	touch $@
 
-# The own checks, the hand-off views and sign-off read one layout: release 1.1's (the default), or release 1.0's with
-# LAYOUT=base. The floorplan and placement stages are those of 1.0 in both.
-LAYOUT ?= eco
-ifeq ($(LAYOUT),eco)
+# Release 1.2: a write changes only its own setting, made as an ECO on the routed layout of release 1.1. Its
+# patches go on the copy after those of 1.1, and eco/written/written.tcl adds the written flags, their held copy and
+# the core's load gates to the 1.1 database, as the flow variant written.
+WRITTEN_DIR := $(BUILD)/msd_written
+WRITTEN_TREE := $(WRITTEN_DIR)/tree
+WRITTEN_STAMPS := $(WRITTEN_DIR)/stamps
+WRITTEN_RESULTS := $(FLOW_WORK)/results/asap7/msd/written
+WRITTEN_PATCHES := $(ECO_PATCHES) eco/written/rtl.patch eco/written/tests.patch
+WRITTEN_RTL = $(addprefix $(WRITTEN_TREE)/,$(RTL))
+
+WRITTEN_TREE_HASH := $(call content_hash,$(LANES),$(RTL) $(wildcard tb/*.sv tb/model/*.v) design.json \
+	constraints/func.sdc $(WRITTEN_PATCHES))
+WRITTEN_SYNTH_HASH := $(call content_hash,$(WRITTEN_TREE_HASH) $(PLATFORM_HASH) $(SYNTH_TOOL),tools/synth.tcl)
+WRITTEN_GATE_GROUPS := csr_written_gates csr_load_gates
+WRITTEN_GATES_HASH := $(call content_hash,$(PLATFORM_HASH) $(SYNTH_TOOL),tools/eco_synth.tcl \
+	$(WRITTEN_GATE_GROUPS:%=eco/written/%.sv))
+WRITTEN_HASH := $(call content_hash,$(ECO_HASH) $(WRITTEN_GATES_HASH),eco/written/written.tcl flow/corners.tcl)
+
+WRITTEN_TREE_STAMP := $(WRITTEN_STAMPS)/tree-$(WRITTEN_TREE_HASH)
+WRITTEN_SYNTH_STAMP := $(WRITTEN_STAMPS)/synth-$(WRITTEN_SYNTH_HASH)
+WRITTEN_GATES_STAMP := $(WRITTEN_STAMPS)/gates-$(WRITTEN_GATES_HASH)
+WRITTEN_STAMP := $(WRITTEN_STAMPS)/written-$(WRITTEN_HASH)
+
+.PHONY: written-tree written-synth written
+written-tree: $(WRITTEN_TREE_STAMP)
+written-synth: $(WRITTEN_SYNTH_STAMP)
+written: $(WRITTEN_STAMP)
+
+$(WRITTEN_TREE_STAMP):
+	rm -f $(WRITTEN_STAMPS)/tree-*
+	rm -rf $(WRITTEN_TREE) && mkdir -p $(WRITTEN_TREE) $(WRITTEN_STAMPS)
+	cp -r rtl tb constraints design.json $(WRITTEN_TREE)/
+	for patch in $(WRITTEN_PATCHES); do patch -d $(WRITTEN_TREE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 -c 'import json, sys; \
+		tree = sys.argv[2]; design = json.load(open(sys.argv[1])); \
+		design["files"] = [tree + "/" + name for name in design["files"]]; \
+		design["bench"]["files"] = [tree + "/" + name for name in design["bench"]["files"]]; \
+		design["model"] = tree + "/" + design["model"]; \
+		json.dump(design, open(sys.argv[3], "w"), indent=2)' design.json $(WRITTEN_TREE) $(WRITTEN_DIR)/design.json
+	touch $@
+
+$(WRITTEN_SYNTH_STAMP): $(WRITTEN_TREE_STAMP) $(PLATFORM_STAMP)
+	rm -f $(WRITTEN_STAMPS)/synth-*
+	mkdir -p $(WRITTEN_DIR)/synth
+	PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) PROJECT_ROOT=$(abspath $(WRITTEN_TREE)) THREADS=$(THREADS) \
+		$(SYNTH_TOOL) tools/synth.tcl $(LANES) $(WRITTEN_DIR)/synth.v $(WRITTEN_DIR)/synth \
+		> $(WRITTEN_DIR)/synth/synth.log 2>&1 || { tail -30 $(WRITTEN_DIR)/synth/synth.log; exit 1; }
+	grep '^cells' $(WRITTEN_DIR)/synth/results.rpt
+	touch $@
+
+$(WRITTEN_GATES_STAMP): $(PLATFORM_STAMP)
+	rm -f $(WRITTEN_STAMPS)/gates-*
+	mkdir -p $(WRITTEN_DIR)/gates $(WRITTEN_STAMPS)
+	for top in $(WRITTEN_GATE_GROUPS); do \
+		$(ECO_SYNTH_RUN) $$top eco/written/$$top.sv $(WRITTEN_DIR)/gates/$$top.v > $(WRITTEN_DIR)/gates/$$top.log 2>&1 \
+			|| { tail -20 $(WRITTEN_DIR)/gates/$$top.log; exit 1; }; \
+	done
+	grep -c '_ASAP7_75t_' $(WRITTEN_DIR)/gates/*.v
+	touch $@
+
+# The new registers take the names that synthesis gives them in the patched RTL, so that equivalence pairs them.
+$(WRITTEN_STAMP): $(ECO_STAMP) $(WRITTEN_GATES_STAMP)
+	rm -f $(WRITTEN_STAMPS)/written-*
+	rm -rf $(WRITTEN_RESULTS) && mkdir -p $(WRITTEN_RESULTS)
+	(cd $(WRITTEN_DIR) && PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) MSD_ROOT=$(CURDIR) \
+		GATES_DIR=$(abspath $(WRITTEN_DIR))/gates START_DB=$(ECO_RESULTS)/6_final.odb \
+		ECO_DB=$(WRITTEN_RESULTS)/6_1_fill.odb SCAN_FLOP=SDFHx1_ASAP7_75t_L INPUT_BUFFER=BUFx4_ASAP7_75t_L \
+		WRITTEN_REGISTER='u_csr.written[%d]$$_DFFE_PP_' XFER_WRITTEN_REGISTER='u_csr.xfer_written[%d]$$_DFFE_PP_' \
+		CLOCKED_SDC_FILE=$(CURDIR)/constraints/func.sdc FILL_CELLS="$(FILL_CELLS)" \
+		$(PNR_RUN) $(CURDIR)/eco/written/written.tcl > written.log 2>&1) || { tail -30 $(WRITTEN_DIR)/written.log; exit 1; }
+	grep -h '^eco' $(WRITTEN_DIR)/written.log
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/5_route.sdc $(WRITTEN_RESULTS)/
+	$(FLOW) FLOW_VARIANT=written do-6_final.sdc do-6_report do-gds
+	(cd $(WRITTEN_DIR) && REPORT_STAGE=final FLOW_RESULTS=$(WRITTEN_RESULTS) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+		CLOCKED_SDC_FILE=$(CURDIR)/constraints/func.sdc $(PNR_RUN) $(CURDIR)/flow/stage_reports.tcl > final_reports.log 2>&1) \
+		|| { tail -30 $(WRITTEN_DIR)/final_reports.log; exit 1; }
+	grep -h '^timing\|^clock\|^cells\|^route' $(WRITTEN_DIR)/final_reports.log
+	cp $(WRITTEN_RESULTS)/6_final.def $(WRITTEN_DIR)/final.def
+	cp $(WRITTEN_RESULTS)/6_final.gds $(WRITTEN_DIR)/final.gds
+	cp $(WRITTEN_RESULTS)/6_final.v $(WRITTEN_DIR)/final.v
+	python3 flow/layout_picture.py $(PLATFORM_DIR) $(WRITTEN_DIR)/final.def none $(WRITTEN_DIR)/layout.png
+	cp $(WRITTEN_DIR)/layout.png doc/layout.png
+	touch $@
+
+# the csr and its neighbours before and after the ECO of 1.2, for runs/eco-written.rst
+WRITTEN_ADDED := eco_written_|eco_load_|u_csr[.](xfer_)?written\[
+.PHONY: written-pictures
+written-pictures: $(WRITTEN_STAMP)
+	python3 eco/picture.py $(PLATFORM_DIR) $(ECO_DIR)/final.def runs/eco-written-before.png $(ECO_WINDOW) \
+		'$(WRITTEN_ADDED)'
+	python3 eco/picture.py $(PLATFORM_DIR) $(WRITTEN_DIR)/final.def runs/eco-written-after.png $(ECO_WINDOW) \
+		'$(WRITTEN_ADDED)'
+
+# worst paths of the endpoints that the ECO of 1.2 changed, and clock arrival on the leaves that took its registers,
+# in each mode on the 1.1 layout and on the 1.2 layout, for runs/eco-written.rst
+WRITTEN_PATHS_DIR := $(WRITTEN_DIR)/paths
+.PHONY: written-paths
+written-paths: $(WRITTEN_STAMP)
+	rm -rf $(WRITTEN_PATHS_DIR) && mkdir -p $(WRITTEN_PATHS_DIR)
+	leaves="$$(awk '/^eco leaf / { print $$3 }' $(WRITTEN_DIR)/written.log)"; \
+	test -n "$$leaves" || { echo "no leaves in $(WRITTEN_DIR)/written.log"; exit 1; }; \
+	for layout in eco written; do for mode in func shift; do \
+		results=$(FLOW_WORK)/results/asap7/msd/$$layout; \
+		(cd $(WRITTEN_PATHS_DIR) && PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) MSD_ROOT=$(CURDIR) FLOW_RESULTS=$$results \
+			MODE=$$mode LEAVES="$$leaves" $(PNR_RUN_SMALL) $(CURDIR)/eco/written/paths.tcl \
+			> $$layout-$$mode.log 2>&1; echo $$? > $$layout-$$mode.status) & \
+	done; done; wait
+	for log in eco-func eco-shift written-func written-shift; do \
+		echo "== $$log"; grep -h '^paths\|^clock' $(WRITTEN_PATHS_DIR)/$$log.log; \
+		test "$$(cat $(WRITTEN_PATHS_DIR)/$$log.status)" = 0 || { tail -5 $(WRITTEN_PATHS_DIR)/$$log.log; exit 1; }; \
+	done
+
+# The own checks, the hand-off views and sign-off read one layout: release 1.2's (the default), release 1.1's with
+# LAYOUT=eco, or release 1.0's with LAYOUT=base. The floorplan and placement stages are those of 1.0 in all three.
+LAYOUT ?= written
+ifeq ($(LAYOUT),written)
+CHECKED_DIR := $(WRITTEN_DIR)
+CHECKED_STAMPS := $(WRITTEN_STAMPS)
+CHECKED_RESULTS := $(WRITTEN_RESULTS)
+CHECKED_HASH := $(WRITTEN_HASH)
+CHECKED_STAMP := $(WRITTEN_STAMP)
+CHECKED_SYNTH_STAMP := $(WRITTEN_SYNTH_STAMP)
+CHECKED_TREE := $(WRITTEN_TREE)
+CHECKED_SOURCES := $(WRITTEN_TREE_STAMP)
+SIGNOFF_CONFIG := signoff/msd_written.toml
+else ifeq ($(LAYOUT),eco)
 CHECKED_DIR := $(ECO_DIR)
 CHECKED_STAMPS := $(ECO_STAMPS)
 CHECKED_RESULTS := $(ECO_RESULTS)
@@ -134,7 +255,7 @@ CHECKED_TREE := .
 CHECKED_SOURCES :=
 SIGNOFF_CONFIG := signoff/msd.toml
 else
-$(error LAYOUT is eco or base)
+$(error LAYOUT is written, eco or base)
 endif
 CHECKED_RTL := $(addprefix $(CHECKED_TREE)/,$(RTL))
 
