@@ -9,14 +9,17 @@ S7 and S8 are weaknesses that remain after the second review, and the specificat
 (doc/interface.rst) state them. T1 and T2 are faults that the testbench found in the APB slave, fixed in the RTL.
 Release 1.1 fixes S8 by an ECO on the routed layout of release 1.0 (runs/eco-readback.rst). Its change of the
 specification was reviewed from the requirements and the changed specification alone, and the RTL patch and the ECO
-take in the review's fixes. V1 to V5 come from that review, and T3 and T4 from the testbench of release 1.1. A serious finding breaks function, a
-bound or a limit. A minor one is a local error or an unstated behaviour.
+take in the review's fixes. V1 to V5 come from that review, and T3 and T4 from the testbench of release 1.1.
+Release 1.2 fixes V1 by an ECO on the routed layout of release 1.1 (runs/eco-written.rst). Its change of the
+specification was reviewed in the same way before the ECO was run, and W1 to W5 come from that review. A serious
+finding breaks function, a bound or a limit. A minor one is a local error or an unstated behaviour.
 
 Coverage names testbench runs (``+test=NAME``): workload, random with seeds 1 and 2, silent_om, full_mm, one_mm,
 residue, release, core_reset, apb_reset, wrap and queue_ops. The reference model checks every run in full, so only the part of
 a run that aims at the finding is given. All twelve runs pass on the RTL of commit 6b42d1b, with dispatch latency 7 and
 credit latency 3 in every run and 16.000 descriptors per cycle in the workload run. The runs named for S8, V1 to V5,
-T3 and T4 are those of release 1.1, the 1.0 tree with eco/rtl.patch and eco/tests.patch. The Murphi models and their
+T3 and T4 are those of release 1.1, the 1.0 tree with eco/rtl.patch and eco/tests.patch. Those named for V1, T3
+and W1 to W5 are those of release 1.2, which adds eco/written/rtl.patch and eco/written/tests.patch. The Murphi models and their
 results are in doc/models.rst.
 
 .. list-table::
@@ -265,12 +268,14 @@ results are in doc/models.rst.
        With MMs of 128 cells and CAPACITY[6] and CAPACITY[7] at 128, a write of CAPACITY[6] after the reset loads 256
        into CAPACITY[7] until the next transfer, and MM 7 can be granted past 128 cells.
      - serious
-     - open, documented
-     - None in 1.1, and 1.0 behaves the same. A fix needs new state in the slave (a written flag for each setting
-       that holds the transfer until all nine are written, or a fetch of the core's values after the reset), which
-       is more than the read-back. Software that writes one setting after an APB reset alone writes all nine, and
-       where an MM holds fewer than 256 cells it does so with the switch drained (doc/interface.rst).
-     - apb_reset: one write after an APB reset must leave every other setting at its default.
+     - fixed in 1.2
+     - A written flag for each setting travels with the transfer, and the core loads only the flagged settings, or
+       all nine on its first transfer after a core reset (eco/written/rtl.patch, made on the 1.1 layout by
+       eco/written/written.tcl). 1.0 and 1.1 keep the fault, which their interface states.
+     - apb_reset: CAPACITY[7] at 128 with MM 7 filled to at least 106 cells, an APB reset alone in mid-traffic, one
+       write of CAPACITY[6] right after it, then every setting read against the core's values, MM 7 never above 128
+       cells, and descriptors accepted and tokens checked through the reset. On the 1.1 RTL the run fails with 163
+       model errors and 2 bench errors (``CAPACITY[7] read 256 after an APB reset and a write of CAPACITY[6]``).
    * - V2
      - A core reset that cuts an answer short was specified as ending with correct data if the core answered before
        the reset. The ports cannot show when the core answered, and an acknowledge that no pclk edge sees ends with
@@ -312,10 +317,13 @@ results are in doc/models.rst.
      - Found by testing. No run reaches the core's error answer to an access that reaches it while the core is not
        ready, so that outcome after a core reset is not tested. The same holds in 1.0.
      - minor
-     - open
-     - None. Reaching it needs an access timed into the few clk cycles between the core's reset and STATUS[0]
-       falling, which the bench does not aim at.
-     - none (sign-off ``coverage`` lists the lines as not reached)
+     - fixed in 1.2 (test)
+     - The bench of 1.2 aims a core access at that window. It reaches the core's own error answer only after a
+       short core reset; after a longer one the same access is ended by the stale-request answer or by the slave
+       when STATUS[0] falls, and all three end with ``apb_pslverr``. No RTL fault was found.
+     - core_reset: ``rst_n`` falls 1 ns after a pclk edge for 4 clk cycles with an OCCUPANCY[1] read started at
+       once, which must end with ``apb_pslverr`` and data 0. Sign-off ``coverage`` now reaches every line of the
+       csr (100% of lines, 99.68% of branches).
    * - T4
      - Found by testing. During a write to LEVEL_SHIFT or CAPACITY the slave still drives its own copy on
        ``apb_prdata``, as in 1.0, although reads now come from the core.
@@ -324,3 +332,54 @@ results are in doc/models.rst.
      - None. APB gives read data no meaning in a write, and removing the copy's path would change the 1.0 gates
        beyond the change.
      - none
+   * - W1
+     - After an APB reset the slave's copies hold defaults, and the next core reset loads them. With CAPACITY[7] at
+       128 and no write after an APB reset, a core reset loads 256, and the core is ready again about 125 ns after
+       ``rst_n`` rises, before software can write. MM 7 can then be granted past 128 cells.
+     - serious
+     - open, documented
+     - None in the hardware: keeping the core's values through a core reset needs the fetch that doc/plan.rst
+       weighs against the flags. The register map states that after an APB reset software reads back every setting
+       that differs from its default and writes it again before a core reset can occur, which 1.2 allows in
+       traffic, and that a write is in use once STATUS[1] reads 0.
+     - apb_reset: a core reset after an APB reset, after which the settings not written since read their defaults
+       (CAPACITY[7] reads 256).
+   * - W2
+     - A core access that the slave holds behind a configuration transfer was said to end with ``apb_pslverr`` only
+       if it starts while STATUS[0] reads 0, so with a core reset during the transfer it seemed to reach the core
+       after the reset, for example as a queue clear on post-reset traffic.
+     - minor (reported as serious)
+     - fixed
+     - The slave has ended a held, unsent access with ``apb_pslverr`` and data 0 at the first pclk edge at which
+       STATUS[0] reads 0 since 1.0 (``access_wait`` with the ready flag clear). The interface and the plan now state
+       it.
+     - Partly: sign-off ``coverage`` reaches the slave's branch that ends a held access when the ready flag falls
+       (every line of the csr is reached), but no run aims an access held behind a transfer at a core reset, so
+       that case is not tested.
+   * - W3
+     - At power-up, if ``rst_n`` rises while ``pclk`` is stopped and ``presetn`` has not yet acted, a request that
+       rises from the slave's power-up state can load undefined settings and set the core's loaded flag. An APB reset
+       then sends nothing, and in 1.2 a setting never written keeps its undefined value.
+     - serious
+     - fixed
+     - The interface and the integration notes require ``presetn`` to be held low for at least three ``pclk`` edges,
+       with ``pclk`` running, before ``rst_n`` rises.
+     - every run: both resets are low with both clocks running for 40 ns, and ``presetn`` is released 30 clk cycles
+       before ``rst_n``.
+   * - W4
+     - The outcome where a core reset and an APB reset meet before the core has loaded its first transfer was not
+       stated, and one row said that a transfer whose request had risen at the APB reset is always loaded, which is
+       false while the core is in reset.
+     - minor
+     - fixed
+     - The interface states that a request that rises while the core is in reset is not loaded, that the core then
+       ends with either the slave's copies of before the APB reset or the defaults (free), and that software which
+       reads STATUS[0] at 0 after an APB reset programs every setting as after power-up.
+     - none (the outcome is free)
+   * - W5
+     - A meeting-case row said that a read of a setting not written since an APB reset never returns the slave's
+       default, which a core reset in between contradicts.
+     - minor
+     - fixed
+     - The row now holds until the next core reset.
+     - apb_reset: as W1.

@@ -8,21 +8,24 @@ modules, the east edge the output modules, whose credits enter there, and the we
 ports beside it. The block is built and signed off in orientation R0, and slice ``i`` (counted from the west) serves IM
 ``i`` on the north edge and MM ``i`` on the south edge, so IM ``i`` belongs above slice ``i`` and MM ``i`` below it.
 
-The block is delivered as release 1.1, an ECO on the routed layout of release 1.0 that adds 132 gates beside the
-APB slave and moves nothing (runs/eco-readback.rst). The outline, pins, supply straps, placement of every 1.0 cell,
-clock tree and scan chains are those of 1.0, so the figures of this document come from 1.0's runs unless the section
-Release 1.1 below gives a new one. "Sign-off" stands for the whole sign-off run of the clean ``make signoff`` at
+The block is delivered as release 1.2, an ECO on the routed layout of release 1.1 that adds 18 registers and 142
+gates beside the APB slave and moves nothing (runs/eco-written.rst). Release 1.1 was itself an ECO on the routed
+layout of release 1.0 that added 132 gates (runs/eco-readback.rst). The outline, pins, supply straps, placement of
+every 1.0 cell and clock tree are those of 1.0, apart from the new registers' sinks on three ``pclk`` leaves, so the
+figures of this document come from 1.0's runs unless the section Releases 1.1 and 1.2 below gives a new one. "Sign-off" stands for the whole sign-off run of the clean ``make signoff`` at
 7cb4ada (runs/signoff-clean.rst), whose report also gives the clock figures. "Flow" stands for the final report of
 ``make final`` in that run. The strap share and the project's own IR estimate come from
 ``scripts/check_straps.tcl`` and ``scripts/check_ir.tcl`` on the same routed layout.
 
-Release 1.1
-===========
+Releases 1.1 and 1.2
+====================
 
-The ECO changes the APB slave's behaviour, not its ports: LEVEL_SHIFT and CAPACITY are read from the core, and a
-wanted configuration transfer goes ahead of a waiting core access (doc/interface.rst, Register map). Sign-off's
-``frozen`` check holds the ECO's layout to 1.0's ports, pins, pin order, outline, placement and clock tree. The
-figures below come from the clean ``make signoff`` at acb07d2, which signed off release 1.1.
+Neither ECO changes the ports. In release 1.1 LEVEL_SHIFT and CAPACITY are read from the core, and a wanted
+configuration transfer goes ahead of a waiting core access. In release 1.2 a write changes only its own setting in
+the core, so after an APB reset alone the core keeps every setting until software writes that setting
+(doc/interface.rst, Register map). Sign-off's ``frozen`` check holds each ECO's layout to the ports, pins, pin order,
+outline, placement and clock tree of the layout before it, with the 18 new sinks of release 1.2 excepted. The
+figures of release 1.1 come from the clean ``make signoff`` at acb07d2, which signed off release 1.1.
 
 ================================  ==========================================  ==========================================
 Figure                            Release 1.0 (7cb4ada)                       Release 1.1 (acb07d2)
@@ -311,10 +314,13 @@ reset must not arrive afterwards.
        access phase. The ``apb_reset`` run covers both.
 
 After a core reset the core reports ready only once it has loaded a configuration from the APB side, so ``pclk`` must
-run and ``presetn`` must be high for the block to accept descriptors. Since release 1.1, LEVEL_SHIFT and CAPACITY are
-read from the core, so after an APB reset alone they return the values that the core kept. The first configuration
-write after it sends the slave's defaults for the other settings, so software then writes all nine
-(doc/interface.rst, Register map, and doc/design_review.rst, V1).
+run and ``presetn`` must be high for the block to accept descriptors. At power-up ``presetn`` must be held low for at
+least three ``pclk`` edges, with ``pclk`` running, before ``rst_n`` rises (doc/design_review.rst, W3). Since release
+1.1, LEVEL_SHIFT and CAPACITY are read from the core, so after an APB reset alone they return the values that the core
+kept. Since release 1.2, a write after it changes only the setting written. The slave's copies of the others hold
+their defaults, and the next core reset loads them, so after an APB reset software reads back every setting that
+differs from its default and writes it again before a core reset can occur. This can be done in traffic
+(doc/interface.rst, Register map, and doc/design_review.rst, W1).
 
 Timing
 ======
@@ -378,11 +384,14 @@ Chains                              Clock  Flops  scan_out against scan_in
 ==================================  =====  =====  ========================
 0, 4, 8, 12                         clk    1,807  inverted
 1 to 3, 5 to 7, 9 to 11, 13 to 15   clk    1,808  not inverted
-16                                  pclk   323    inverted
+16                                  pclk   341    inverted
 ==================================  =====  =====  ========================
 
-The 17 chains hold all 29,247 flops. The ECO of release 1.1 adds no register, so its chains are those of 1.0, and
-the scan shift simulation runs through every chain of the ECO's final netlist with no mismatch. "Inverted" means that
+The 17 chains hold all 29,265 flops. The ECO of release 1.1 added no register. The ECO of release 1.2 adds 18 scan
+flops on ``pclk`` (the written flags and their held copy in the transfer), stitched into chain 16 ahead of
+``u_csr.xfer_address[6]``, which lengthens it from 323 to 341 flops. Each adds one inversion, so the chain's
+inversion is unchanged. The other chains are those of 1.0, and the scan shift simulation runs through every chain
+of the 1.2 final netlist with no mismatch. "Inverted" means that
 the chain has an odd number of inversions, so
 ``scan_out[k]`` shows the complement of the bit shifted in at ``scan_in[k]``. The lengths, inversions and a shift of
 walking and random patterns through every chain come from the scan shift simulation (``make scan-sim``) of the final
@@ -392,9 +401,10 @@ at the fast corner.
 Hand-off files
 ==============
 
-``make handoff`` writes the views into ``build/msd_eco/handoff`` from the routed layout of release 1.1 that
-``make eco`` builds, and reads each view back before it finishes. ``make handoff LAYOUT=base`` writes those of
-release 1.0 into ``build/msd/handoff``. runs/handoff-views.rst gives the read-backs and their figures, and
+``make handoff`` writes the views into ``build/msd_written/handoff`` from the routed layout of release 1.2 that
+``make written`` builds, and reads each view back before it finishes. ``make handoff LAYOUT=eco`` writes those of
+release 1.1 into ``build/msd_eco/handoff``, and ``make handoff LAYOUT=base`` those of release 1.0 into
+``build/msd/handoff``. runs/handoff-views.rst gives the read-backs and their figures, and
 ``make handoff-selftest`` shows each read-back failing on a damaged view.
 
 .. list-table::

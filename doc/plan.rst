@@ -772,17 +772,21 @@ one_mm        every lane picks MM 3 first, links 0 and 9 carry fanout {6} that o
               bursts of three from one link alone, with one MM empty and three cells in the others, must land
               on an MM of least level
 residue       every MM below the credit reserve toward OM 2, with slow returns
-core_reset    two core resets in mid-traffic with a counter read and a queue clear in flight
+core_reset    two core resets in mid-traffic with a counter read and a queue clear in flight; since release
+              1.2 also a short core reset with a counter read that reaches the core before it is ready
 apb_reset     APB resets during a queue clear, after a configuration write and in mid-traffic during a
               CAPACITY read; since release 1.1 every setting is read back after each reset and checked
-              against the core's values, and reads follow writes at once
+              against the core's values, and reads follow writes at once; since release 1.2 CAPACITY[7] at
+              128 with MM 7 filled, an APB reset alone in traffic, one write of CAPACITY[6], and a core
+              reset after an APB reset
 wrap          every link on one queue past the sequence wrap, then queue reads and a clear
 queue_ops     queue reads and clears in traffic, wrong classes, fanout mismatches, pointer reuse
 release       full residue rings with credits held at exactly 4, then 5, exact RESIDUE and CREDIT reads,
               round-robin releases over three OMs
 ============  ==========================================================================================
 
-Of the 50 mutants that sign-off draws, 30 of 30 over all modules and 17 of 20 in control logic are caught. The three
+Of the 50 mutants that sign-off draws, 30 of 30 over all modules and 17 of 20 in control logic are caught, in release
+1.0 and in the patched copies of releases 1.1 and 1.2 alike. The three
 that survive change nothing that the ports can show:
 
 ==========================================================  ===============================================================
@@ -795,7 +799,9 @@ Survivor                                                    Reason
                                                             slots in ``silent_om`` and ``release``, so the limit of 16 in
                                                             the residue-space rule has no margin
 ``msd_csr.sv:241``, ``answer & config_active`` at 1         sends one more configuration transfer, with the same
-                                                            settings, right after the one that follows a core reset
+(line 251 in release 1.2)                                   settings, right after the one that follows a core
+                                                            reset; in release 1.2 it carries no written flag, so
+                                                            the core loads nothing from it
 ==========================================================  ===============================================================
 
 The credit and residue protocol and the counter pipeline are model-checked in Murphi (``model/``). doc/models.rst
