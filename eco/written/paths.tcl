@@ -75,7 +75,7 @@ foreach {corner arrivals} [::clock_arrival::sinks pclk] {
       if {![dict exists $arrivals $sta_pin]} {
         error "no arrival at $name"
       }
-      if {[regexp {^u_csr\.(xfer_)?written\[} $name]} {
+      if {[regexp {^u_csr\.(xfer_)?written\\?\[} $name]} {
         lappend new [dict get $arrivals $sta_pin]
       } else {
         lappend old [dict get $arrivals $sta_pin]

@@ -116,12 +116,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set touched {}
 
-# new registers, scan flops of the kind that the flow swaps in
+# New registers, scan flops of the kind that the flow swaps in. Their names escape the brackets as the flow's
+# registers do, or the layout's readers take the index for a bus bit and lose the pins' parasitics.
 set scan_master [$db findMaster $::env(SCAN_FLOP)]
 set new_flops {}
 foreach group {written xfer_written} {
   for {set index 0} {$index < 9} {incr index} {
-    set name [format $::env([string toupper $group]_REGISTER) $index]
+    set name [string map {[ \\[ ] \\]} [format $::env([string toupper $group]_REGISTER) $index]]
     set inst [odb::dbInst_create $block $scan_master $name]
     set output [new_net eco_${group}_n_$index]
     set input [new_net eco_${group}_next_$index]
