@@ -27,6 +27,11 @@ the core, so after an APB reset alone the core keeps every setting until softwar
 outline, placement and clock tree of the layout before it, with the 18 new sinks of release 1.2 excepted. The
 figures of release 1.1 come from the clean ``make signoff`` at acb07d2, which signed off release 1.1.
 
+Release 1.2 moves no cell. Seen from the chip, it changes three things. Each APB input port (``apb_psel``,
+``apb_penable``, ``apb_pwrite`` and ``apb_paddr[11:2]``) drives a second buffer (``BUFx4_ASAP7_75t_L``) beside its
+own, so its pin capacitance grows by one buffer input. Three ``pclk`` leaves take the 18 new registers, and their
+clock arrival rises by up to 6 ps at SS (runs/eco-written.rst). Chain 16 is 18 flops longer (Scan below).
+
 ================================  ==========================================  ==========================================
 Figure                            Release 1.0 (7cb4ada)                       Release 1.1 (acb07d2)
 ================================  ==========================================  ==========================================

@@ -57,3 +57,5 @@ signoff-clean,7cb4ada,2,sign-off,48.1,0.0,8.0,,0,23719,157636,make signoff,SIGNO
 eco-readback,a381858,2,sign-off,,,,,,,,make signoff,stopped after about 4300 s; electrical failed at 2452 s (port_buffers: apb_psel meets logic); 19 other checks passed (runs/eco-readback.rst)
 eco-readback,acb07d2,2,eco,37.3,0.0,8.4,,0,23676,156494,make signoff (eco stage),132 cells added beside the csr; 289 nets routed again; 0 router DRC
 eco-readback,acb07d2,2,sign-off,48.1,0.0,8.0,,0,23732,157768,make signoff,SIGNOFF PASS for signoff/msd_eco.toml (30 checks with lock and frozen); 12 of 12 own checks; 386 nets rerouted (runs/eco-readback.rst)
+eco-written,c424f06,2,written,37.3,0.0,8.4,,0,23701,156670,make signoff (written stage),176 cells added beside the csr and at the APB ports; 447 nets routed again; 0 router DRC
+eco-written,c424f06,2,sign-off,,,,,,,,make signoff,stopped after 4503 s; parasitics failed at SS TT FF on the 43 nets of the new registers (bare brackets in their names); 15 other checks and 12 of 12 own checks passed (runs/eco-written.rst)

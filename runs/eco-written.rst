@@ -1,0 +1,214 @@
+ECO of release 1.2: a write changes only its own setting
+========================================================
+
+Releases 1.0 and 1.1 loaded all nine settings from every configuration transfer, so the first write of LEVEL_SHIFT or
+of one CAPACITY[m] after an APB reset alone also loaded the slave's defaults for the other eight (V1 in
+doc/design_review.rst). Release 1.2 sends a written flag for each setting with the transfer, and the core loads only
+the flagged settings, or all nine on its first transfer after a core reset. It is made as an ECO on the routed
+database of release 1.1: the RTL, patches and scripts of 1.0 and 1.1 are unchanged, ``make final`` and ``make eco``
+still rebuild their databases, and ``make written`` adds the change to the 1.1 database.
+
+RTL difference
+--------------
+
+``eco/written/rtl.patch`` goes on the copy after the patches of 1.1 and changes ``rtl/msd_csr.sv`` alone (32 lines
+added, 2 removed).
+
+=========================  ======  =========  ====================================================================
+Register or signal         Domain  Reset      1.2
+=========================  ======  =========  ====================================================================
+``written[8:0]``           pclk    0 (APB)    set by a completed write of its setting, cleared when a transfer
+                                              starts; a write at that edge keeps its flag
+``xfer_written[8:0]``      pclk    none       held copy of ``written`` taken with ``xfer_settings`` when a
+                                              transfer starts, held while the request is high
+``level_shift``,           clk     defaults   a setting loads from a transfer when its flag is set, or when the
+``capacity``                                  core's loaded flag is clear (the first transfer after a core reset)
+=========================  ======  =========  ====================================================================
+
+The flags cross to ``clk`` with the transfer's other held data, so they take the same qualified scheme, with an
+entry of their own in ``signoff/msd_written.toml``. Bit 0 is LEVEL_SHIFT and bit ``m + 1`` is CAPACITY[m].
+``xfer_written`` has no reset, as ``xfer_settings`` has none, so an APB reset cannot change what the core may still
+load.
+
+The ECO
+-------
+
+``eco/written/written.tcl`` reads the 1.1 ``6_final.odb``, takes the fill out, adds 18 scan flops and two groups of
+gates that synthesis maps alone from ``eco/written/*_gates.sv`` on the outputs of the 1.1 registers (QN), and
+routes the touched nets again with the router's incremental global route and detailed route. The stock final report
+and the GDS merge then run on the result as the flow variant ``written``.
+
+=========================  =====  ==================================================  ===========================
+Group                      Cells  Function                                            Rewired
+=========================  =====  ==================================================  ===========================
+registers                  18     ``written[8:0]`` and ``xfer_written[8:0]``, each    new D, QN, CLK, SE and SI
+                                  an ``SDFHx1_ASAP7_75t_L`` named as synthesis names  nets
+                                  it in the patched RTL (``u_csr.written[0]$_DFFE_PP_``)
+``csr_written_gates``      40     next state of the flags and of their held copy      none
+input buffers              16     one ``BUFx4_ASAP7_75t_L`` for each input of the     the 13 APB input ports, the
+                                  flags' gates                                        slave's ready and reset, the
+                                                                                      start of a transfer
+``csr_load_gates``         102    each bit of the core's load takes the held value    154 pins of the 83 gates
+                                  or the setting's own one, by its flag               ahead of ``level_shift`` and
+                                                                                      ``capacity``
+=========================  =====  ==================================================  ===========================
+
+In the 1.1 netlist each held setting reaches the gate ahead of the setting's register through an inverter that the
+held register's own enable also reads. The script therefore moves only that gate's pins on the held value, found by
+tracing the held register's output through buffers and inverters, and leaves the held register's own loop and its
+scan path as they were. Two of those gates (CAPACITY[0][8] and CAPACITY[5][8]) read the held value inverted, and
+their two bits leave ``csr_load_gates`` inverted.
+
+The 176 cells were placed without moving a 1.1 cell: each new gate starts at the middle of the cells that its output
+drives and is legalized with every 1.1 cell locked. 160 of them stand beside the csr (x = 159 to 173 um, y = 37 to
+68 um), 14 input buffers beside the APB port buffers at the west edge and one beside the APB reset flop. The script
+touched 447 nets, and the router moved 703 in all (sign-off's ``frozen`` figure). From the 1.1 database to the GDS
+the run takes about four minutes on eight threads.
+
+.. image:: eco-written-before.png
+   :width: 45%
+
+.. image:: eco-written-after.png
+   :width: 45%
+
+The csr and its neighbours (x = 150 to 185 um, y = 30 to 75 um) on the 1.1 layout and on the 1.2 layout: flops
+dark, logic light, the cells of release 1.2 red (``make written-pictures``, 162 of the 176 in the window).
+
+New registers
+-------------
+
+Every new register is a scan flop on ``pclk``. Each takes the nearest leaf buffer of the ``pclk`` tree as its clock,
+its scan enable from the nearest flop on that leaf, and all 18 are stitched into chain 16 (the ``pclk`` chain) ahead
+of ``u_csr.xfer_address[6]``, in a walk that ends on the leaf that holds most of them. Chain 16 grows from 323 to 341
+flops, and its inversion is unchanged. None is left out of scan.
+
+=========================  =========================================  ======  =================================
+Registers                  Leaf (buffer ``clkbuf_leaf_N_pclk``)       Count   Sinks on the leaf, 1.1 then 1.2
+=========================  =========================================  ======  =================================
+``written[0,2:5]``,        ``clknet_leaf_7_pclk``                     9       20, then 29
+``xfer_written[0,2:4]``
+``written[1]``,            ``clknet_leaf_8_pclk``                     2       21, then 23
+``xfer_written[1]``
+``written[6:8]``,          ``clknet_leaf_3_pclk``                     7       20, then 27
+``xfer_written[5:8]``
+=========================  =========================================  ======  =================================
+
+Clock arrival on those leaves (``make written-paths``, extracted wires, func; shift gives the same):
+
+=====================  =====================  ===========================  ===========================
+Leaf                   Corner                 1.1 sinks                    1.2 sinks, then new sinks
+=====================  =====================  ===========================  ===========================
+``clknet_leaf_7_pclk`` SS                     169.5 to 170.0 ps            175.1 to 176.3, 175.5 to 177.1 ps
+``clknet_leaf_8_pclk`` SS                     169.7 to 170.3 ps            170.9 to 171.7, 171.7 to 171.8 ps
+``clknet_leaf_3_pclk`` SS                     169.4 to 169.7 ps            173.9 to 174.7, 174.1 to 175.1 ps
+``clknet_leaf_7_pclk`` FF                     104.0 to 104.5 ps            106.8 to 108.2, 107.2 to 109.0 ps
+``clknet_leaf_8_pclk`` FF                     104.0 to 104.7 ps            104.6 to 105.6, 105.6 to 105.7 ps
+``clknet_leaf_3_pclk`` FF                     104.0 to 104.4 ps            106.3 to 107.2, 106.5 to 107.6 ps
+=====================  =====================  ===========================  ===========================
+
+The ``pclk`` mean over all sinks moves from 170.1 to 171.1 ps at SS and from 105.3 to 105.8 ps at FF, so the leaf
+that took nine sinks runs 6 ps late against the mean at SS, against 30 ps allowed for port registers.
+
+Paths before and after
+----------------------
+
+Worst slack of the endpoints that the ECO changed, on the 1.1 and 1.2 layouts (``make written-paths``, the router's
+timer on the flow's extraction, scan_en held as sign-off holds it). Shift mode gives the same hold figures, and its
+setup follows its 5 ns period.
+
+===================================  ======  ====================  ====================
+Endpoints                            Corner  1.1 setup, hold       1.2 setup, hold
+===================================  ======  ====================  ====================
+settings in the core (D)             SS      +275.1, +86.9 ps      +271.1, +93.0 ps
+settings in the core (D)             FF      +550.9, +37.9 ps      +549.3, +40.6 ps
+held settings (D)                    SS      +9515.3, +65.8 ps     +9507.2, +65.8 ps
+held settings (D)                    FF      +9720.5, +25.1 ps     +9716.7, +25.1 ps
+new registers (D and SI)             SS      none                  +4481.6, +46.0 ps
+new registers (D and SI)             FF      none                  +4689.8, +17.4 ps
+every endpoint, func                 SS      +37.3, +23.0 ps       +37.3, +23.0 ps
+every endpoint, func                 FF      +202.4, +8.4 ps       +202.4, +8.4 ps
+every endpoint, shift                SS      +148.9, +23.0 ps      +143.8, +23.0 ps
+===================================  ======  ====================  ====================
+
+The worst setup path into the settings is the core's reset flop, which the ECO does not touch. The shortest new hold
+path is the scan step from ``xfer_address[0]`` into ``written[6]`` (+17.4 ps at FF), so no delay cell was needed.
+
+What failed on the way
+----------------------
+
+- The first script moved every load of each held setting outside the scan chain. In the 1.1 netlist the inverter
+  behind the held register also feeds that register's own enable, so the held settings would have taken the
+  setting's value whenever no transfer started. The ECO's path report showed it first, as a path from
+  ``config_loaded`` to ``xfer_settings[57]``. The script now moves only the pins of the gate ahead of each setting's
+  register.
+- The first guess for the polarity took every bit that resets to 1 as read inverted. Only two of those nine gates
+  are, and the script's check stopped on ``level_shift[2]``. It now stops on any pin whose polarity differs from what
+  the gates give.
+- ``frozen`` first counted 701 nets rerouted, against twice the 350 nets whose wires the script destroyed. The
+  router had also rewired the 81 nets that lost pins to the new gates (the held values' inverter outputs), which the
+  script had not counted as touched. They are touched, so the script now destroys their wires too and the bound is
+  twice 447.
+- A sign-off run of ``electrical`` on that layout found 33 pins over the slew limit of 0.32 ns in both modes (worst
+  ``eco_read_data_038/B`` at 0.375 ns), on the APB address nets, which run from the port buffers at the west edge to
+  the csr, and on the start of a transfer (0.322 ns). A buffer for each input of the flags' gates, tapped on the 1.1
+  nets beside their drivers, left two pins at 0.321 ns in the ECO's own report. The APB inputs' buffers now take the
+  port beside the port's own buffer, the 1.1 nets keep their pins, and the ECO's report lists no pin over.
+- The first stitch took every new register's scan enable from the flop ahead of which the chain was opened, which
+  put 18 more loads on one branch of the enable's tree (largest fanout 82). Each now takes the enable of the nearest
+  flop on its own leaf (largest fanout 74).
+- The first clean ``make signoff``, of c424f06, was stopped after 4,503 s, when ``parasitics`` had failed at all
+  three corners: ``43 of 161573 loaded nets have no or partial parasitics (unrouted or open?): _016434_,
+  clknet_leaf_3_pclk, clknet_leaf_7_pclk, clknet_leaf_8_pclk, eco_written_n_0 and 38 more``. The 43 are exactly the
+  nets on the new registers' pins (18 D, 18 QN, three leaves, three scan-enable nets and the chain's input). The
+  script had named the registers with bare brackets (``u_csr.written[6]$_DFFE_PP_``), where the flow's registers
+  escape them (``u_csr.xfer_address\[0\]$_DFFE_PP_``), so the layout as sign-off reads it took the index for a bus
+  bit. The script now escapes them. Every other check that had ended by then had passed (lock, size, placement,
+  design, structure, grid, crossings, frozen, equiv, lvs, rtl, electrical, slack, corners and macros), and so had
+  the 12 own checks.
+- The first T3 step of the bench polled STATUS[0] right after a 10-cycle core reset, saw the old 1, and its next
+  settings reads ended with ``apb_pslverr``. STATUS[0] lags ``rst_n`` by up to about 24 ns, and the step now holds
+  the reset for 40 cycles there.
+
+The bench on 1.1
+----------------
+
+The bench of release 1.2 (``eco/written/tests.patch``) fails on the 1.1 RTL in its ``apb_reset`` run alone, with 163
+model errors and 2 bench errors (sign-off ``bench`` on the 1.1 tree with the 1.2 test patch). The fault already shows
+in the run's older steps: after an APB reset the first rewrite also loads the default 256 for CAPACITY[2], and MM 2,
+held at 45, is granted past it. The model prints its first 40 errors::
+
+    ERROR 5250.9 ns cycle 5516: MM 2 holds 46 cells, capacity 45
+    ERROR 12363.3 ns: CAPACITY[7] read 256 after an APB reset and a write of CAPACITY[6], apb_pslverr 0
+    ERROR 14818.7 ns: APB reset: MM 7 held 256 cells after one write of CAPACITY[6], past its capacity of 128
+
+Of the 163, 127 are MMs above their capacity (64 of them MM 7, up to 256 cells after the write of CAPACITY[6]), 17
+token counts, 17 CAPACITY reads and 2 LEVEL_SHIFT reads that differ from the core's values. On the patched copy all
+twelve runs pass in 22.1 s, with dispatch latency 7, credit latency 3 and 16 descriptors per cycle. Coverage is 100%
+of lines and 99.68% of branches, and every line of the csr is reached, the core's error answer (T3) among them. The
+mutants are 30 of 30 and 17 of 20 in control, with the three survivors that doc/plan.rst lists. None of the drawn
+mutants falls on the new flag logic. A flag lost at the edge at which a transfer starts, tried by hand on a copy,
+fails ``apb_reset`` (``CAPACITY[1] read 171 after a write, the transfer carried 172``).
+
+The bench cannot see inside the design, so three meeting cases rest on the bench's fixed phase of ``clk`` and
+``pclk``: two flags in one transfer, a write at the edge at which a transfer starts, and the short core reset of T3.
+Probes on a copy of the RTL showed each reached (13 transfers with two or more flags, one write at the start edge).
+A change of the clock periods or of the bench's APB timing could lose them without a check failing, and only
+coverage would show the loss of T3.
+
+Sign-off
+--------
+
+The clean run of c424f06 is described under the failures above. The clean ``make signoff`` of 099a64a, which escapes
+the new registers' names, rebuilt every stage from an empty build folder in 17 minutes. Its sign-off process was
+then killed by the kernel for want of memory after 424 s of checks (lock, size, design, placement, structure and
+grid had passed), because a CI run and a separate ``signoff run --only parasitics,frozen`` were running beside it and
+the machine's 47 GB ran out. ``make signoff`` was started again in the same clone, with every stage up to date, so
+it redid only the sign-off and the own checks. On that layout ``make equivalence`` passed, and
+``signoff run signoff/msd_written.toml --only parasitics,frozen`` passed ``frozen`` (176 cells added, none removed,
+moved or resized, 703 nets rerouted); its ``parasitics`` part was stopped, to leave the memory to the whole run.
+
+Sign-off's DRC runs its deck on 110 windows of about 11 x 10.6 um drawn from 550. In the stopped run of c424f06,
+whose layout differs from 099a64a only in the new registers' names, 110 of the 176 new cells lay in three of those
+windows (73 in the window at x = 164.9 to 178.4 um, y = 37.0 to 47.8 um, 35 in the one at x = 151.9 to 168.6 um,
+y = 46.6 to 57.1 um, and two input buffers in a third); the other 66, the 14 buffers at the APB ports among them,
+lay in no sampled window. That run was stopped before its DRC check had ended.
