@@ -203,7 +203,46 @@ the new registers' names, rebuilt every stage from an empty build folder in 17 m
 then killed by the kernel for want of memory after 424 s of checks (lock, size, design, placement, structure and
 grid had passed), because a CI run and a separate ``signoff run --only parasitics,frozen`` were running beside it and
 the machine's 47 GB ran out. ``make signoff`` was started again in the same clone, with every stage up to date, so
-it redid only the sign-off and the own checks. On that layout ``make equivalence`` passed, and
+it redid only the sign-off and the own checks. All 12 own checks passed again. Sign-off passed 20 checks, and was
+still running ``drc`` (47 of its 110 windows done), ``mutants``, ``gatesim`` and the constraint audit after 9,000 s,
+when it was stopped at the end of the working session, so ``goals`` and ``record`` did not run and release 1.2 is
+not signed off::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 1290 s
+            note: clock_tree: frozen.except allows 18 changes
+    PASS  equiv        6 of 6 items passed, 1606 s
+    PASS  crossings    7 of 7 items passed, 1797 s
+    PASS  lvs          7 of 7 items passed, 2767 s
+    PASS  coverage     3 of 3 items passed, 3639 s
+    PASS  bench        16 of 16 items passed, 3963 s
+    PASS  electrical   13 of 13 items passed, 4926 s
+    PASS  parasitics   3 of 3 items passed, 4931 s
+    PASS  slack        36 of 36 items passed, 4949 s
+    PASS  rtl          7 of 7 items passed, 6060 s
+            note: not a full proof: 17 of 92542 compare points rest on 20000 random cycles
+    PASS  ir           2 of 2 items passed, 6242 s
+
+with size, design, structure, grid, placement, macros, corners and power passed as well, and rebuilt and antenna
+not applicable. The run's timing reports give these worst paths; release 1.1's come from its clean run at acb07d2.
+
+===========================  ==================  ==================
+Worst slack (sign-off)       Release 1.1         Release 1.2
+===========================  ==================  ==================
+setup, func, SS              +48.1 ps            +49.2 ps
+setup, func, TT              +158.4 ps           +157.6 ps
+setup, func, FF              +195.9 ps           +195.2 ps
+setup, shift, SS             +199.4 ps           +195.7 ps
+setup, shift, TT             +420.3 ps           +418.3 ps
+setup, shift, FF             +547.2 ps           +545.7 ps
+hold, both modes, SS         +22.4 ps            +22.4 ps
+hold, both modes, TT         +13.1 ps            +13.1 ps
+hold, both modes, FF         +8.0 ps             +8.0 ps
+static IR drop, VDD and VSS  1.46%, 1.14%        1.46%, 1.14%
+===========================  ==================  ==================
+
+The ``rtl`` points left on random cycles are covered by ``make equivalence``, which proved the final netlist equal
+to the patched RTL as a whole. On that layout ``make equivalence`` also passed alone, and
 ``signoff run signoff/msd_written.toml --only parasitics,frozen`` passed ``frozen`` (176 cells added, none removed,
 moved or resized, 703 nets rerouted); its ``parasitics`` part was stopped, to leave the memory to the whole run.
 

@@ -15,13 +15,20 @@ with the allocator in the lighter area at the centre.
 
 ## Status
 
-Release 1.2 is built but not yet signed off. The first clean `make signoff` of its layout, at c424f06, was stopped
-after 4,503 s, when sign-off's `parasitics` check failed at all three corners on the 43 nets of the ECO's new
-registers, whose names the ECO script had left with bare brackets. Every other check that had ended by then had
-passed (lock, size, placement, design, structure, grid, crossings, frozen, equiv, lvs, rtl, electrical, slack,
-corners and macros), and all 12 of the project's own checks passed on the 1.2 layout (runs/eco-written.rst). The fix
-is commit 099a64a, on which the equivalence checker and sign-off's `frozen` pass. Its clean `make signoff` had not
-ended when this was written (runs/eco-written.rst, Sign-off), so the table below still gives release 1.1's figures.
+Release 1.2 is built but not signed off. Its whole sign-off run was started twice from clean clones and ended
+neither time. The run of c424f06 was stopped after 4,503 s, when sign-off's `parasitics` check had failed on the 43
+nets of the ECO's new registers, whose names the ECO script had left with bare brackets. The run of the fix,
+099a64a, rebuilt every stage from an empty build folder, passed all 12 of the project's own checks on the 1.2 layout
+and 20 of sign-off's checks (lock, size, design, structure, grid, frozen, equiv, placement, crossings, lvs,
+coverage, bench, macros, electrical, parasitics, slack, corners, power, rtl and ir), and was still running `drc`
+(47 of its 110 windows done), `mutants`, `gatesim` and the constraint audit after 2 hours 30 minutes, when it was
+stopped at the end of the working session; `goals` and `record` had not run. From that run: setup +49.2 ps at SS
+and hold +8.0 ps at FF in func, shift setup +195.7 ps at SS, IR drop VDD 1.46% and VSS 1.14%, coverage 100% of
+lines and 99.68% of branches, and the 17 of 92,542 compare points that `rtl` left on random cycles were proved by
+the equivalence checker (`make equivalence`, passed). The cells and nets of the ECO against its goals come from a
+separate `signoff run --only frozen` of the layout at 1712839, which differs from 099a64a only in the new registers'
+names: 176 cells added (goal 176), none removed, moved or resized, 703 nets rerouted (goal 894).
+runs/eco-written.rst has the record. The table below still gives release 1.1's figures.
 
 Release 1.1 is signed off: one `make signoff` from a clean clone of acb07d2 (build folder empty, the locked limits
 beside it, every stage of release 1.0 and the ECO rebuilt at 8 threads, the whole sign-off run at 3 jobs) ended with
@@ -32,7 +39,9 @@ clean `make signoff` of 7cb4ada (runs/signoff-clean.rst). Its RTL, bench, constr
 configuration have not changed since, while the make rules and the documents have; `make signoff LAYOUT=base` repeats
 that run, and it was not repeated at acb07d2 (the clean run above rebuilt the 1.0 layout with the same flow figures).
 The commits after acb07d2 that belong to release 1.1 change records and documents only, and those of release 1.2
-leave its RTL, patches, scripts and sign-off configuration as they were (`make signoff LAYOUT=eco` repeats its run). One target of the plan stays open, in `signoff/pending` and below. Power, IR drop and paths through
+leave its RTL, patches, scripts and sign-off configuration as they were, apart from `eco/picture.py`, which now
+takes the added cells' names as an option (`make signoff LAYOUT=eco` repeats its run). One target of the plan stays
+open, in `signoff/pending` and below. Power, IR drop and paths through
 the macros rest on the register files' typical-only models and are estimates.
 
 | Target | Limit | Measured (release 1.1) | Run |
@@ -107,11 +116,16 @@ the self-checking testbench with its reference model, constraints for both modes
 synthesis, floorplan, power grid, scan insertion and stitching by clock leaf, placement, a designed clock tree,
 hold repair with the kit's delay cells (runs/hold-buffers.rst), global and detailed routing, the ECO stage with its
 route repairs, GDS, the hand-off views and their read-backs (`make handoff`), the integration notes, the
-equivalence of the final netlist to the RTL (`make equivalence`), one clean `make signoff` each of releases 1.0, 1.1
-and 1.2 with SIGNOFF PASS, and the ECOs of releases 1.1 and 1.2 with their reviews, patches, benches and frozen
+equivalence of the final netlist to the RTL (`make equivalence`), one clean `make signoff` of release 1.0 and one of
+release 1.1 with SIGNOFF PASS, and the ECOs of releases 1.1 and 1.2 with their reviews, patches, benches and frozen
 checks.
 
-Open, with its figure in `signoff/pending`:
+Open: the whole sign-off run of release 1.2. Its last run, of 099a64a, passed every check that ended and was
+stopped with `drc`, `mutants`, `gatesim`, the constraint audit, `goals` and `record` not yet ended (Status above).
+`make signoff` in a clean clone of this commit repeats it; it needs the machine to itself, since the run was killed
+once for memory with CI beside it.
+
+Open as well, with its figure in `signoff/pending`:
 
 - the global route that detailed routing starts from ends 6 tracks over the adjusted capacity, on six edges in the
   allocator's region and below one queue macro, each with free tracks; three further attempts did not reach zero
