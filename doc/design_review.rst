@@ -19,7 +19,8 @@ residue, release, core_reset, apb_reset, wrap and queue_ops. The reference model
 a run that aims at the finding is given. All twelve runs pass on the RTL of commit 6b42d1b, with dispatch latency 7 and
 credit latency 3 in every run and 16.000 descriptors per cycle in the workload run. The runs named for S8, V1 to V5,
 T3 and T4 are those of release 1.1, the 1.0 tree with eco/rtl.patch and eco/tests.patch. Those named for V1, T3
-and W1 to W5 are those of release 1.2, which adds eco/written/rtl.patch and eco/written/tests.patch. The Murphi models and their
+and W1 to W5 are those of release 1.2, which adds eco/written/rtl.patch and eco/written/tests.patch. In the clean
+``make signoff`` of 7478b77, sign-off's ``bench`` passed all twelve runs of release 1.2 (runs/eco-written.rst). The Murphi models and their
 results are in doc/models.rst.
 
 .. list-table::

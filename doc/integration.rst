@@ -25,25 +25,26 @@ configuration transfer goes ahead of a waiting core access. In release 1.2 a wri
 the core, so after an APB reset alone the core keeps every setting until software writes that setting
 (doc/interface.rst, Register map). Sign-off's ``frozen`` check holds each ECO's layout to the ports, pins, pin order,
 outline, placement and clock tree of the layout before it, with the 18 new sinks of release 1.2 excepted. The
-figures of release 1.1 come from the clean ``make signoff`` at acb07d2, which signed off release 1.1.
+figures of release 1.1 come from the clean ``make signoff`` at acb07d2, which signed off release 1.1, and those of
+release 1.2 from the clean ``make signoff`` at 7478b77, which signed off release 1.2.
 
 Release 1.2 moves no cell. Seen from the chip, it changes three things. Each APB input port (``apb_psel``,
 ``apb_penable``, ``apb_pwrite`` and ``apb_paddr[11:2]``) drives a second buffer (``BUFx4_ASAP7_75t_L``) beside its
 own, so its pin capacitance grows by one buffer input. Three ``pclk`` leaves take the 18 new registers, and their
 clock arrival rises by up to 6 ps at SS (runs/eco-written.rst). Chain 16 is 18 flops longer (Scan below).
 
-================================  ==========================================  ==========================================
-Figure                            Release 1.0 (7cb4ada)                       Release 1.1 (acb07d2)
-================================  ==========================================  ==========================================
-cells placed (sign-off)           157,636                                     157,768
-setup, func, SS (sign-off)        +48.1 ps                                    +48.1 ps
-hold, FF (sign-off)               +8.0 ps                                     +8.0 ps
-port registers against the mean   -18.4 to +18.9 ps at SS                     -18.5 to +19.0 ps at SS
-static IR drop (sign-off)         VDD 1.46%, VSS 1.14%                        VDD 1.46%, VSS 1.14%
-static IR drop (own estimate)     VDD 1.69%, VSS 1.53%                        VDD 1.69%, VSS 1.53%
-power at TT, workload run         203.3 mW                                    203.3 mW
-scan chains                       17, 29,247 flops                            the same
-================================  ==========================================  ==========================================
+================================  ==========================  ==========================  =================================
+Figure                            Release 1.0 (7cb4ada)       Release 1.1 (acb07d2)       Release 1.2 (7478b77)
+================================  ==========================  ==========================  =================================
+cells placed (sign-off)           157,636                     157,768                     157,944
+setup, func, SS (sign-off)        +48.1 ps                    +48.1 ps                    +49.2 ps
+hold, FF (sign-off)               +8.0 ps                     +8.0 ps                     +8.0 ps
+port registers against the mean   -18.4 to +18.9 ps at SS     -18.5 to +19.0 ps at SS     -18.5 to +19.0 ps at SS
+static IR drop (sign-off)         VDD 1.46%, VSS 1.14%        VDD 1.46%, VSS 1.14%        VDD 1.46%, VSS 1.14%
+static IR drop (own estimate)     VDD 1.69%, VSS 1.53%        VDD 1.69%, VSS 1.53%        VDD 1.69%, VSS 1.54%
+power at TT, workload run         203.3 mW                    203.3 mW                    203.3 mW
+scan chains                       17, 29,247 flops            the same                    17, 29,265 flops (chain 16: 341)
+================================  ==========================  ==========================  =================================
 
 Outline
 =======

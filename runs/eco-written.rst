@@ -198,33 +198,82 @@ coverage would show the loss of T3.
 Sign-off
 --------
 
-The clean run of c424f06 is described under the failures above. The clean ``make signoff`` of 099a64a, which escapes
-the new registers' names, rebuilt every stage from an empty build folder in 17 minutes. Its sign-off process was
-then killed by the kernel for want of memory after 424 s of checks (lock, size, design, placement, structure and
-grid had passed), because a CI run and a separate ``signoff run --only parasitics,frozen`` were running beside it and
-the machine's 47 GB ran out. ``make signoff`` was started again in the same clone, with every stage up to date, so
-it redid only the sign-off and the own checks. All 12 own checks passed again. Sign-off passed 20 checks, and was
-still running ``drc`` (47 of its 110 windows done), ``mutants``, ``gatesim`` and the constraint audit after 9,000 s,
-when it was stopped at the end of the working session, so ``goals`` and ``record`` did not run and release 1.2 is
-not signed off::
+Release 1.2 is signed off by one clean ``make signoff`` of 7478b77: a fresh clone with an empty build folder and the
+locked limits beside it, the machine to itself. It rebuilt release 1.0, the ECO of 1.1 and the ECO of 1.2 at 8
+threads in 528 s, then ran the whole sign-off of ``signoff/msd_written.toml`` at 3 jobs beside the 12 own checks on
+the 1.2 layout, and ended after 9,475 s in all with exit 0. The sign-off report (``build/signoff/msd_written``), in
+the order the checks ended::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  frozen       7 of 7 items passed, 1290 s
-            note: clock_tree: frozen.except allows 18 changes
-    PASS  equiv        6 of 6 items passed, 1606 s
-    PASS  crossings    7 of 7 items passed, 1797 s
-    PASS  lvs          7 of 7 items passed, 2767 s
-    PASS  coverage     3 of 3 items passed, 3639 s
-    PASS  bench        16 of 16 items passed, 3963 s
-    PASS  electrical   13 of 13 items passed, 4926 s
-    PASS  parasitics   3 of 3 items passed, 4931 s
-    PASS  slack        36 of 36 items passed, 4949 s
-    PASS  rtl          7 of 7 items passed, 6060 s
-            note: not a full proof: 17 of 92542 compare points rest on 20000 random cycles
-    PASS  ir           2 of 2 items passed, 6242 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 63 s
+    PASS  placement    4 of 4 items passed, 127 s
+    PASS  structure    7 of 7 items passed, 130 s
+    PASS  design       14 of 14 items passed, 165 s
+    PASS  grid         7 of 7 items passed, 473 s
+    PASS  frozen       7 of 7 items passed, 521 s
+    PASS  equiv        6 of 6 items passed, 761 s
+    PASS  crossings    7 of 7 items passed, 1198 s
+    PASS  coverage     3 of 3 items passed, 1380 s
+    PASS  lvs          7 of 7 items passed, 1791 s
+    PASS  macros       11 of 11 items passed, 1924 s
+    PASS  bench        16 of 16 items passed, 2273 s
+    PASS  electrical   13 of 13 items passed, 2619 s
+    PASS  parasitics   3 of 3 items passed, 2629 s
+    PASS  corners      11 of 11 items passed, 2636 s
+    PASS  slack        36 of 36 items passed, 2637 s
+    PASS  power        4 of 4 items passed, 2737 s
+    PASS  rtl          7 of 7 items passed, 2958 s
+            note: not a full proof: 17 of 92542 compare points rest on 20000 random cycles (u_alloc.gnt_lane[5],
+                  u_alloc.gnt_lane[6], u_alloc.gnt_lane[9] and 14 more)
+    PASS  ir           2 of 2 items passed, 3572 s
+    PASS  gatesim      24 of 24 items passed, 5656 s
+    PASS  routing      6 of 6 items passed, 5819 s
+    PASS  drc          3 of 3 items passed, 6840 s
+            note: the deck ran on 110 of the die's 550 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 7362 s
+    PASS  exceptions   3 of 3 items passed, 8874 s
+    PASS  clocks       16 of 16 items passed, 8874 s
+    PASS  constrained  19 of 19 items passed, 8874 s
+    PASS  sdc          23 of 23 items passed, 8876 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
 
-with size, design, structure, grid, placement, macros, corners and power passed as well, and rebuilt and antenna
-not applicable. The run's timing reports give these worst paths; release 1.1's come from its clean run at acb07d2.
+    SIGNOFF PASS msd: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks (``build/signoff/own/summary.txt``): check-floorplan, check-floorplan-selftest, check-routed,
+checks-selftest, equivalence, equivalence-selftest, scan-sim, scan-sim-selftest, fourstate, fourstate-selftest,
+handoff and handoff-selftest, 12 of 12 passed. Scan shift simulation went through all 17 chains of the ECO netlist,
+29,265 flops, chain 16 at 341 with no mismatch.
+
+Goals and record of that run:
+
+=========================  ==================  ==================================================
+Item                       Measured            Bound
+=========================  ==================  ==================================================
+descriptors per cycle      16                  at least 16
+dispatch latency, worst    7                   at most 7
+credit latency, worst      3                   at most 3
+die area                   50,836 um2          at most 51,000 um2
+cells added                176                 at most 176
+cells removed              0                   0
+cells moved                0                   0
+cells resized              0                   0
+nets rerouted              703                 at most 894 (twice the 447 nets that the ECO touches)
+record                     18 of 18 items      within runs/signoff.csv's tolerance (setup 0.049 ns
+                                               against 0.064 recorded, within 0.019; power 203.27 mW
+                                               against 203.84)
+=========================  ==================  ==================================================
+
+``frozen`` found no change to the ports, pins, pin order, outline or placement of the 1.1 layout, and none to its
+clock tree beyond the 18 that its ``except`` list allows (the new registers' sinks). The S8, V1 and V3 checks are
+runs of the bench (``apb_reset``, ``core_reset`` and the rest of the twelve), which ``bench`` passed with
+16 of 16 items.
+
+The timing reports of that run give these worst paths; release 1.1's come from its clean run at acb07d2.
 
 ===========================  ==================  ==================
 Worst slack (sign-off)       Release 1.1         Release 1.2
@@ -239,15 +288,34 @@ hold, both modes, SS         +22.4 ps            +22.4 ps
 hold, both modes, TT         +13.1 ps            +13.1 ps
 hold, both modes, FF         +8.0 ps             +8.0 ps
 static IR drop, VDD and VSS  1.46%, 1.14%        1.46%, 1.14%
+power at TT, workload run    203.3 mW            203.3 mW
+placed cells                 157,768             157,944
 ===========================  ==================  ==================
 
-The ``rtl`` points left on random cycles are covered by ``make equivalence``, which proved the final netlist equal
-to the patched RTL as a whole. On that layout ``make equivalence`` also passed alone, and
-``signoff run signoff/msd_written.toml --only parasitics,frozen`` passed ``frozen`` (176 cells added, none removed,
-moved or resized, 703 nets rerouted); its ``parasitics`` part was stopped, to leave the memory to the whole run.
+Equivalence: ``equiv`` proved the final netlist equal to the synthesis of the patched RTL. ``rtl`` compared the
+final netlist with the patched RTL and left 17 of 92,542 compare points on 20,000 random cycles, so those points
+were simulated there and not proved. ``make equivalence`` (an own check of the same run) proved the final netlist
+equal to the patched RTL as a whole, those points included: EQUIVALENT, exit 0, with ``scan_en`` and ``test_mode``
+held at 0 as in ``rtl``.
 
-Sign-off's DRC runs its deck on 110 windows of about 11 x 10.6 um drawn from 550. In the stopped run of c424f06,
-whose layout differs from 099a64a only in the new registers' names, 110 of the 176 new cells lay in three of those
-windows (73 in the window at x = 164.9 to 178.4 um, y = 37.0 to 47.8 um, 35 in the one at x = 151.9 to 168.6 um,
-y = 46.6 to 57.1 um, and two input buffers in a third); the other 66, the 14 buffers at the APB ports among them,
-lay in no sampled window. That run was stopped before its DRC check had ended.
+Sign-off's DRC runs its deck on 110 windows of about 11 x 10.6 um drawn from the die's 550. Of the 176 new cells,
+taken at their placed origins in that run's layout, 110 lie in three of the sampled windows: 79 in the window at
+x = 164.9 to 178.4 um, y = 37.0 to 47.8 um, 29 in the one at x = 151.8 to 168.6 um, y = 46.6 to 57.1 um, and two
+input buffers in the one at x = 155.0 to 168.6 um, y = 65.5 to 76.0 um. The deck found no judged marker in any
+window. The other 66, the 14 buffers at the APB ports among them, lie in no sampled window, so the deck did not
+check their surroundings; the router's own check (0 markers in ``make written``) and sign-off's ``routing`` and
+``lvs`` cover every net of them.
+
+Earlier runs
+~~~~~~~~~~~~
+
+The first clean run, of c424f06, is described under the failures above. The clean ``make signoff`` of 099a64a, which
+escapes the new registers' names, rebuilt every stage from an empty build folder in 17 minutes. Its sign-off process
+was then killed by the kernel for want of memory after 424 s of checks (lock, size, design, placement, structure and
+grid had passed), because a CI run and a separate ``signoff run --only parasitics,frozen`` were running beside it and
+the machine's 47 GB ran out. ``make signoff`` was started again in the same clone, with every stage up to date, so
+it redid only the sign-off and the own checks. All 12 own checks passed again. Sign-off passed 20 checks, with the
+same slack, IR drop and ``rtl`` figures as the run of 7478b77 above, and was still running ``drc`` (47 of its 110
+windows done), ``mutants``, ``gatesim`` and the constraint audit after 9,000 s, when it was stopped at the end of
+the working session, so ``goals`` and ``record`` did not run. The run of 7478b77 had the machine
+to itself.

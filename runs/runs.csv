@@ -60,3 +60,4 @@ eco-readback,acb07d2,2,sign-off,48.1,0.0,8.0,,0,23732,157768,make signoff,SIGNOF
 eco-written,c424f06,2,written,37.3,0.0,8.4,,0,23701,156670,make signoff (written stage),176 cells added beside the csr and at the APB ports; 447 nets routed again; 0 router DRC
 eco-written,c424f06,2,sign-off,,,,,,,,make signoff,stopped after 4503 s; parasitics failed at SS TT FF on the 43 nets of the new registers (bare brackets in their names); 15 other checks and 12 of 12 own checks passed (runs/eco-written.rst)
 eco-written,099a64a,2,sign-off,49.2,,8.0,,,,,make signoff,stopped at the session's end after about 9000 s; 20 checks and 12 of 12 own checks passed; drc (47 of 110 windows) mutants gatesim and the audit still running; goals and record not run (runs/eco-written.rst)
+eco-written,7478b77,2,sign-off,49.2,0.0,8.0,,0,23757,157944,make signoff,SIGNOFF PASS for signoff/msd_written.toml (30 checks with lock frozen and record); 12 of 12 own checks; 176 cells added; 703 nets rerouted; 9475 s (runs/eco-written.rst)

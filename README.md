@@ -15,20 +15,14 @@ with the allocator in the lighter area at the centre.
 
 ## Status
 
-Release 1.2 is built but not signed off. Its whole sign-off run was started twice from clean clones and ended
-neither time. The run of c424f06 was stopped after 4,503 s, when sign-off's `parasitics` check had failed on the 43
-nets of the ECO's new registers, whose names the ECO script had left with bare brackets. The run of the fix,
-099a64a, rebuilt every stage from an empty build folder, passed all 12 of the project's own checks on the 1.2 layout
-and 20 of sign-off's checks (lock, size, design, structure, grid, frozen, equiv, placement, crossings, lvs,
-coverage, bench, macros, electrical, parasitics, slack, corners, power, rtl and ir), and was still running `drc`
-(47 of its 110 windows done), `mutants`, `gatesim` and the constraint audit after 2 hours 30 minutes, when it was
-stopped at the end of the working session; `goals` and `record` had not run. From that run: setup +49.2 ps at SS
-and hold +8.0 ps at FF in func, shift setup +195.7 ps at SS, IR drop VDD 1.46% and VSS 1.14%, coverage 100% of
-lines and 99.68% of branches, and the 17 of 92,542 compare points that `rtl` left on random cycles were proved by
-the equivalence checker (`make equivalence`, passed). The cells and nets of the ECO against its goals come from a
-separate `signoff run --only frozen` of the layout at 1712839, which differs from 099a64a only in the new registers'
-names: 176 cells added (goal 176), none removed, moved or resized, 703 nets rerouted (goal 894).
-runs/eco-written.rst has the record. The table below still gives release 1.1's figures.
+Release 1.2 is signed off: one `make signoff` from a clean clone of 7478b77 (build folder empty, the locked limits
+beside it, every stage of release 1.0 and both ECOs rebuilt at 8 threads, the whole sign-off run at 3 jobs, the
+machine to itself) ended with SIGNOFF PASS for the configuration of 1.2 (`signoff/msd_written.toml`): 30 checks
+passed in both modes and at the slow, typical and fast corners with the locked limits, the outline goal and the
+ECO's own goals, `lock`, `frozen` and `record` among them (antenna, rebuilt, levels and faults not applicable), and
+all 12 of the project's own checks passed on the 1.2 layout. The rebuild took 528 s and the whole run 9,475 s
+(runs/eco-written.rst, Sign-off). The two clean runs before it, of c424f06 and 099a64a, did not end; their records
+stay in runs/eco-written.rst. Every figure in the table below comes from the clean run at 7478b77.
 
 Release 1.1 is signed off: one `make signoff` from a clean clone of acb07d2 (build folder empty, the locked limits
 beside it, every stage of release 1.0 and the ECO rebuilt at 8 threads, the whole sign-off run at 3 jobs) ended with
@@ -44,39 +38,42 @@ takes the added cells' names as an option (`make signoff LAYOUT=eco` repeats its
 open, in `signoff/pending` and below. Power, IR drop and paths through
 the macros rest on the register files' typical-only models and are estimates.
 
-| Target | Limit | Measured (release 1.1) | Run |
+| Target | Limit | Measured (release 1.2) | Run |
 |---|---|---|---|
 | Throughput | 16 descriptors per cycle | 16.000 | sign-off `bench` (workload run) |
 | Dispatch latency | 7 cycles at most | 7 | sign-off `bench`, all twelve bench runs |
 | Credit latency | 3 cycles at most | 3 | sign-off `bench`, all twelve bench runs |
-| Settings read back after an APB reset (S8) | every read without `apb_pslverr` returns the core's value | the `apb_reset` run passes; it fails on the 1.0 RTL with 42 errors | sign-off `bench`; runs/eco-readback.rst |
-| Size | about 80,000 cells (estimate); planned 132,117 (`doc/plan.rst`, Planned size); sign-off bar 1.5 times the locked 160,000 | 131,762 synthesized (patched RTL), 157,768 placed in the routed layout (7,301 hold cells among them) | sign-off `size`, `placement`; `make eco` |
-| ECO: cells added, removed, moved, resized | the change's 132 gates and nothing else | 132 added, 0 removed, 0 moved, 0 resized | sign-off `frozen`, `goals` |
-| ECO: nets routed again | at most 578 (twice the 289 that the change touches) | 386 | sign-off `frozen`, `goals` |
-| ECO: ports, pins, pin order, outline, placement, clock tree of 1.0 | unchanged | unchanged | sign-off `frozen` |
-| Setup, func, SS, 952 ps | 0 ps | +48.1 ps (sign-off), +37.3 ps (flow) | sign-off `slack`; `make eco` |
-| Hold at FF | 0 ps (8 ps uncertainty) | +8.0 ps (sign-off), +8.4 ps (flow) | sign-off `slack`; `make eco` |
-| Shift, clk and pclk at 5 ns | 0 ps | setup +199.4 ps at SS, hold +8.0 ps at FF | sign-off `slack` |
-| Port registers against the mean clock arrival | 30 ps | -18.5 to +19.0 ps at SS | `make eco` |
+| A write after an APB reset changes only its own setting (V1) | every other setting keeps the core's value; no MM granted past its capacity | the `apb_reset` run passes; it fails on the 1.1 RTL with 163 model and 2 bench errors | sign-off `bench`; runs/eco-written.rst |
+| Settings read back after an APB reset (S8) | every read without `apb_pslverr` returns the core's value | the `apb_reset` run passes | sign-off `bench` |
+| Size | about 80,000 cells (estimate); planned 132,117 (`doc/plan.rst`, Planned size); sign-off bar 1.5 times the locked 160,000 | 131,669 synthesized (patched RTL), 157,944 placed in the routed layout (7,301 hold cells among them) | sign-off `size`, `placement`; `make written` |
+| ECO: cells added, removed, moved, resized | the change's 176 cells and nothing else | 176 added, 0 removed, 0 moved, 0 resized | sign-off `frozen`, `goals` |
+| ECO: nets routed again | at most 894 (twice the 447 that the change touches) | 703 | sign-off `frozen`, `goals` |
+| ECO: ports, pins, pin order, outline, placement, clock tree of 1.1 | unchanged, apart from the 18 new sinks | unchanged (18 clock-tree changes, the new sinks, excepted) | sign-off `frozen` |
+| Setup, func, SS, 952 ps | 0 ps | +49.2 ps (sign-off), +37.3 ps (flow) | sign-off `slack`; `make written` |
+| Hold at FF | 0 ps (8 ps uncertainty) | +8.0 ps (sign-off), +8.4 ps (flow) | sign-off `slack`; `make written` |
+| Shift, clk and pclk at 5 ns | 0 ps | setup +195.7 ps at SS, hold +8.0 ps at FF | sign-off `slack` |
+| Port registers against the mean clock arrival | 30 ps | -18.5 to +19.0 ps at SS | `make written` |
 | Slew, capacitance, port buffers | 0.32 ns | all met | sign-off `electrical` |
-| Router DRC, wiring | 0 | 0 markers, 0 wiring faults | `make eco`, sign-off `routing` |
-| DRC, LVS | no rule beyond a stock block's; clean | both pass (DRC on 110 of 550 windows) | sign-off `drc`, `lvs` |
+| Router DRC, wiring | 0 | 0 markers, 0 wiring faults | `make written`, sign-off `routing` |
+| DRC, LVS | no rule beyond a stock block's; clean | both pass (DRC on 110 of 550 windows, three of which hold 110 of the 176 new cells) | sign-off `drc`, `lvs` |
 | Global-route overflow before detailed routing | 0 | 6 tracks on 6 edges of the 1.0 route, each with free tracks (open) | `make grt` |
-| Static IR drop | 3% per rail | VDD 1.46%, VSS 1.14% (sign-off); own estimate 1.69% and 1.53% | sign-off `ir`; `make checks` |
-| SLVT share | 28% of cells at most | 4.91% of 157,768 cells | `make checks` (`scripts/check_vt.tcl`) |
+| Static IR drop | 3% per rail | VDD 1.46%, VSS 1.14% (sign-off); own estimate 1.69% and 1.54% | sign-off `ir`; `make checks` |
+| SLVT share | 28% of cells at most | 4.91% of 157,944 cells | `make checks` (`scripts/check_vt.tcl`) |
 | Strap share | M5, M6 15%, M7 30% of tracks | M5 13.61%, M6 10.44%, M7 11.60% | `make checks` (`scripts/check_straps.tcl`) |
 | Utilization at floorplan | 56% | 56.14% | `make check-floorplan` |
 | North band utilization | 60% at most after placement (plan) | 54.33% placed, 60.04% routed | `make checks` (`scripts/check_bands.tcl`) |
 | Outline | 51,000 um2 at most, 5:1 | 490.32 x 103.68 um, 50,836.4 um2 | sign-off `goals` |
 | No shape above M7 | none | none | `scripts/check_gds_layers.py` |
-| Equivalence, final netlist to RTL | proved | proved by sign-off against the patched RTL (14 of 92,488 compare points on random cycles), and by the equivalence checker | sign-off `equiv`, `rtl`; `make equivalence` |
-| Coverage | 90% of lines and branches | 99.66% of lines, 99.33% of branches | sign-off `coverage` |
+| Equivalence, final netlist to RTL | proved | sign-off's `equiv` proved the final netlist equal to the patched RTL's synthesis; sign-off's `rtl` left 17 of 92,542 compare points on 20,000 random cycles, so it simulated those points and did not prove them; the equivalence checker proved the final netlist equal to the patched RTL as a whole, those 17 points included (EQUIVALENT, exit 0, with `scan_en` and `test_mode` held at 0) | sign-off `equiv`, `rtl`; `make equivalence` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.68% of branches | sign-off `coverage` |
 | Power | reported | 203.3 mW at TT for the workload run (register files 135.7, clock 23.1, leakage 3.0 mW) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (three survivors that no port shows, `doc/plan.rst`) | sign-off `mutants` |
-| Hand-off views | read back | all pass | `make handoff` on the ECO's layout |
+| Scan chains | every flop scanned and shifted | 17 chains, 29,265 flops (chain 16 now 341), every chain shifted without a mismatch | `make scan-sim` |
+| Hand-off views | read back | all pass | `make handoff` on the 1.2 layout |
 
-Every measured figure in the table comes from the clean run at acb07d2: sign-off's items, the final report of its
-`make eco`, and its own checks.
+Every measured figure in the table comes from the clean run at 7478b77: sign-off's items, the final report of its
+`make written`, and its own checks. Release 1.1's figures, from its clean run at acb07d2, are in
+runs/eco-readback.rst.
 
 ## Release 1.2
 
@@ -87,7 +84,7 @@ It is an ECO on the routed database of release 1.1, whose RTL, patches, scripts 
 `eco/written/written.tcl` adds 18 scan flops, 142 gates and 16 input buffers in free sites, hangs each flop on its
 nearest `pclk` leaf, stitches them into chain 16, moves no 1.1 cell and routes the touched nets again
 incrementally (runs/eco-written.rst, with the layout around the csr before and after and the paths before and
-after). Its review found W1 to W5 (`doc/design_review.rst`). Its whole sign-off run is open (Status above).
+after). Its review found W1 to W5 (`doc/design_review.rst`). It is signed off at 7478b77 (Status above).
 `make handoff` writes and reads back the views of the 1.2 layout (`LAYOUT=eco` and `LAYOUT=base` those of 1.1 and
 1.0), and `doc/integration.rst` follows the ECO.
 
@@ -116,16 +113,11 @@ the self-checking testbench with its reference model, constraints for both modes
 synthesis, floorplan, power grid, scan insertion and stitching by clock leaf, placement, a designed clock tree,
 hold repair with the kit's delay cells (runs/hold-buffers.rst), global and detailed routing, the ECO stage with its
 route repairs, GDS, the hand-off views and their read-backs (`make handoff`), the integration notes, the
-equivalence of the final netlist to the RTL (`make equivalence`), one clean `make signoff` of release 1.0 and one of
-release 1.1 with SIGNOFF PASS, and the ECOs of releases 1.1 and 1.2 with their reviews, patches, benches and frozen
-checks.
+equivalence of the final netlist to the RTL (`make equivalence`), one clean `make signoff` of each release (1.0 at
+7cb4ada, 1.1 at acb07d2, 1.2 at 7478b77) with SIGNOFF PASS, and the ECOs of releases 1.1 and 1.2 with their reviews,
+patches, benches and frozen checks.
 
-Open: the whole sign-off run of release 1.2. Its last run, of 099a64a, passed every check that ended and was
-stopped with `drc`, `mutants`, `gatesim`, the constraint audit, `goals` and `record` not yet ended (Status above).
-`make signoff` in a clean clone of this commit repeats it; it needs the machine to itself, since the run was killed
-once for memory with CI beside it.
-
-Open as well, with its figure in `signoff/pending`:
+Open, with its figure in `signoff/pending`:
 
 - the global route that detailed routing starts from ends 6 tracks over the adjusted capacity, on six edges in the
   allocator's region and below one queue macro, each with free tracks; three further attempts did not reach zero
@@ -142,7 +134,7 @@ phase and were seen reached only with probes (runs/eco-written.rst).
 
 Known limits, documented rather than open: the design is 1.65 times the 80,000-cell estimate, which the plan derives
 unit by unit (`doc/plan.rst`, Planned size; LANES = 1 would give 90,062 cells but only 8 descriptors per cycle); a whole
-sign-off run takes about 2 hours 12 minutes at three jobs, so CI runs sign-off's checks of the routed layout (placement, macros,
+sign-off run takes about 2 hours 28 minutes at three jobs (8,876 s for release 1.2 at 7478b77), so CI runs sign-off's checks of the routed layout (placement, macros,
 grid, routing, slack, electrical, frozen, bench and goals) and judges the constraints on the placed design; a queue
 clear restarts the sequence numbers (`doc/design_review.rst`, S7).
 
