@@ -22,7 +22,8 @@ passed in both modes and at the slow, typical and fast corners with the locked l
 ECO's own goals, `lock`, `frozen` and `record` among them (antenna, rebuilt, levels and faults not applicable), and
 all 12 of the project's own checks passed on the 1.2 layout. The rebuild took 528 s and the whole run 9,475 s
 (runs/eco-written.rst, Sign-off). The two clean runs before it, of c424f06 and 099a64a, did not end; their records
-stay in runs/eco-written.rst. Every figure in the table below comes from the clean run at 7478b77.
+stay in runs/eco-written.rst. The commits after 7478b77 change records and documents only. Every figure in the
+table below comes from the clean run at 7478b77.
 
 Release 1.1 is signed off: one `make signoff` from a clean clone of acb07d2 (build folder empty, the locked limits
 beside it, every stage of release 1.0 and the ECO rebuilt at 8 threads, the whole sign-off run at 3 jobs) ended with
@@ -155,8 +156,8 @@ the 1.2 layout to sign-off's placement, macro, grid, routing, slack, electrical 
 shifts patterns through every scan chain of that netlist, runs the project's own checks on it, builds and reads back
 its hand-off views, and shows each own check failing on a bad input. It prints `N passed, M failed` last. The RTL's
 checks run beside the layout flow (4 cores), and once the ECOs are made the sign-off checks (8 cores) run beside the
-rest (`mk/ci.sh`). On a clean clone of acb07d2, `.ci/run` passed all 22 steps of release 1.1's CI in 23 minutes;
-the CI of release 1.2 adds `make written` after `make eco`.
+rest (`mk/ci.sh`). On a clean clone of 66bfc20, `.ci/run` passed all 23 steps of release 1.2's CI in 1,853 s (31 minutes),
+with `make written` after `make eco`.
 
 Other targets: `make` (synthesis to placement and a placement picture), `make cts`, `make grt`, `make route`,
 `make final` (the layout of 1.0), `make eco` (the layout of 1.1), `make written` (the layout of 1.2),
