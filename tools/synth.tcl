@@ -29,7 +29,13 @@ foreach file [lsort [glob $root/rtl/*.sv]] {
   }
 }
 read_rtl -top msd -parameter LANES=$lanes {*}$sources
-read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+# the functional constraints, or a grade's in SYNTH_SDC
+if {[info exists ::env(SYNTH_SDC)]} {
+  set sdc $::env(SYNTH_SDC)
+} else {
+  set sdc $root/constraints/func.sdc
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # inner stages guide the equivalence checker and leave the netlist as it is
 set stages $report_dir/stages
