@@ -1,5 +1,9 @@
+# clk's period in ps: 952 for releases 1.0 to 1.2, or the period that a grade's constraint file
+# (constraints/grade_func.sdc) sets in msd_clk_period before it reads this file
+if {[info exists msd_clk_period]} { set clk_period $msd_clk_period } else { set clk_period 952 }
+
 # clocks
-create_clock -name clk -period 952 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
@@ -85,20 +89,20 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[16]}]
 # resets
 # rst_n and presetn assert asynchronously and are sampled only by the two-flop synchronizer of their domain. Each is
 # bounded to one core period from its port, without a hold check.
-set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings
 # configuration, core accesses and status cross by four-phase handshakes, with two-flop synchronizers on request and
 # acknowledge and the data held stable meanwhile. Every path between the two clocks is bounded to one core period,
 # without a hold check.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # In the flow only, the crossing bound above would cut the scan_en multicycle short at the pclk registers, so that
 # path gets the same three core periods as a bound of its own.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_max_delay 2856 -from [get_ports scan_en] -to [get_clocks pclk]
+    set_max_delay [expr {3 * $clk_period}] -from [get_ports scan_en] -to [get_clocks pclk]
 }

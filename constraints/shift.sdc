@@ -1,3 +1,7 @@
+# the core period in ps, which bounds the resets and the crossings below: 952 for releases 1.0 to 1.2, or the
+# period that a grade's constraint file (constraints/grade_shift.sdc) sets in msd_clk_period before it reads this file
+if {[info exists msd_clk_period]} { set clk_period $msd_clk_period } else { set clk_period 952 }
+
 # clocks
 create_clock -name clk -period 5000 [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
@@ -52,7 +56,7 @@ set_output_delay {*}$apb_outside -min 0 $pclk_outputs
 # rst_n and presetn assert asynchronously and reach only the first stage of their domain's two-flop synchronizer
 # (sign-off's crossing check, scheme reset), so a late sample costs a cycle of latency and nothing else. As in
 # functional operation each is bounded to one core period from its port, without a hold check.
-set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings
@@ -60,7 +64,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # without a hold check in both directions. The scan enable selects each scan flop's SI, but timing still checks the
 # D pin, where the routed layout has hold paths from pclk to clk (u_csr's settings into capacity, 156 endpoints at
 # up to -0.14 ns when this cut was missing) and setup paths from clk to pclk.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

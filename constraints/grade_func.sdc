@@ -1,0 +1,5 @@
+# Release 2.0, the 1.10 GHz grade: the func constraints of constraints/func.sdc with clk's core period at 909 ps.
+# Port budgets stay in picoseconds as the specification gives them (doc/plan.rst, The 1.10 GHz grade).
+set msd_clk_period 909
+source [file join [file dirname [info script]] func.sdc]
+unset msd_clk_period
