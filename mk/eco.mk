@@ -254,9 +254,32 @@ CHECKED_SYNTH_STAMP := $(SYNTH_STAMP)
 CHECKED_TREE := .
 CHECKED_SOURCES :=
 SIGNOFF_CONFIG := signoff/msd.toml
+else ifeq ($(LAYOUT),grade)
+# the grade's stages, defined in mk/grade.mk, and the 1.2 layout that its frozen check starts from
+CHECKED_DIR = $(GRADE_DIR)
+CHECKED_STAMPS = $(GRADE_STAMPS)
+CHECKED_RESULTS = $(GRADE_RESULTS)
+CHECKED_HASH = $(GRADE_HASH)
+CHECKED_STAMP = $(GRADE_STAMP)
+CHECKED_SYNTH_STAMP = $(GRADE_SYNTH_STAMP)
+CHECKED_TREE := $(WRITTEN_TREE)
+CHECKED_SOURCES = $(WRITTEN_TREE_STAMP) $(GRADE_DESIGN_STAMP)
+CHECKED_START = $(WRITTEN_STAMP)
+CHECKED_SDC = $(GRADE_SDC)
+CHECKED_FLOORPLAN_STAMP = $(GRADE_FLOORPLAN_STAMP)
+CHECKED_PLACE_STAMP = $(GRADE_PLACE_STAMP)
+CHECKED_FLOORPLAN_RESULTS = $(GRADE_RESULTS)
+FLOORPLAN_DEF = $(GRADE_DIR)/floorplan.def
+PLACED_DEF = $(GRADE_DIR)/placed.def
+SIGNOFF_CONFIG := signoff/msd_grade.toml
 else
-$(error LAYOUT is written, eco or base)
+$(error LAYOUT is written, eco, base or grade)
 endif
+CHECKED_START ?=
+CHECKED_SDC ?= constraints/func.sdc
+CHECKED_FLOORPLAN_STAMP ?= $(FLOORPLAN_STAMP)
+CHECKED_PLACE_STAMP ?= $(PLACE_STAMP)
+CHECKED_FLOORPLAN_RESULTS ?= $(FLOW_RESULTS)
 CHECKED_RTL := $(addprefix $(CHECKED_TREE)/,$(RTL))
 
 # the csr and its neighbours before and after the ECO, for runs/eco-readback.rst

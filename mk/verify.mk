@@ -24,7 +24,7 @@ signoff-coverage: $(PLATFORM_STAMP) $(CHECKED_SOURCES)
 # The routed layout's placement, macros, grid, routing, slack and limits, what the ECO keeps frozen, and the goals,
 # which need the bench's and the frozen check's figures and the outline from one run. Its constraints are judged on
 # the placed design (signoff-early), since on the routed one their audit took two hours.
-signoff-layout: $(CHECKED_STAMP) $(CHECKED_SOURCES)
+signoff-layout: $(CHECKED_STAMP) $(CHECKED_START) $(CHECKED_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,electrical,frozen,bench,goals \
 		-j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/layout
 
@@ -36,7 +36,7 @@ OWN_CHECKS := check-floorplan check-floorplan-selftest check-routed checks-selft
 	scan-sim scan-sim-selftest fourstate fourstate-selftest handoff handoff-selftest
 OWN_CHECKS_DIR := $(SIGNOFF_OUT)/own
 
-signoff: $(CHECKED_STAMP) $(CHECKED_SYNTH_STAMP) $(CHECKED_SOURCES)
+signoff: $(CHECKED_STAMP) $(CHECKED_START) $(CHECKED_SYNTH_STAMP) $(CHECKED_SOURCES)
 	rm -rf $(OWN_CHECKS_DIR) && mkdir -p $(OWN_CHECKS_DIR)
 	status=0; \
 	{ failed=0; for check in $(OWN_CHECKS); do \
@@ -55,19 +55,19 @@ signoff: $(CHECKED_STAMP) $(CHECKED_SYNTH_STAMP) $(CHECKED_SOURCES)
 	exit $$status
 
 # constraints and taps on the placed design
-signoff-early: $(PLACE_STAMP) $(CHECKED_SOURCES)
+signoff-early: $(CHECKED_PLACE_STAMP) $(CHECKED_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-$(FLOORPLAN_DEF): $(FLOORPLAN_STAMP)
-	DATABASE=$(FLOW_RESULTS)/2_floorplan.odb DEF=$@ $(PNR_RUN) scripts/write_def.tcl > $@.log 2>&1 \
+$(FLOORPLAN_DEF): $(CHECKED_FLOORPLAN_STAMP)
+	DATABASE=$(CHECKED_FLOORPLAN_RESULTS)/2_floorplan.odb DEF=$@ $(PNR_RUN) scripts/write_def.tcl > $@.log 2>&1 \
 		|| { tail -20 $@.log; exit 1; }
 
 # floorplan and scan targets on the placed design
-check-floorplan: $(PLACE_STAMP) $(FLOORPLAN_DEF)
+check-floorplan: $(CHECKED_PLACE_STAMP) $(FLOORPLAN_DEF)
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) $(CHECK_RUN) scripts/check_floorplan.tcl
 
 # one input pin moved to the west edge must fail the floorplan check
-check-floorplan-selftest: $(PLACE_STAMP)
+check-floorplan-selftest: $(CHECKED_PLACE_STAMP) $(FLOORPLAN_DEF)
 	rm -rf $(SELFTEST_DIR)/floorplan && mkdir -p $(SELFTEST_DIR)/floorplan
 	sed '/^ *- im_valid\[0\] /,/;/ s/\(PLACED\|FIXED\) ( [0-9-]* [0-9-]* )/\1 ( 0 41040 )/' $(PLACED_DEF) \
 		> $(SELFTEST_DIR)/floorplan/moved_pin.def
@@ -88,7 +88,7 @@ check-routed: $(CHECKED_STAMP)
 
 IR_DIR := $(CHECKED_DIR)/ir
 IR_CHECK = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) ROUTED_SPEF=$(CHECKED_RESULTS)/6_final.spef \
-	CLOCKED_SDC_FILE=constraints/func.sdc REPORT_DIR=$(IR_DIR)
+	CLOCKED_SDC_FILE=$(CHECKED_SDC) REPORT_DIR=$(IR_DIR)
 
 # drop with the straps fed at a few points each, for the chip's grid (doc/integration.rst); outside sign-off
 FEED_POINTS ?= 2 3 5 9
@@ -99,7 +99,7 @@ ir-feed: $(CHECKED_STAMP)
 	grep '^ir_feed_' $(IR_DIR)/feed/ir_feed.log
 
 # each of those checks fails on an input made bad on purpose
-checks-selftest: $(PLACE_STAMP) $(CHECKED_STAMP)
+checks-selftest: $(CHECKED_PLACE_STAMP) $(CHECKED_STAMP)
 	rm -rf $(SELFTEST_DIR)/routed && mkdir -p $(SELFTEST_DIR)/routed
 	sed -E 's/((ROUTED|NEW) M7) [0-9]+ \+ SHAPE STRIPE/\1 20000 + SHAPE STRIPE/' $(PLACED_DEF) \
 		> $(SELFTEST_DIR)/routed/wide_straps.def
