@@ -146,19 +146,21 @@ $(GRADE_STAMP): $(GRADE_ROUTE_STAMP)
 	touch $@
 
 # worst setup path of each group at placement, the clock tree and global route, in the 1.0 flow at 952 ps and in the
-# grade at 909 ps, two sessions at a time
+# grade at 909 ps, and on the final layouts of release 1.2 and of the grade, two sessions at a time
 GRADE_PATHS_DIR := $(GRADE_DIR)/paths
 .PHONY: grade-paths
-grade-paths: $(GRT_STAMP) $(GRADE_GRT_STAMP)
+grade-paths: $(GRT_STAMP) $(WRITTEN_STAMP) $(GRADE_STAMP)
 	rm -rf $(GRADE_PATHS_DIR) && mkdir -p $(GRADE_PATHS_DIR)
-	for stage in place cts grt; do \
-		(cd $(GRADE_PATHS_DIR) && REPORT_STAGE=$$stage FLOW_RESULTS=$(FLOW_RESULTS) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
-			$(PNR_RUN_SMALL) $(CURDIR)/flow/path_groups.tcl > base-$$stage.log 2>&1; echo $$? > base-$$stage.status) & \
+	for stage in place cts grt final; do \
+		results=$(FLOW_RESULTS); [ $$stage = final ] && results=$(WRITTEN_RESULTS); \
+		(cd $(GRADE_PATHS_DIR) && REPORT_STAGE=$$stage FLOW_RESULTS=$$results PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+			CLOCKED_SDC_FILE=$(CURDIR)/constraints/func.sdc $(PNR_RUN_SMALL) $(CURDIR)/flow/path_groups.tcl \
+			> base-$$stage.log 2>&1; echo $$? > base-$$stage.status) & \
 		(cd $(GRADE_PATHS_DIR) && REPORT_STAGE=$$stage $(GRADE_ENV) \
 			$(PNR_RUN_SMALL) $(CURDIR)/flow/path_groups.tcl > grade-$$stage.log 2>&1; echo $$? > grade-$$stage.status) & \
 		wait; \
 	done
-	for log in base-place grade-place base-cts grade-cts base-grt grade-grt; do \
+	for log in base-place grade-place base-cts grade-cts base-grt grade-grt base-final grade-final; do \
 		grep -h '^paths' $(GRADE_PATHS_DIR)/$$log.log; \
 		test "$$(cat $(GRADE_PATHS_DIR)/$$log.status)" = 0 || { tail -5 $(GRADE_PATHS_DIR)/$$log.log; exit 1; }; \
 	done

@@ -32,6 +32,8 @@ signoff-layout: $(CHECKED_STAMP) $(CHECKED_START) $(CHECKED_SOURCES)
 # sign-off at three jobs, both pinned, since runs repeat exactly at fixed counts. The own checks and their self-tests
 # run one after another beside the sign-off, each logged on its own, and the verdict's failures are the next work.
 SIGNOFF_WHOLE_JOBS := 3
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-routed checks-selftest equivalence equivalence-selftest \
 	scan-sim scan-sim-selftest fourstate fourstate-selftest handoff handoff-selftest
 OWN_CHECKS_DIR := $(SIGNOFF_OUT)/own
@@ -46,7 +48,7 @@ signoff: $(CHECKED_STAMP) $(CHECKED_START) $(CHECKED_SYNTH_STAMP) $(CHECKED_SOUR
 		echo "own check $$check $$outcome in $$(( $$(date +%s) - start )) s" >> $(OWN_CHECKS_DIR)/summary.txt; \
 	done; exit $$failed; } & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_OUT)/$(basename $(notdir $(SIGNOFF_CONFIG))) \
-		|| status=$$?; \
+		$(SIGNOFF_RECORD) || status=$$?; \
 	wait $$own || status=1; \
 	for check in $(OWN_CHECKS); do echo "== $$check"; cat $(OWN_CHECKS_DIR)/$$check.log; done; \
 	cat $(OWN_CHECKS_DIR)/summary.txt; \
