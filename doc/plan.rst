@@ -743,6 +743,43 @@ Timing exceptions, each with its reason in the constraint file: the two resets a
 without a hold check, and all paths between ``clk`` and ``pclk`` are bounded to 952 ps without a hold check, because
 they cross through the handshake above.
 
+The 1.10 GHz grade
+==================
+
+Release 2.0 is a faster grade of release 1.2: the same RTL, laid out again with ``clk`` at 909 ps (1.10 GHz) on the
+same outline, pins and power grid, so that it replaces 1.2 in the chip unchanged. At 909 ps the dispatcher's 16
+descriptors per cycle are 17.6 G descriptors/s, a speedup of 16 x 1.10 / 6.25 = 2.82 over the line rate (2.69 at
+952 ps). Latencies stay at 7 cycles for dispatch and 3 for credits, so in time they shorten by 4.5%.
+
+The port budgets stay in picoseconds, because they stand for the wires and the neighbours' registers outside the
+block, which do not get faster. Every path from or to a port therefore loses the whole 43 ps inside the block.
+``constraints/grade_func.sdc`` and ``constraints/grade_shift.sdc`` set the period to 909 ps and read the constraints
+of release 1.2, whose one-period bounds on the resets and on the ``clk``-``pclk`` crossings follow it. ``pclk``
+stays at 100 MHz and shift at 5 ns. Uncertainty, derates, drivers and loads are unchanged, and hold closes at the
+fast corner as before.
+
+=========================================  ==============  ========================  ========================
+Path                                       Budget          In-block share at 952 ps  In-block share at 909 ps
+=========================================  ==============  ========================  ========================
+``im_valid``, ``im_desc`` to a link        420 ps          502 ps                    459 ps
+register
+``im_ready`` out                           380 ps          542 ps                    499 ps
+``mm_*`` out                               380 ps          542 ps                    499 ps
+``mm_credit`` to the slice's counters      400 ps          522 ps                    479 ps
+``om_credit`` to the slice's counters      520 ps          402 ps                    359 ps
+pick loop in a lane, register to register  one cycle       922 ps                    879 ps
+allocator rounds, residue insert           one cycle       922 ps                    879 ps
+``rst_n``, ``presetn``; ``clk``-``pclk``   one period      952 ps                    909 ps
+``apb_*``, scan chain 16                   5 ns on pclk    unchanged                 unchanged
+=========================================  ==============  ========================  ========================
+
+Each share is the period less the budget and the 30 ps of setup uncertainty, and leaves the register's setup time
+and the clock skew to the path. The pick loop is the one loop of the design that must close in a single cycle: the
+lane's registered view and marks, the cover test, the least-level pick over eight 4-bit levels and the new mark
+(Picks). Its share falls from 922 to 879 ps. The ``om_credit`` inputs keep the smallest share of any port, 359 ps for
+up to 454 um of wire to slice 0. Port registers still arrive within 30 ps of the mean, which at 909 ps is 3.3% of
+the period.
+
 Verification
 ============
 
