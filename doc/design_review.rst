@@ -23,6 +23,12 @@ and W1 to W5 are those of release 1.2, which adds eco/written/rtl.patch and eco/
 ``make signoff`` of 7478b77, sign-off's ``bench`` passed all twelve runs of release 1.2 (runs/eco-written.rst). The Murphi models and their
 results are in doc/models.rst.
 
+Release 2.0 lays out the RTL of release 1.2 again with ``clk`` at 909 ps (runs/grade.rst), so every finding and its
+state carry over to it, W1, W2 and T4 open among them. Its sign-off runs the bench at 909 ps, where the core_reset
+run named for S6 fails its own check that MM 6 reaches its capacity again after each reset: MM 6 is already full
+when the run clears its count. The model still holds MM 6 to its capacity of 50 in that run and finds no error, so
+at 909 ps S6 rests on the model's check alone. The run passes in full at 952 ps.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 7 9 25 24
