@@ -1,9 +1,9 @@
 #!/bin/bash
-# CI steps in lanes that run side by side: the RTL's checks beside the layout flow, and after detailed routing and
-# the ECOs of releases 1.1 and 1.2 the sign-off checks of the 1.2 layout beside equivalence, scan, the own checks and
-# the hand-off views. The RTL's checks and every check after the ECOs read release 1.2, the patched copy. Each
-# step's output is printed whole once the step ends, and the last line counts the steps. A step whose input stage
-# failed counts as failed.
+# CI steps in lanes that run side by side: the RTL's checks and then the 1.10 GHz grade's flow and early checks beside
+# the layout flow, and after detailed routing and the ECOs of releases 1.1 and 1.2 the sign-off checks of the 1.2
+# layout beside equivalence, scan, the own checks and the hand-off views. The RTL's checks and every check after the
+# ECOs read release 1.2, the patched copy. Each step's output is printed whole once the step ends, and the last line
+# counts the steps. A step whose input stage failed counts as failed.
 # Usage: mk/ci.sh FOLDER RTL_JOBS LAYOUT_JOBS
 set -u
 folder=$1
@@ -57,6 +57,19 @@ rtl_lane() {
     step ci-mutants signoff-mutants SIGNOFF_JOBS=$rtl_jobs
 }
 
+# the 1.10 GHz grade: its bench and constraints in its own configuration, and its flow through detailed routing
+grade_lane() {
+    step ci-grade-design signoff-design LAYOUT=grade SIGNOFF_JOBS=$rtl_jobs SIGNOFF_OUT=$folder/grade-signoff
+    if step ci-grade-place grade-place; then
+        step ci-grade-early signoff-early LAYOUT=grade SIGNOFF_JOBS=$rtl_jobs SIGNOFF_OUT=$folder/grade-signoff &
+        step ci-grade-route grade-route
+        wait $!
+    else
+        skip ci-grade-early "there is no placement of the grade"
+        skip ci-grade-route "there is no placement of the grade"
+    fi
+}
+
 routed_checks() {
     step ci-equivalence equivalence
     step ci-equivalence-selftest equivalence-selftest
@@ -97,7 +110,7 @@ layout_lane() {
     wait $early
 }
 
-rtl_lane &
+{ rtl_lane; grade_lane; } &
 rtl=$!
 layout_lane
 wait $rtl
