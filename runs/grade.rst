@@ -145,6 +145,79 @@ macro writes                  +89.8       +94.3
 The pick loop keeps 74 ps at 909 ps. The residue engines' path from the head pointer into ``head_entry`` is the
 worst of the layout.
 
+Sign-off
+--------
+
+``make signoff LAYOUT=grade SIGNOFF_RECORD=--record`` ran from a clean clone of 43c2014, with an empty build folder
+and the locked limits beside it, the machine to itself. It built the grade and the 1.2 layout at 8 threads, then ran
+the whole sign-off of ``signoff/msd_grade.toml`` at 3 jobs beside the 12 own checks on the grade's layout, and ended
+after 8,623 s with exit 0. The grade's flow reproduced the figures above exactly (1 track of overflow, +27.2 ps,
+157,042 cells). The report (``build/signoff/msd_grade``), in the order the checks ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 69 s
+    PASS  placement    4 of 4 items passed, 95 s
+    PASS  structure    7 of 7 items passed, 122 s
+    PASS  design       14 of 14 items passed, 155 s
+    PASS  grid         7 of 7 items passed, 366 s
+    PASS  equiv        6 of 6 items passed, 397 s
+    PASS  frozen       4 of 4 items passed, 501 s
+    PASS  lvs          7 of 7 items passed, 1115 s
+    OPEN  coverage     1 of 2 items passed, 1328 s
+    PASS  crossings    7 of 7 items passed, 1431 s
+    PASS  rtl          7 of 7 items passed, 2046 s
+    PASS  power        4 of 4 items passed, 2235 s
+    OPEN  bench        15 of 16 items passed, 2349 s
+    PASS  electrical   13 of 13 items passed, 2408 s
+    PASS  parasitics   3 of 3 items passed, 2414 s
+    PASS  slack        36 of 36 items passed, 2420 s
+    PASS  corners      11 of 11 items passed, 2420 s
+    PASS  macros       11 of 11 items passed, 2431 s
+    PASS  ir           2 of 2 items passed, 2521 s
+    OPEN  mutants      0 of 1 items passed, 2648 s
+    OPEN  gatesim      22 of 24 items passed, 3989 s
+    PASS  routing      6 of 6 items passed, 4202 s
+    PASS  drc          3 of 3 items passed, 4946 s
+    PASS  exceptions   3 of 3 items passed, 7737 s
+    PASS  clocks       16 of 16 items passed, 7738 s
+    PASS  constrained  19 of 19 items passed, 7738 s
+    PASS  sdc          23 of 23 items passed, 7739 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN msd-1g10 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable:
+    antenna, rebuilt, levels, faults, record
+
+All four open checks fail on the ``core_reset`` run alone (next section), in the RTL, the synthesized and the final
+netlist alike. Everything else passed. The own checks, from ``build/signoff/own/summary.txt``, all passed:
+check-floorplan, check-floorplan-selftest, check-routed, checks-selftest, equivalence (EQUIVALENT, exit 0),
+equivalence-selftest, scan-sim (17 chains, 29,265 flops, no mismatch), scan-sim-selftest, fourstate,
+fourstate-selftest, handoff and handoff-selftest.
+
+==================================  ======================  ======================
+Figure                              1.2 (7478b77, 952 ps)   2.0 (43c2014, 909 ps)
+==================================  ======================  ======================
+setup, func, SS / TT / FF           +49.2 / +157.6 /        +42.4 / +135.9 /
+                                    +195.2 ps               +167.4 ps
+hold, func, SS / TT / FF            +22.4 / +13.1 /         +22.2 / +12.9 /
+                                    +8.0 ps                 +7.2 ps
+setup, shift, SS                    +195.7 ps               +239.1 ps
+clock skew, port registers at SS    35.0 ps, 17.6 ps (1.0)  28.4 ps, 13.9 ps
+power at TT, workload run           203.3 mW                211.4 mW
+register files, clock, leakage      135.7, 23.1, 3.0 mW     140.9, 23.6, 3.1 mW
+static IR drop, VDD and VSS         1.46%, 1.14%            1.52%, 1.18%
+own IR estimate, VDD and VSS        1.69%, 1.54%            1.77%, 1.87%
+cells placed, SLVT                  157,944, 4.91%          158,316, 8.56%
+hold buffers                        7,301                   7,136
+wire                                1,452,534 um (1.0)      1,537,601 um
+rtl points on random cycles         17 of 92,542            12 of 92,542
+==================================  ======================  ======================
+
+Leakage at TT is 3.06 mW against 3.0 mW, though the SLVT share rose from 4.91 to 8.56%. The figures marked 1.0
+come from the clean run of 7cb4ada (doc/integration.rst), whose clock tree and wires 1.2 keeps apart from its ECO. The own IR estimate splits the
+drop by layer: VDD 4.93 mV on M5, 2.20 mV at the vias and 1.55 mV on M1; VSS 2.21 mV on M1, 2.11 mV at the vias,
+1.64 mV on M5 and 0.63 mV on M6. The DRC deck ran on 110 of the die's 550 windows, as sign-off samples them, and the
+other windows were not checked.
+
 The bench at 909 ps
 -------------------
 
@@ -180,3 +253,18 @@ apb_reset   13, 13                 1, 1                   0, 0
 
 Each cell gives the count at 952 ps and at 909 ps. The other nine runs reach none of the three. No case is lost at
 909 ps.
+
+What failed and what was not checked
+------------------------------------
+
+- The global route of the committed flow ends 1 track over, against the target of none. Three attempts missed it
+  (5, 3 and 1 track), and the spread between runs (3 to 15 tracks for small changes) is larger than the last gain.
+  Two diagnostic placements, each taken only to a fresh global route of the placed design, showed the timing
+  weights of placement to be part of the cause: without timing-driven placement the placed design gave 10 tracks,
+  with the nets' timing weights capped at 2 instead of 5 it gave 22, and the committed flow's placement gives 31.
+  Neither was taken further, since placement without timing weights ended 411 ps short at detailed placement.
+- The bench's ``core_reset`` run fails at 909 ps, and with it sign-off's coverage, mutants and gate-level checks,
+  so no coverage or mutant figure stands for the grade itself. The RTL is that of 1.2, whose figures at 952 ps
+  stand.
+- CI runs the grade's flow to detailed routing, its early sign-off and its bench, and leaves its final stage, its
+  routed checks, its own checks and its whole sign-off to ``make signoff LAYOUT=grade``.

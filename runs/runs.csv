@@ -61,3 +61,10 @@ eco-written,c424f06,2,written,37.3,0.0,8.4,,0,23701,156670,make signoff (written
 eco-written,c424f06,2,sign-off,,,,,,,,make signoff,stopped after 4503 s; parasitics failed at SS TT FF on the 43 nets of the new registers (bare brackets in their names); 15 other checks and 12 of 12 own checks passed (runs/eco-written.rst)
 eco-written,099a64a,2,sign-off,49.2,,8.0,,,,,make signoff,stopped at the session's end after about 9000 s; 20 checks and 12 of 12 own checks passed; drc (47 of 110 windows) mutants gatesim and the audit still running; goals and record not run (runs/eco-written.rst)
 eco-written,7478b77,2,sign-off,49.2,0.0,8.0,,0,23757,157944,make signoff,SIGNOFF PASS for signoff/msd_written.toml (30 checks with lock frozen and record); 12 of 12 own checks; 176 cells added; 703 nets rerouted; 9475 s (runs/eco-written.rst)
+grade,678347a,2,synthesis,1,,,,,24291,132059,make grade-synth,1.2 RTL at 909 ps; estimate of synthesis (runs/grade.rst)
+grade,678347a,2,global route,14.2,0.0,8.4,21,,23612,155459,make grade-grt,trial with the settings of 1.2; 6680 hold cells; SLVT 6.8% (runs/grade.rst)
+grade,678347a,2,global route,12.1,0.0,7.5,5,,23628,155771,make grade-grt,attempt 1: cells swell to 0.9 of the router's capacity; SLVT 7.8%
+grade,678347a,2,global route,21.8,0.0,7.7,3,,23711,157012,make grade-grt,attempt 2: and rows below the queue banks at half density; SLVT 10.2%; seeds 2 and 3 gave 8 and 11 tracks
+grade,ed7b69c,2,global route,14.7,0.0,7.7,1,,23696,156985,make grade-grt,attempt 3 (committed): and M2 reserve 20%; 7136 hold cells; SLVT 8.6%
+grade,ed7b69c,2,global route,11.2,0.0,7.9,15,,23681,156699,make grade-grt,attempt 3 with the half-density rows 16 um beyond the pin edges; not kept
+grade,ed7b69c,2,final,27.2,0.0,7.2,,0,23701,157042,make grade,0 router DRC and 0 wiring faults after the ECO stage; SLVT 8.6%
