@@ -46,6 +46,41 @@ power at TT, workload run         203.3 mW                    203.3 mW          
 scan chains                       17, 29,247 flops            the same                    17, 29,265 flops (chain 16: 341)
 ================================  ==========================  ==========================  =================================
 
+Release 2.0, the 1.10 GHz grade
+===============================
+
+Release 2.0 is the chip's 1.10 GHz grade. It takes the RTL of release 1.2 laid out again from synthesis with ``clk``
+at 909 ps (runs/grade.rst), and replaces 1.2 in the chip without a change there. Sign-off's ``frozen`` check holds
+its ports, pins, pin order and outline to those of the 1.2 layout, and the M5 to M7 straps come from the same grid
+script, so the sections Outline, Pins and Supply pins below hold for it unchanged. Placement, the clock tree and the
+threshold mix are its own.
+
+What differs for the chip is timing and power. Port timing comes from the grade's Liberty views, written at 909 ps for
+each mode and corner by ``make handoff LAYOUT=grade``. The port budgets are those of 1.2 in picoseconds, so the
+neighbours see the same input and output windows measured from the same mean clock arrival. The internal clock
+arrival differs slightly, because the tree is built anew, and power rises with the frequency. The figures of 2.0 come
+from the clean ``make signoff LAYOUT=grade`` of 43c2014:
+
+=================================  ==========================  ==========================
+Figure                             Release 1.2 (7478b77)       Release 2.0 (43c2014)
+=================================  ==========================  ==========================
+``clk`` period                     952 ps                      909 ps
+cells placed (sign-off)            157,944                     158,316
+setup, func, SS (sign-off)         +49.2 ps                    +42.4 ps
+hold, FF (sign-off)                +8.0 ps                     +7.2 ps
+port registers against the mean    17.6 ps at SS (1.0's tree)  13.9 ps at most at SS
+``clk`` mean arrival at SS         343.2 ps (1.0's tree)       341.2 ps
+static IR drop (sign-off)          VDD 1.46%, VSS 1.14%        VDD 1.52%, VSS 1.18%
+static IR drop (own estimate)      VDD 1.69%, VSS 1.54%        VDD 1.77%, VSS 1.87%
+power at TT, workload run          203.3 mW                    211.4 mW
+scan chains                        17, 29,265 flops            17, 29,265 flops (chain 16: 341)
+=================================  ==========================  ==========================
+
+The own estimate's drop of 2.0 is largest on the M5 straps of VDD (4.9 mV) and at the vias (2.2 mV), with 1.6 mV on
+M1 (``scripts/check_ir.tcl``). The APB inputs of 2.0 drive no second buffer, since the grade's netlist comes from
+synthesis of the whole 1.2 RTL, so their pin capacitance is that of the Liberty view. Release 2.0 is not signed off:
+four sign-off checks stay open for one run of the locked bench at 909 ps (README, Status).
+
 Outline
 =======
 
