@@ -5,15 +5,30 @@ Linsang-MSD is the multicast dispatcher of a buffered three-stage Clos switch (1
 input modules, chooses a middle module for each from counters of occupancy and output-module credit, keeps the state
 of 256 multicast queues per input module, and releases the copies that could not go at once as output credits
 return. It is one flat block, `msd`, on ASAP7 cut to seven metals, clocked at 1.05 GHz (952 ps) with an APB
-configuration port on its own 100 MHz clock, and holds 20 register-file macros.
+configuration port on its own 100 MHz clock, and holds 20 register-file macros. Release 2.0 is its 1.10 GHz grade
+(909 ps), the same RTL laid out again on the same outline, pins and power grid.
 
 ![Routed layout of msd](doc/layout.png)
 
-The picture is the routed layout of release 1.2 that `make written` builds at this commit: queue-state macros along the
+The picture is the routed layout of release 1.2 that `make written` builds at this commit (that of release 2.0 is
+runs/grade-layout.png): queue-state macros along the
 north edge, residue macros on the south edge, flops dark, logic light, clock buffers orange and hold buffers green,
 with the allocator in the lighter area at the centre.
 
 ## Status
+
+Release 2.0, the 1.10 GHz grade, is not signed off. One `make signoff LAYOUT=grade SIGNOFF_RECORD=--record` from a
+clean clone of 43c2014 (build folder empty, the locked limits beside it, the grade and release 1.2 built at 8 threads,
+the whole sign-off run at 3 jobs, the machine to itself) ended after 8,623 s with SIGNOFF OPEN for the grade's
+configuration (`signoff/msd_grade.toml`, named `msd-1g10`): 25 checks passed, `lock`, `frozen` and the goals (the
+909 ps period among them) included, and four are open in `signoff/pending`, all for one run of the locked bench.
+At 909 ps its `core_reset` run clears its count of MM 6 after MM 6 has already filled, so its own check that MM 6
+reaches its capacity again reads 0 and the run fails with no model error (runs/grade.rst, The bench at 909 ps).
+Sign-off's `bench` lists that run, and `coverage`, `mutants` and `gatesim`, which need every run to pass on the
+unchanged design, fail with it. Antenna, rebuilt, levels, faults and record were not applicable (the run wrote the
+grade's first 16 figures to runs/signoff.csv). All 12 of the project's own checks passed on the grade's layout.
+Its global route ends 1 track over, which also stays open. The grade's figures in the table of the section Release
+2.0 come from that run.
 
 Release 1.2 is signed off: one `make signoff` from a clean clone of 7478b77 (build folder empty, the locked limits
 beside it, every stage of release 1.0 and both ECOs rebuilt at 8 threads, the whole sign-off run at 3 jobs, the
@@ -76,6 +91,52 @@ Every measured figure in the table comes from the clean run at 7478b77: sign-off
 `make written`, and its own checks. Release 1.1's figures, from its clean run at acb07d2, are in
 runs/eco-readback.rst.
 
+## Release 2.0
+
+Release 2.0 is the chip's faster grade: the RTL of release 1.2 (rtl/ with `eco/rtl.patch` and `eco/written/rtl.patch`)
+laid out again from synthesis with `clk` at 909 ps (1.10 GHz), which lifts the speedup over the line rate from 2.69
+to 2.82. It keeps the die, every pin and the M5 to M7 straps of 1.2, so it replaces 1.2 in the chip's floorplan
+without a change there. Its port budgets stay in picoseconds, so every port path loses 43 ps inside the block
+(`doc/plan.rst`, The 1.10 GHz grade). `make grade` builds it in `build/msd_grade` with the settings of
+`flow/config.mk` followed by `flow/grade.mk`, and the constraints `constraints/grade_func.sdc` and
+`constraints/grade_shift.sdc`. With the 1.2 settings its global route ended 21 tracks over, and the flow now swells
+cells to 0.9 of the router's capacity in global placement, holds the rows below the queue banks at half density
+there, and keeps 20% of M2 for pins (runs/grade.rst, with the paths by group, the attempts and the layout picture
+runs/grade-layout.png). Timing needed no change of its own. `make signoff LAYOUT=grade` builds the grade and the
+1.2 layout that its `frozen` check starts from, and runs the whole sign-off and every own check on the grade, and
+`make handoff LAYOUT=grade` writes and reads back its views, Liberty at 909 ps among them.
+
+| Target | Limit | Release 2.0 (909 ps) | Release 1.2 (952 ps) | Run |
+|---|---|---|---|---|
+| Period of `clk` | 0.909 ns at most (goal) | 0.909 ns | 0.952 ns | sign-off `goals` |
+| Throughput | 16 descriptors per cycle | 16.000 | 16.000 | sign-off `bench` (workload run) |
+| Dispatch and credit latency | 7 and 3 cycles at most | 7 and 3 | 7 and 3 | sign-off `bench` |
+| Bench runs | all pass | 11 of 12; `core_reset` fails its own capacity check (open) | 12 of 12 | sign-off `bench` |
+| Coverage, mutants, gate-level runs | pass | open, since the `core_reset` run fails | 100% of lines, 99.68% of branches; 30 of 30, 17 of 20; pass | sign-off `coverage`, `mutants`, `gatesim` |
+| Ports, pins, pin order, outline of 1.2 | unchanged | unchanged | (the start) | sign-off `frozen` |
+| Size | sign-off bar 1.5 times the locked 160,000 | 132,039 synthesized, 158,316 placed (7,136 hold cells) | 131,669 and 157,944 | sign-off `size`, `placement` |
+| Setup, func, SS | 0 ps | +42.4 ps (sign-off), +27.2 ps (flow) | +49.2 ps, +37.3 ps | sign-off `slack`; `make grade` |
+| Hold at FF | 0 ps (8 ps uncertainty) | +7.2 ps (sign-off), +7.2 ps (flow) | +8.0 ps, +8.4 ps | sign-off `slack` |
+| Shift at 5 ns | 0 ps | setup +239.1 ps at SS, hold +7.2 ps at FF | +195.7 ps, +8.0 ps | sign-off `slack` |
+| Port registers against the mean clock arrival | 5% of the period (45.5 ps) | 13.9 ps at SS | within 19.0 ps | sign-off `clocks` |
+| Slew, capacitance, port buffers | 0.32 ns | all met | all met | sign-off `electrical` |
+| Router DRC, wiring | 0 | 0, 0 | 0, 0 | `make grade`, sign-off `routing` |
+| DRC, LVS | clean | both pass (DRC on 110 of 550 windows) | both pass | sign-off `drc`, `lvs` |
+| Global-route overflow | 0 | 1 track on one edge with free tracks (open) | 6 tracks (open) | `make grade-grt` |
+| Static IR drop | 3% per rail | VDD 1.52%, VSS 1.18% (sign-off); own 1.77% and 1.87% | 1.46%, 1.14%; 1.69%, 1.54% | sign-off `ir`; `make checks LAYOUT=grade` |
+| SLVT share | 28% of cells at most | 8.56% of 158,316 cells | 4.91% | `scripts/check_vt.tcl` |
+| Strap share | M5, M6 15%, M7 30% | M5 13.61%, M6 10.44%, M7 11.60% | the same | `scripts/check_straps.tcl` |
+| North band | 60% at most placed | 58.79% placed, 65.00% routed | 54.33%, 60.04% | `scripts/check_bands.tcl` |
+| Outline | 51,000 um2 at most | 50,836.4 um2 | the same | sign-off `goals` |
+| No shape above M7 | none | none | none | `scripts/check_gds_layers.py` |
+| Equivalence to the RTL | proved | sign-off `equiv` passed; `rtl` left 12 of 92,542 points on random cycles; the equivalence checker proved the final netlist equal to the 1.2 RTL (EQUIVALENT) | the same kind, 17 points | sign-off `equiv`, `rtl`; `make equivalence LAYOUT=grade` |
+| Power at TT, workload run | reported | 211.4 mW (register files 140.9, clock 23.6, leakage 3.1 mW) | 203.3 mW | sign-off `power` |
+| Scan chains | every flop shifted | 17 chains, 29,265 flops, no mismatch | the same | `make scan-sim LAYOUT=grade` |
+| Hand-off views | read back | all pass | all pass | `make handoff LAYOUT=grade` |
+
+Every figure of the 2.0 column comes from the clean run of 43c2014, that of the 1.2 column from the clean run of
+7478b77.
+
 ## Release 1.2
 
 Release 1.2 sends a written flag for each setting with the configuration transfer, so that a write changes only its
@@ -116,9 +177,19 @@ hold repair with the kit's delay cells (runs/hold-buffers.rst), global and detai
 route repairs, GDS, the hand-off views and their read-backs (`make handoff`), the integration notes, the
 equivalence of the final netlist to the RTL (`make equivalence`), one clean `make signoff` of each release (1.0 at
 7cb4ada, 1.1 at acb07d2, 1.2 at 7478b77) with SIGNOFF PASS, and the ECOs of releases 1.1 and 1.2 with their reviews,
-patches, benches and frozen checks.
+patches, benches and frozen checks. For release 2.0: its budgets (`doc/plan.rst`), its flow from synthesis to GDS
+at 909 ps with 0 router DRC, its whole sign-off with every check passed apart from the four below, its 12 own
+checks, its hand-off views, and its record (runs/grade.rst).
 
 Open, with its figure in `signoff/pending`:
+
+- release 2.0 is not signed off: at 909 ps the locked bench's `core_reset` run fails its own check that MM 6 reaches
+  its capacity again after each core reset, since MM 6 is already full when the run clears its count, with no
+  model error; sign-off's `bench`, and `coverage`, `mutants` and `gatesim`, which rerun it, stay open for that run
+  (runs/grade.rst). The bench is locked, so the run stays as it is.
+- the grade's global route ends 1 track over the adjusted capacity on one edge with free tracks, below the queue
+  banks of slices 3 and 4; three attempts ended at 5, 3 and 1 track, and other seeds and a wider half-density
+  area at 8 to 15 (runs/grade.rst, runs/grade-global-route.png).
 
 - the global route that detailed routing starts from ends 6 tracks over the adjusted capacity, on six edges in the
   allocator's region and below one queue macro, each with free tracks; three further attempts did not reach zero
@@ -131,7 +202,8 @@ before a core reset can occur (W1, serious); no run aims a core access held behi
 core reset (W2, the slave's branch for it is covered); during a write to a setting the slave still drives its own
 copy on `apb_prdata` (T4). V1 is fixed in 1.2, and T3 is now tested. Three meeting cases of the bench (two flags in
 one transfer, a write at the edge at which a transfer starts, and T3's short reset) rest on the bench's fixed clock
-phase and were seen reached only with probes (runs/eco-written.rst).
+phase and were seen reached only with probes (runs/eco-written.rst); `make bench-probes` counts them in every run,
+and each is reached as often at 909 ps as at 952 ps. The findings carry over to release 2.0.
 
 Known limits, documented rather than open: the design is 1.65 times the 80,000-cell estimate, which the plan derives
 unit by unit (`doc/plan.rst`, Planned size; LANES = 1 would give 90,062 cells but only 8 descriptors per cycle); a whole
@@ -143,7 +215,7 @@ clear restarts the sequence numbers (`doc/design_review.rst`, S7).
 
 The RTL is frozen at commit 33c428f: no sign-off run or report of the routed layout has called for a change to it.
 Release 1.1 changes it only through `eco/rtl.patch`, for review findings S8 and V3, and release 1.2 only through
-`eco/written/rtl.patch` on top of it, for V1.
+`eco/written/rtl.patch` on top of it, for V1. Release 2.0 takes the RTL of 1.2 without a change.
 
 ## Building and testing
 
@@ -154,19 +226,25 @@ the ECO of 1.1 on it (`make eco`) and the ECO of 1.2 on that (`make written`), e
 the 1.2 layout to sign-off's placement, macro, grid, routing, slack, electrical and frozen checks and to the goals
 (throughput, latencies, outline and the ECO's cells and nets), proves its final netlist equal to the patched RTL,
 shifts patterns through every scan chain of that netlist, runs the project's own checks on it, builds and reads back
-its hand-off views, and shows each own check failing on a bad input. It prints `N passed, M failed` last. The RTL's
-checks run beside the layout flow (4 cores), and once the ECOs are made the sign-off checks (8 cores) run beside the
-rest (`mk/ci.sh`). On a clean clone of 66bfc20, `.ci/run` passed all 23 steps of release 1.2's CI in 1,853 s (31 minutes),
-with `make written` after `make eco`.
+its hand-off views, and shows each own check failing on a bad input. After the RTL's checks it runs the 1.10 GHz
+grade's lock, design and bench checks in the grade's configuration, builds the grade through detailed routing
+(`make grade-route`) and runs its early sign-off. It prints `N passed, M failed` last. The RTL's checks and the
+grade run beside the layout flow, and once the ECOs are made the sign-off checks (8 cores) run beside the rest
+(`mk/ci.sh`). CI leaves the grade's final stage, its routed and own checks and its whole sign-off to
+`make signoff LAYOUT=grade`. On a clean clone of e5844db, `.ci/run` passed all 27 steps in 1,632 s (27 minutes), the grade's four among them,
+and its 1.0 flow ended at the figures of the clean run of 7cb4ada (+37.3 ps, hold +8.4 ps, 156,362 cells).
 
 Other targets: `make` (synthesis to placement and a placement picture), `make cts`, `make grt`, `make route`,
 `make final` (the layout of 1.0), `make eco` (the layout of 1.1), `make written` (the layout of 1.2),
 `make eco-pictures`, `make written-pictures`, `make written-paths`, `make handoff` and `make handoff-selftest`,
 `make signoff` (everything to the GDS of 1.2, the whole sign-off of release 1.2 and the own checks on its layout),
 `make ir-feed` (IR drop with the straps fed at a few points each), `make sim`, `make model` (Murphi, outside CI),
-`make checks`. The checks, the hand-off views and sign-off's runs read release 1.2 unless `LAYOUT=eco` or
-`LAYOUT=base` is given, which makes them read release 1.1 or 1.0 (`make signoff LAYOUT=eco` and
-`make signoff LAYOUT=base` are the whole runs of 1.1 and 1.0).
+`make checks`, `make grade` (the 1.10 GHz grade to GDS, with `grade-synth`, `grade-place`, `grade-cts`,
+`grade-grt` and `grade-route` for its stages), `make grade-paths` (worst path of each interface and unit),
+`make bench-probes` (the bench's meeting cases at 952 and 909 ps). The checks, the hand-off views and sign-off's runs
+read release 1.2 unless `LAYOUT=eco`, `LAYOUT=base` or `LAYOUT=grade` is given, which makes them read release 1.1,
+1.0 or 2.0 (`make signoff LAYOUT=eco`, `make signoff LAYOUT=base` and `make signoff LAYOUT=grade` are the whole
+runs of 1.1, 1.0 and 2.0; `SIGNOFF_RECORD=--record` writes a whole run's figures to runs/signoff.csv).
 `build/` holds every result and is never committed.
 
 Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
