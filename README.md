@@ -28,7 +28,7 @@ Sign-off's `bench` lists that run, and `coverage`, `mutants` and `gatesim`, whic
 unchanged design, fail with it. Antenna, rebuilt, levels, faults and record were not applicable (the run wrote the
 grade's first 16 figures to runs/signoff.csv). All 12 of the project's own checks passed on the grade's layout.
 Its global route ends 1 track over, which also stays open. The grade's figures in the table of the section Release
-2.0 come from that run.
+2.0 come from that run. The commits after 43c2014 change the CI script, records and documents only.
 
 Release 1.2 is signed off: one `make signoff` from a clean clone of 7478b77 (build folder empty, the locked limits
 beside it, every stage of release 1.0 and both ECOs rebuilt at 8 threads, the whole sign-off run at 3 jobs, the
