@@ -39,6 +39,7 @@ module msd_csr
   localparam int QUEUED_W = 5;
   localparam int SHIFT_W = 3;
   localparam int CONFIG_W = MMS * OCC_W + SHIFT_W;
+  localparam int SETTINGS = MMS + 1;
   localparam logic [31:0] ID_VALUE = 32'h4D534401;
 
   // word addresses (byte address >> 2)
@@ -61,6 +62,7 @@ module msd_csr
   logic [9:0]            xfer_address;
   logic [31:0]           xfer_data;
   logic [CONFIG_W-1:0]   xfer_settings;
+  logic [SETTINGS-1:0]   xfer_written;
 
   // answer held from clk to pclk, stable while acknowledge is high
   logic                  acknowledge;
@@ -77,10 +79,12 @@ module msd_csr
   logic                  setup;
   logic                  complete;
   logic                  capacity_select;
+  logic                  config_select;
   logic                  core_read;
   logic                  core_write;
   logic                  core_access;
   logic                  channel_idle;
+  logic                  config_wanted;
   logic                  start_access;
   logic                  start_config;
   logic                  answer;
@@ -93,6 +97,7 @@ module msd_csr
   logic [31:0]           prdata_reg;
   logic [31:0]           local_data;
   logic [SHIFT_W-1:0]    level_shift_setting;
+  logic [SETTINGS-1:0]   written;
   logic [OCC_W-1:0]      capacity_setting [MMS];
   logic [MMS*OCC_W-1:0]  capacity_flat;
   logic [WORD_W-1:0]     queue_data;
@@ -135,7 +140,10 @@ module msd_csr
   assign complete = apb_psel & apb_penable & apb_pready;
   assign capacity_select = word_address[9:3] == ADDR_CAPACITY;
 
-  assign core_read = !apb_pwrite & ((word_address[9:3] == ADDR_OCCUPANCY) |
+  // settings read back from the core, which keeps its own through an apb reset
+  assign config_select = (word_address == ADDR_LEVEL_SHIFT) | capacity_select;
+  assign core_read = !apb_pwrite & (config_select |
+                                    (word_address[9:3] == ADDR_OCCUPANCY) |
                                     (word_address[9:6] == ADDR_CREDIT) |
                                     (word_address[9:3] == ADDR_RESIDUE) |
                                     (word_address == ADDR_ERROR));
@@ -170,10 +178,12 @@ module msd_csr
     end
   end
 
-  // channel arbitration, an apb access goes first
+  // A configuration transfer goes ahead of a waiting core access, so a read after a write returns the written
+  // value, and a stream of core accesses cannot hold a write back.
   assign channel_idle = !request & !acknowledge_sync;
-  assign start_access = access_wait & ready_sync & channel_idle;
-  assign start_config = channel_idle & !access_wait & (config_pending | !loaded_sync);
+  assign config_wanted = config_pending | !loaded_sync;
+  assign start_access = access_wait & ready_sync & channel_idle & !config_wanted;
+  assign start_config = channel_idle & config_wanted;
   assign answer = request & acknowledge_sync;
 
   always_ff @(posedge pclk) begin
@@ -277,6 +287,25 @@ module msd_csr
     end
   end
 
+  // written since the last transfer, level shift first
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      written <= '0;
+    end else begin
+      if (start_config) begin
+        written <= '0;
+      end
+      if (complete & apb_pwrite & (word_address == ADDR_LEVEL_SHIFT)) begin
+        written[0] <= 1'b1;
+      end
+      for (int m = 0; m < MMS; m++) begin
+        if (complete & apb_pwrite & capacity_select & (word_address[2:0] == 3'(m))) begin
+          written[m + 1] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // held transfer data, kept through an apb reset
   always_ff @(posedge pclk) begin
     if (start_access) begin
@@ -288,6 +317,7 @@ module msd_csr
     if (start_config) begin
       xfer_config <= 1'b1;
       xfer_settings <= {capacity_flat, level_shift_setting};
+      xfer_written <= written;
     end
   end
 
@@ -312,6 +342,7 @@ module msd_csr
   logic [WORD_W-1:0]     queue_word;
   logic [31:0]           read_data;
   logic [31:0]           read_value;
+  logic [31:0]           config_value;
   logic [2:0]            read_stage;
   logic                  counter_read;
   logic [LINKS-1:0]      error_class;
@@ -405,8 +436,19 @@ module msd_csr
     end
   end
 
+  // A settings read is a counter read that no MM answers, so the setting in use joins the MMs' values.
+  always_comb begin
+    config_value = '0;
+    if (read_kind == READ_NONE && read_index == ADDR_LEVEL_SHIFT[5:0]) begin
+      config_value[SHIFT_W-1:0] = level_shift;
+    end
+    if (read_kind == READ_NONE && read_index[5:3] == ADDR_CAPACITY[2:0]) begin
+      config_value[OCC_W-1:0] = capacity[OCC_W*read_index[2:0] +: OCC_W];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    read_value <= read_data;
+    read_value <= read_data | config_value;
   end
 
   always_ff @(posedge clk) begin
@@ -494,7 +536,8 @@ module msd_csr
     end
   end
 
-  // configuration shadows
+  // Configuration shadows. The first transfer after a core reset loads every setting, and later ones load only the
+  // settings written since the transfer before, so an apb reset alone leaves the others as they are.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       level_shift <= SHIFT_W'(LEVEL_SHIFT_DEFAULT);
@@ -502,7 +545,14 @@ module msd_csr
         capacity[OCC_W*m +: OCC_W] <= OCC_W'(CAPACITY_DEFAULT);
       end
     end else if (serve & xfer_config) begin
-      {capacity, level_shift} <= xfer_settings;
+      if (!config_loaded | xfer_written[0]) begin
+        level_shift <= xfer_settings[SHIFT_W-1:0];
+      end
+      for (int m = 0; m < MMS; m++) begin
+        if (!config_loaded | xfer_written[m + 1]) begin
+          capacity[OCC_W*m +: OCC_W] <= xfer_settings[SHIFT_W + OCC_W*m +: OCC_W];
+        end
+      end
     end
   end
 

@@ -74,6 +74,11 @@ module msd_ref
 
   localparam int DISPATCH_LATENCY = 7;
   localparam int SYNC_MARGIN = 45;
+
+  // first access after an APB reset, from the first pclk edge that samples presetn high
+  localparam real FIRST_ACCESS_NS = 25.0;
+  localparam real FIRST_ANSWER_NS = 45.0;
+
   localparam int RESIDUE_LIMIT = RES_ENTRIES + RES_QUEUE;
   localparam int QUEUES = IMS * 256;
 
@@ -188,10 +193,86 @@ module msd_ref
   int config_write_cycle;
   ranged_read reads[$];
 
+  // Settings that the core may be using, LEVEL_SHIFT at index 0 and CAPACITY[m] at m + 1. Each holds one value once
+  // a transfer is known to be loaded, and also every value that a transfer still in flight may carry. A read waits
+  // for the transfers of the writes before it, so it returns the slave's values unless an APB reset followed them.
+  // Release 1.2: a transfer loads only the settings written since the transfer before, and all nine after a core
+  // reset, so slave_current marks the settings whose slave copy the core holds or is about to load.
+  localparam int SETTING_VALUES = 16;
+  bit setting_written [MMS+1];
+  bit slave_current [MMS+1];
+  int core_setting [MMS+1][SETTING_VALUES];
+  int core_setting_count [MMS+1];
+  int read_setting [SETTING_VALUES];
+  int read_setting_count;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 40)
       $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic int setting_index(logic [11:0] address);
+    if (address == 12'h010)
+      return 0;
+    if (address >= 12'h020 && address < 12'h040 && address[1:0] == 0)
+      return 1 + int'(address[4:2]);
+    return -1;
+  endfunction
+
+  function automatic int slave_setting(int r);
+    return r == 0 ? int'(apb_level_shift) : int'(apb_capacity[r-1]);
+  endfunction
+
+  // a write changes its own setting in the core and no other
+  function automatic void settings_sent(int r);
+    bit known;
+    known = 0;
+    for (int i = 0; i < core_setting_count[r]; i++)
+      if (core_setting[r][i] == slave_setting(r))
+        known = 1;
+    if (!known && core_setting_count[r] == SETTING_VALUES)
+      fail("more settings in flight than the model keeps");
+    else if (!known) begin
+      core_setting[r][core_setting_count[r]] = slave_setting(r);
+      core_setting_count[r]++;
+    end
+    if (r > 0 && int'(apb_capacity[r-1]) > capacity_limit[r-1])
+      capacity_limit[r-1] = int'(apb_capacity[r-1]);
+    if (r > 0 && core_setting_count[r] > 1)
+      capacity_exact = 0;
+  endfunction
+
+  // bounds from the capacities that the core may use
+  function automatic void capacity_settled();
+    capacity_exact = 1;
+    for (int m = 0; m < MMS; m++) begin
+      capacity_limit[m] = 0;
+      for (int i = 0; i < core_setting_count[m+1]; i++)
+        if (core_setting[m+1][i] > capacity_limit[m])
+          capacity_limit[m] = core_setting[m+1][i];
+      if (core_setting_count[m+1] > 1)
+        capacity_exact = 0;
+    end
+  endfunction
+
+  // transfers loaded, unwritten settings kept
+  function automatic void settings_loaded();
+    for (int r = 0; r <= MMS; r++) begin
+      if (slave_current[r]) begin
+        core_setting[r][0] = slave_setting(r);
+        core_setting_count[r] = 1;
+      end
+    end
+    capacity_settled();
+  endfunction
+
+  function automatic string setting_list(int r);
+    string text;
+    text = "";
+    for (int i = 0; i < core_setting_count[r]; i++)
+      text = {text, i == 0 ? "" : " or ", $sformatf("%0d", core_setting[r][i])};
+    return text;
   endfunction
 
   function automatic logic [63:0] queue_word(int q);
@@ -246,6 +327,9 @@ module msd_ref
         ring_mask[m][e] = 0;
     end
     released_last = 0;
+    for (int r = 0; r <= MMS; r++)
+      slave_current[r] = 1;
+    settings_loaded();
     capacity_exact = !config_pending;
     for (int b = 0; b < 32; b++) begin
       error_clear_start[b] = cycle;
@@ -278,6 +362,9 @@ module msd_ref
     command_open = 0;
     config_write_time = 0;
     config_write_cycle = 0;
+    read_setting_count = 0;
+    for (int r = 0; r <= MMS; r++)
+      setting_written[r] = 0;
     apb_level_shift = 3'(LEVEL_SHIFT_DEFAULT);
     for (int m = 0; m < MMS; m++) begin
       apb_capacity[m] = 10'(CAPACITY_DEFAULT);
@@ -915,9 +1002,7 @@ module msd_ref
       // configuration settles when the transfer is no longer pending
       if (config_pending && cycle > config_write_cycle + 20000) begin
         config_pending = 0;
-        capacity_exact = 1;
-        for (int k = 0; k < MMS; k++)
-          capacity_limit[k] = apb_capacity[k];
+        settings_loaded();
       end
 
       quiet = 1;
@@ -960,11 +1045,12 @@ module msd_ref
            (address >= 12'h300 && address < 12'h324);
   endfunction
 
-  // accesses that travel to the core; writes to read-only registers and reads of QUEUE_CMD stay on the APB side
+  // accesses that travel to the core; writes to read-only registers and reads of QUEUE_CMD stay on the APB side, and
+  // settings are written on the APB side but read from the core
   function automatic bit core_access(logic [11:0] address, logic write);
     if (write)
       return address == 12'h040 || address == 12'h320;
-    return counter_address(address);
+    return counter_address(address) || setting_index(address) >= 0;
   endfunction
 
   function automatic bit mapped(logic [11:0] address);
@@ -995,6 +1081,10 @@ module msd_ref
         command_open = 0;
         apb_access_open = 0;
         last_command = null;
+        for (int r = 0; r <= MMS; r++) begin
+          setting_written[r] = 0;
+          slave_current[r] = 0;
+        end
         if (config_pending)
           capacity_exact = 0;
         config_pending = 0;
@@ -1013,6 +1103,11 @@ module msd_ref
         apb_access_start = cycle;
         apb_access_start_time = $realtime;
         apb_access_address = apb_paddr;
+        read_setting_count = 0;
+        if (apb_pwrite !== 1'b1 && setting_index(apb_paddr) >= 0) begin
+          read_setting = core_setting[setting_index(apb_paddr)];
+          read_setting_count = core_setting_count[setting_index(apb_paddr)];
+        end
         if (apb_pwrite === 1'b1 && apb_paddr == 12'h040) begin
           apb_command = new();
           apb_command.queue = int'(apb_pwdata[2:0]) * 256 + int'(apb_pwdata[10:3]);
@@ -1046,6 +1141,18 @@ module msd_ref
             fail($sformatf("core access at %h ended with apb_pslverr while the core was ready", apb_paddr));
           if (apb_pslverr === 1'b1 && !apb_pwrite && rdata !== 32'd0)
             fail($sformatf("core access at %h ended with apb_pslverr and read data %h", apb_paddr, rdata));
+          if (apb_pslverr === 1'b0 && apb_wait_edges == 0)
+            fail($sformatf("core access at %h answered with no wait state", apb_paddr));
+
+          // STATUS[0] reads 0 for two edges after the reset flop releases, two or three edges after presetn rises
+          if (apb_access_start_time <= apb_release_time + FIRST_ACCESS_NS) begin
+            if (apb_pslverr !== 1'b1)
+              fail($sformatf("core access at %h in the first cycle after an APB reset ended without apb_pslverr",
+                             apb_paddr));
+            if ($realtime > apb_release_time + FIRST_ANSWER_NS)
+              fail($sformatf("core access at %h in the first cycle after an APB reset answered %0.1f ns after the release",
+                             apb_paddr, $realtime - apb_release_time));
+          end
         end else if (apb_pslverr !== 1'b0) begin
           fail($sformatf("APB access at %h ended with apb_pslverr", apb_paddr));
         end
@@ -1053,6 +1160,9 @@ module msd_ref
         if (apb_pwrite === 1'b1) begin
           if (apb_paddr == 12'h010) begin
             apb_level_shift = apb_pwdata[2:0];
+            setting_written[0] = 1;
+            slave_current[0] = 1;
+            settings_sent(0);
             config_pending = 1;
             config_write_time = $realtime;
             config_write_cycle = cycle;
@@ -1060,8 +1170,9 @@ module msd_ref
             int m;
             m = int'(apb_paddr[4:2]);
             apb_capacity[m] = apb_pwdata[9:0];
-            if (int'(apb_pwdata[9:0]) > capacity_limit[m])
-              capacity_limit[m] = int'(apb_pwdata[9:0]);
+            setting_written[m+1] = 1;
+            slave_current[m+1] = 1;
+            settings_sent(m + 1);
             capacity_exact = 0;
             config_pending = 1;
             config_write_time = $realtime;
@@ -1104,16 +1215,9 @@ module msd_ref
               end
               if (rdata[1] === 1'b0 && config_pending && apb_access_start_time > config_write_time) begin
                 config_pending = 0;
-                capacity_exact = 1;
-                for (int m = 0; m < MMS; m++)
-                  capacity_limit[m] = apb_capacity[m];
+                settings_loaded();
               end
             end
-            12'h010: if (rdata !== {29'd0, apb_level_shift}) fail($sformatf("LEVEL_SHIFT read %h, expected %h", rdata,
-                                                                          apb_level_shift));
-            [12'h020:12'h03C]: if (rdata !== {22'd0, apb_capacity[apb_paddr[4:2]]})
-              fail($sformatf("CAPACITY[%0d] read %h, expected %h", apb_paddr[4:2], rdata,
-                             apb_capacity[apb_paddr[4:2]]));
             12'h044, 12'h048: if (last_command != null) begin
               r = new();
               r.kind = READ_QUEUE_DATA;
@@ -1128,7 +1232,42 @@ module msd_ref
           endcase
           if (apb_paddr == 12'h040 && rdata !== 32'd0)
             fail($sformatf("read of QUEUE_CMD returned %h", rdata));
-          if (apb_pslverr === 1'b0 && core_access(apb_paddr, 1'b0)) begin
+          if (apb_pslverr === 1'b0 && setting_index(apb_paddr) >= 0) begin
+            int k;
+            bit found;
+            k = setting_index(apb_paddr);
+            found = 0;
+            for (int i = 0; i < read_setting_count; i++)
+              if (rdata == 32'(read_setting[i]))
+                found = 1;
+            for (int i = 0; i < core_setting_count[k]; i++)
+              if (rdata == 32'(core_setting[k][i]))
+                found = 1;
+            if (setting_written[k])
+              found = rdata == 32'(slave_setting(k));
+            reads_checked++;
+            if (!found && setting_written[k]) begin
+              if (k == 0)
+                fail($sformatf("LEVEL_SHIFT read %0d after a write, the transfer carried %0d", rdata, slave_setting(k)));
+              else
+                fail($sformatf("CAPACITY[%0d] read %0d after a write, the transfer carried %0d", k - 1, rdata,
+                               slave_setting(k)));
+            end else if (!found) begin
+              if (k == 0)
+                fail($sformatf("LEVEL_SHIFT read %0d, the core uses %s", rdata, setting_list(k)));
+              else
+                fail($sformatf("CAPACITY[%0d] read %0d, the core uses %s", k - 1, rdata, setting_list(k)));
+            end
+
+            // A read settles a setting that an APB reset left open, since the channel answers a transfer still in
+            // flight at the reset before it takes the read.
+            if (found && !setting_written[k] && core_setting_count[k] > 1) begin
+              core_setting[k][0] = int'(rdata);
+              core_setting_count[k] = 1;
+              capacity_settled();
+            end
+          end
+          if (apb_pslverr === 1'b0 && counter_address(apb_paddr)) begin
             r = new();
             r.start = apb_access_start;
             r.value = rdata;

@@ -1137,6 +1137,7 @@ module msd_tb;
   // afterwards (MM 6 keeps every cell, so its capacity of 50 must hold again)
   task automatic test_core_reset();
     logic [31:0] value;
+    bit error;
     environment_prompt();
     apb_write(12'h020 + 12'(4 * 6), 32'd50);
     wait_configuration();
@@ -1193,6 +1194,26 @@ module msd_tb;
       apb_read(12'h104, value);
       run_cycles(200);
     end
+
+    // Counter read whose setup phase falls between rst_n falling and STATUS[0] falling. The reset is short, so the
+    // request reaches the core after the reset flop has released and before the banks are clear, and the core
+    // itself answers with an error.
+    @(posedge pclk);
+    #1;
+    fork
+      begin
+        rst_n = 1'b0;
+        run_cycles(4);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      apb_access(12'h104, 1'b0, 32'd0, value, error);
+    join
+    if (error !== 1'b1)
+      tb_fail($sformatf("core reset: a read that started before STATUS[0] fell ended without apb_pslverr, data %h",
+                        value));
+    wait_core_ready();
+    apb_read(12'h104, value);
     drain(20000);
     read_counters(0);
   endtask
@@ -1206,14 +1227,40 @@ module msd_tb;
     presetn = 1'b1;
   endtask
 
-  // APB reset alone during a queue clear and during a configuration write, each followed by an access in the
-  // first cycle after the reset ends
+  // every setting read back while the core is ready, checked by the model
+  task automatic read_settings();
+    logic [31:0] value;
+    bit error;
+    apb_access(12'h010, 1'b0, 32'd0, value, error);
+    if (error)
+      tb_fail("LEVEL_SHIFT read ended with apb_pslverr while the core was ready");
+    for (int m = 0; m < MMS; m++) begin
+      apb_access(12'h020 + 12'(4 * m), 1'b0, 32'd0, value, error);
+      if (error)
+        tb_fail($sformatf("CAPACITY[%0d] read ended with apb_pslverr while the core was ready", m));
+    end
+  endtask
+
+  // APB resets alone in mid-traffic, during a queue clear, during a settings read and after a configuration write.
+  // The core keeps its settings, reads of them return the core's values, and a write after the reset changes its
+  // own setting alone.
   task automatic test_apb_reset();
     logic [31:0] value;
+    logic [31:0] abandoned;
+    bit error;
+    int accepted_before;
+    int tokens_before;
+    int cycles_before;
+    int kept_capacity [MMS];
+    int second_capacity [MMS];
+    kept_capacity = '{300, 683, 45, 170, 341, 512, 97, 600};
+    second_capacity = '{180, 410, 45, 250, 90, 333, 620, 150};
     environment_prompt();
-    apb_write(12'h020 + 12'(4 * 2), 32'd45);
+    for (int m = 0; m < MMS; m++)
+      apb_write(12'h020 + 12'(4 * m), 32'(kept_capacity[m]));
     apb_write(12'h010, 32'd5);
     wait_configuration();
+    read_settings();
     mm_hold[2] = 1000;
     for (int l = 0; l < LINKS; l++)
       link_setup(l, 100, 0, 4, 8'h00, 8'hFF, 1, 2, 0);
@@ -1245,6 +1292,66 @@ module msd_tb;
     if (occupancy_peak[2] < 45 - SPACE_RESERVE - 2)
       tb_fail($sformatf("APB reset: MM 2 reached only %0d cells, its capacity was not exercised", occupancy_peak[2]));
 
+    // Reset during a CAPACITY[4] read, whose answer is dropped, and with a LEVEL_SHIFT read whose setup phase falls
+    // inside it, so that the slave takes that read in the first cycle after the reset, while STATUS[0] reads 0.
+    fork
+      apb_read(12'h030, abandoned);
+      apb_reset_pulse(8);
+      begin
+        repeat (6) @(posedge pclk);
+        apb_abort = 1;
+        wait (!apb_busy);
+        apb_abort = 0;
+      end
+      begin
+        @(negedge pclk);
+        repeat (8) @(posedge pclk);
+        apb_access(12'h010, 1'b0, 32'd0, value, error);
+      end
+      begin
+        wait (presetn === 1'b0);
+        accepted_before = accepted_count;
+        wait (presetn === 1'b1);
+        if (accepted_count == accepted_before)
+          tb_fail("APB reset: no descriptor accepted while presetn was low");
+      end
+    join
+    if (error !== 1'b1 || value !== 32'd0)
+      tb_fail($sformatf("LEVEL_SHIFT read in the first cycle after an APB reset: apb_pslverr %0b, data %h", error,
+                        value));
+    wait_core_ready();
+    read_settings();
+    read_counters(0);
+
+    // the slave now holds defaults, so every setting is written again and read back at once
+    for (int m = 0; m < MMS; m++)
+      apb_write(12'h020 + 12'(4 * m), 32'(second_capacity[m]));
+    apb_write(12'h010, 32'd6);
+    read_settings();
+    wait_configuration();
+
+    // The first write's transfer still holds the channel when the second write ends, so the read that follows
+    // finds the second transfer waiting. That transfer goes first, and both reads return the written values.
+    apb_write(12'h010, 32'd2);
+    apb_write(12'h034, 32'd77);
+    apb_access(12'h034, 1'b0, 32'd0, value, error);
+    if (error || value !== 32'd77)
+      tb_fail($sformatf("CAPACITY[5] read %0d right after a write of 77, apb_pslverr %0b", value, error));
+    apb_access(12'h010, 1'b0, 32'd0, value, error);
+    if (error || value !== 32'd2)
+      tb_fail($sformatf("LEVEL_SHIFT read %0d right after a write of 2, apb_pslverr %0b", value, error));
+    wait_configuration();
+    read_settings();
+
+    // the transfer of a write that ended well before a reset has started, so the core loads it
+    apb_write(12'h02C, 32'd222);
+    repeat (10) @(posedge pclk);
+    apb_reset_pulse(5);
+    wait_core_ready();
+    apb_access(12'h02C, 1'b0, 32'd0, value, error);
+    if (error || value !== 32'd222)
+      tb_fail($sformatf("CAPACITY[3] read %0d after a write of 222 and an APB reset, apb_pslverr %0b", value, error));
+
     // reset right after a configuration write completed
     fork
       apb_write(12'h028, 32'd40);
@@ -1256,8 +1363,83 @@ module msd_tb;
     apb_read(12'h000, value);
     apb_read(12'h028, value);
     run_cycles(600);
+
+    // one write after an APB reset changes its own setting alone (release 1.2)
     apb_write(12'h028, 32'(CAPACITY_DEFAULT));
     wait_configuration();
+    read_settings();
+    drain(20000);
+    read_counters(0);
+
+    // MM 7 filled toward a capacity of 128
+    apb_write(12'h03C, 32'd128);
+    apb_write(12'h010, 32'd3);
+    wait_configuration();
+    mm_hold[7] = 1000;
+    for (int l = 0; l < LINKS; l++)
+      link_setup(l, 100, 0, 4, 8'h00, 8'hFF, 1, 2, 0);
+    occupancy_peak[7] = 0;
+    run_cycles(300);
+    if (occupancy_peak[7] < 128 - SPACE_RESERVE - 2)
+      tb_fail($sformatf("APB reset: MM 7 reached only %0d cells, its capacity was not exercised", occupancy_peak[7]));
+
+    // Release 1.2: an APB reset alone in mid-traffic and one write of CAPACITY[6] right after it. The core keeps
+    // the other eight settings, so MM 7 is never granted past 128 cells. The model checks the tokens in every
+    // cycle of the reset.
+    fork
+      apb_reset_pulse(6);
+      begin
+        wait (presetn === 1'b0);
+        accepted_before = accepted_count;
+        tokens_before = model.tokens_checked;
+        cycles_before = cycle_count;
+        wait (presetn === 1'b1);
+        if (accepted_count == accepted_before)
+          tb_fail("APB reset: no descriptor accepted while presetn was low");
+        if (model.tokens_checked - tokens_before != cycle_count - cycles_before)
+          tb_fail($sformatf("APB reset: tokens checked in %0d of the %0d cycles of the reset",
+                            model.tokens_checked - tokens_before, cycle_count - cycles_before));
+      end
+    join
+    apb_write(12'h038, 32'd200);
+    wait_configuration();
+    read_settings();
+    apb_access(12'h03C, 1'b0, 32'd0, value, error);
+    if (error || value !== 32'd128)
+      tb_fail($sformatf("CAPACITY[7] read %0d after an APB reset and a write of CAPACITY[6], apb_pslverr %0b", value,
+                        error));
+    read_counters(0);
+    run_cycles(300);
+    if (occupancy_peak[7] > 128)
+      tb_fail($sformatf("APB reset: MM 7 held %0d cells after one write of CAPACITY[6], past its capacity of 128",
+                        occupancy_peak[7]));
+
+    // Writes in a row at three spacings. The second ends while the first transfer is in flight, and later ones
+    // share a transfer or end at the edge at which one is taken. CAPACITY[4], [5] and [7] are not written.
+    for (int gap = 0; gap < 3; gap++) begin
+      apb_write(12'h010, 32'(gap + 4));
+      for (int m = 0; m < 4; m++) begin
+        apb_write(12'h020 + 12'(4 * m), 32'(150 + 20 * m + gap));
+        repeat (gap) @(posedge pclk);
+      end
+      apb_access(12'h02C, 1'b0, 32'd0, value, error);
+      if (error || value !== 32'(210 + gap))
+        tb_fail($sformatf("CAPACITY[3] read %0d right after a write of %0d, apb_pslverr %0b", value, 210 + gap,
+                          error));
+      wait_configuration();
+    end
+    read_settings();
+
+    // A core reset after the APB reset loads the slave's copies, so the settings not written since return to
+    // their defaults. The reset outlasts the fall of STATUS[0], so the wait below sees the core come back.
+    mm_hold[7] = 0;
+    core_reset_pulse(40);
+    wait_core_ready();
+    read_settings();
+    apb_access(12'h03C, 1'b0, 32'd0, value, error);
+    if (error || value !== 32'(CAPACITY_DEFAULT))
+      tb_fail($sformatf("CAPACITY[7] read %0d after a core reset that followed an APB reset, apb_pslverr %0b", value,
+                        error));
     drain(20000);
     read_counters(0);
   endtask
