@@ -59,14 +59,14 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=silent_om",
-      "+test=full_mm",
-      "+test=one_mm",
-      "+test=residue",
-      "+test=release",
+      "+test=full_mm,one_mm",
+      "+test=residue,release",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=wrap",
-      "+test=queue_ops"
+      "+test=queue_ops",
+      "+test=reset_during_access",
+      "+test=hot_om_order +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

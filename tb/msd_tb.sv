@@ -196,6 +196,23 @@ module msd_tb;
   int releases_seen [64];
   int dispatched_to [MMS];
   int occupancy_peak [MMS];
+  int cell_born [int];
+  int residue_wait_peak;
+  int last_release_cycle;
+
+  // Order-restoring OMs. An OM keeps each copy in its slot until every earlier seq of its queue has been delivered,
+  // and returns the slot's credit only after the delivery. A release carries no seq, so the MM model keeps the seq
+  // of each held cell from its dispatch.
+  bit om_in_order;
+  int cell_queue [int];
+  int cell_seq [int];
+  logic [23:0] cell_key [int];
+  int order_next [OMS*IMS*256];
+  int order_held [longint];
+  int order_held_count [OMS];
+  longint copies_due;
+  longint copies_delivered;
+  int last_delivery_cycle;
 
   // credit probe
   bit probe_armed;
@@ -285,16 +302,68 @@ module msd_tb;
       om_due[i].delete();
     end
     cell_pending.delete();
+    cell_born.delete();
+    cell_queue.delete();
+    cell_seq.delete();
+    cell_key.delete();
+    order_held.delete();
+    for (int o = 0; o < OMS; o++)
+      order_held_count[o] = 0;
     for (int l = 0; l < LINKS; l++)
       accepted_e0[l].delete();
   endfunction
 
+  // the ordered run returns each cell and credit at its own time, so its lists are kept sorted
   function automatic void om_arrive(int index);
-    om_due[index].push_back(cycle_count + pick(om_delay_min, om_delay_max));
+    int when;
+    int k;
+    when = cycle_count + pick(om_delay_min, om_delay_max);
+    k = om_due[index].size();
+    while (om_in_order && k > 0 && om_due[index][k-1] > when)
+      k--;
+    om_due[index].insert(k, when);
   endfunction
 
   function automatic void cell_ready(int m);
-    mm_ready_time[m].push_back(cycle_count + pick(mm_delay_min[m], mm_delay_max[m]));
+    int when;
+    int k;
+    when = cycle_count + pick(mm_delay_min[m], mm_delay_max[m]);
+    k = mm_ready_time[m].size();
+    while (om_in_order && k > 0 && mm_ready_time[m][k-1] > when)
+      k--;
+    mm_ready_time[m].insert(k, when);
+  endfunction
+
+  function automatic longint order_slot(int o, int q, int seq_number);
+    return (longint'(o) * (IMS * 256) + longint'(q)) * (1 << SEQ_W) + longint'(seq_number);
+  endfunction
+
+  // a copy of queue q, sequence seq_number, from MM m reaches OM o; it and every copy that it unblocks are delivered
+  function automatic void om_receive(int o, int m, int q, int seq_number);
+    longint key;
+    int offset;
+    key = order_slot(o, q, seq_number);
+    offset = (seq_number - order_next[o*IMS*256+q] + (1 << SEQ_W)) % (1 << SEQ_W);
+    if (order_held.exists(key) || offset >= (1 << (SEQ_W - 1))) begin
+      tb_fail($sformatf("OM %0d got a second copy of queue %0d.%0d seq %0d (from MM %0d)", o, q / 256, q % 256,
+                        seq_number, m));
+      return;
+    end
+    order_held[key] = m;
+    order_held_count[o]++;
+    forever begin
+      int from_mm;
+      key = order_slot(o, q, order_next[o*IMS*256+q]);
+      if (!order_held.exists(key))
+        break;
+      from_mm = order_held[key];
+      order_held.delete(key);
+      order_held_count[o]--;
+      order_next[o*IMS*256+q] = (order_next[o*IMS*256+q] + 1) % (1 << SEQ_W);
+      copies_delivered++;
+      last_delivery_cycle = cycle_count;
+      om_arrive(8 * from_mm + o);
+    end
   endfunction
 
   // IMs, MMs and OMs: decide at the rising edge from what the DUT drove, drive at the falling edge
@@ -331,6 +400,8 @@ module msd_tb;
           int src;
           int e0;
           int id;
+          int q;
+          int seq_number;
           logic [7:0] fanout;
           logic [7:0] copy;
           logic [7:0] rest;
@@ -375,9 +446,26 @@ module msd_tb;
           mm_held[m]++;
           if (mm_held[m] > occupancy_peak[m])
             occupancy_peak[m] = mm_held[m];
+          if (rest != 0)
+            cell_born[id] = cycle_count;
+          q = (src / 2) * 256 + int'(mm_desc[48*p + 28 +: 8]);
+          seq_number = int'(mm_link[20*p +: SEQ_W]);
+          if (om_in_order) begin
+            if (mm_link_valid[p] !== 1'b1)
+              tb_fail($sformatf("port %0d link %0d: dispatch without a valid link word in an ordered run", p, src));
+            copies_due += $countones(fanout);
+            if (rest != 0) begin
+              cell_queue[id] = q;
+              cell_seq[id] = seq_number;
+              cell_key[id] = {4'(src), mm_desc[48*p +: 20]};
+            end
+          end
           for (int o = 0; o < OMS; o++) begin
             if (copy[o]) begin
-              om_arrive(8 * m + o);
+              if (om_in_order)
+                om_receive(o, m, q, seq_number);
+              else
+                om_arrive(8 * m + o);
               copies_sent[8*m+o]++;
             end
             if (rest[o])
@@ -396,15 +484,32 @@ module msd_tb;
           int o;
           int id;
           o = int'(mm_rel_om[3*m +: 3]);
-          om_arrive(8 * m + o);
+          if (!om_in_order)
+            om_arrive(8 * m + o);
           releases_seen[8*m+o]++;
+          last_release_cycle = cycle_count;
           if (cell_waiting[8*m+o].size() != 0) begin
             id = cell_waiting[8*m+o].pop_front();
+            if (cell_born.exists(id) && cycle_count - cell_born[id] > residue_wait_peak)
+              residue_wait_peak = cycle_count - cell_born[id];
+            if (om_in_order) begin
+              if (cell_key[id] !== {mm_rel_src[4*m +: 4], mm_rel_ptr[20*m +: 20]})
+                tb_fail($sformatf("MM %0d released link %0d ptr %h to OM %0d, the oldest held copy is link %0d ptr %h",
+                                  m, mm_rel_src[4*m +: 4], mm_rel_ptr[20*m +: 20], o, cell_key[id][23:20],
+                                  cell_key[id][19:0]));
+              om_receive(o, m, cell_queue[id], cell_seq[id]);
+            end
             cell_pending[id] = cell_pending[id] - 1;
             if (cell_pending[id] == 0) begin
               cell_pending.delete(id);
+              cell_born.delete(id);
+              cell_queue.delete(id);
+              cell_seq.delete(id);
+              cell_key.delete(id);
               cell_ready(m);
             end
+          end else if (om_in_order) begin
+            tb_fail($sformatf("MM %0d released a copy to OM %0d that no held cell owes", m, o));
           end
         end
       end
@@ -451,6 +556,21 @@ module msd_tb;
   // APB master, driven at the falling edge of pclk
   bit apb_busy;
   bit apb_abort;
+
+  // every APB transfer as it ends, at the pclk edge that samples apb_pready
+  int apb_end_count;
+  real apb_end_time;
+  bit apb_end_error;
+  logic [31:0] apb_end_data;
+
+  always @(posedge pclk) begin
+    if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      apb_end_count++;
+      apb_end_time = $realtime;
+      apb_end_error = apb_pslverr;
+      apb_end_data = apb_prdata;
+    end
+  end
 
   task automatic apb_access(input logic [11:0] address, input bit write, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error);
@@ -1218,6 +1338,131 @@ module msd_tb;
     read_counters(0);
   endtask
 
+  // A core access is sent to the core (or held behind a configuration transfer) and rst_n falls spacing clk cycles
+  // after its setup phase, before the answer reaches the pclk side. The access must end with apb_pslverr and data 0
+  // within ACCESS_END_PCLK pclk cycles of rst_n falling, however long the reset lasts.
+  localparam int ACCESS_END_PCLK = 5;
+  localparam real PCLK_PERIOD_NS = 10.0;
+  int access_rounds;
+  int access_late;
+  real access_end_worst;
+  int access_level_shift;
+
+  task automatic access_cut_by_reset(input logic [11:0] address, input bit write, input logic [31:0] data,
+                                     input int spacing, input int length, input bit held);
+    logic [31:0] value;
+    bit error;
+    int ends_before;
+    real setup_time;
+    real fall_time;
+    real end_after;
+    string name;
+    if (write)
+      name = $sformatf("write %h", address);
+    else
+      name = $sformatf("read %h", address);
+    if (held) begin
+      name = {name, " held behind a configuration transfer"};
+      apb_write(12'h010, 32'(access_level_shift));
+    end
+    ends_before = apb_end_count;
+    setup_time = -1.0;
+    fall_time = -1.0;
+    fork
+      apb_access(address, write, data, value, error);
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b0 && apb_paddr == address);
+        @(posedge pclk);
+        setup_time = $realtime;
+        repeat (spacing) @(posedge clk);
+        #(period_ns * 0.2);
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        run_cycles(length);
+        @(negedge clk);
+        rst_n = 1'b1;
+        release_cycle = cycle_count;
+      end
+    join
+    access_rounds++;
+    if (apb_end_count == ends_before) begin
+      tb_fail($sformatf("access cut by a core reset: %s never ended", name));
+      access_late++;
+    end else begin
+      end_after = (apb_end_time - fall_time) / PCLK_PERIOD_NS;
+      if (end_after > access_end_worst)
+        access_end_worst = end_after;
+      $display("access cut by a core reset: %s, rst_n fell %0.1f clk cycles after the setup edge, ended %0.1f pclk cycles later with apb_pslverr %0b, data %h",
+               name, (fall_time - setup_time) / period_ns, end_after, apb_end_error, apb_end_data);
+      if (apb_end_time > fall_time + ACCESS_END_PCLK * PCLK_PERIOD_NS) begin
+        access_late++;
+        tb_fail($sformatf("access cut by a core reset: %s timed out, it ended %0.1f pclk cycles after rst_n fell, bound %0d",
+                          name, end_after, ACCESS_END_PCLK));
+      end
+      if (apb_end_error !== 1'b1 || apb_end_data !== 32'd0)
+        tb_fail($sformatf("access cut by a core reset: %s ended with apb_pslverr %0b and data %h, expected 1 and 0",
+                          name, apb_end_error, apb_end_data));
+    end
+
+    // the next access of the same kind, once the core is ready, gets a true answer and not the old request's
+    wait_core_ready();
+    if (address == 12'h040) begin
+      apb_access(address, 1'b1, {15'd0, 1'b0, 5'd0, 8'd1, 3'd2}, value, error);
+      if (error !== 1'b0)
+        tb_fail("queue command after a core reset that cut one short ended with apb_pslverr");
+      apb_read(12'h044, value);
+      apb_read(12'h048, value);
+    end else if (address == 12'h320) begin
+      apb_access(address, 1'b1, 32'hFFFF_FFFF, value, error);
+      if (error !== 1'b0)
+        tb_fail("ERROR write after a core reset that cut one short ended with apb_pslverr");
+      apb_read(12'h320, value);
+    end else begin
+      apb_access(address, 1'b0, 32'd0, value, error);
+      if (error !== 1'b0)
+        tb_fail($sformatf("read %h after a core reset that cut one short ended with apb_pslverr", address));
+    end
+    apb_access(12'h010, 1'b0, 32'd0, value, error);
+    if (error !== 1'b0 || value !== 32'(access_level_shift))
+      tb_fail($sformatf("LEVEL_SHIFT read %0d after a core reset, apb_pslverr %0b, expected %0d", value, error,
+                        access_level_shift));
+  endtask
+
+  // OCCUPANCY[3] reads, QUEUE_CMD and ERROR writes cut by long core resets at spacings of 1 to 23 clk cycles. Links
+  // run between the resets so that rst_n stays low for less than half the run, and MM 3 keeps its cells so that its
+  // occupancy reads are not zero.
+  task automatic test_reset_during_access();
+    int spacing [10];
+    logic [11:0] address [10];
+    spacing = '{1, 6, 12, 17, 23, 2, 14, 23, 5, 19};
+    address = '{12'h10C, 12'h10C, 12'h10C, 12'h10C, 12'h10C, 12'h040, 12'h040, 12'h040, 12'h320, 12'h320};
+    environment_prompt();
+    access_level_shift = 3;
+    apb_write(12'h010, 32'(access_level_shift));
+    wait_configuration();
+    mm_hold[3] = 1000;
+    for (int l = 0; l < LINKS; l++)
+      link_setup(l, 60, 0, 8, 8'h00, 8'hFF, 1, 3, 0);
+    run_cycles(300);
+    access_rounds = 0;
+    access_late = 0;
+    access_end_worst = 0.0;
+    for (int k = 0; k < 10; k++) begin
+      logic [31:0] data;
+      int length;
+      length = 2000 + 300 * (k % 3);
+      data = address[k] == 12'h040 ? {15'd0, 1'(k & 1), 5'd0, 8'(2 * k + 1), 3'(k % IMS)} : 32'hFFFF_FFFF;
+      access_cut_by_reset(address[k], address[k] != 12'h10C, data, spacing[k], length, 1'b0);
+      run_cycles(length);
+    end
+    access_cut_by_reset(12'h10C, 1'b0, 32'd0, 6, 2000, 1'b1);
+    run_cycles(2000);
+    $display("access cut by a core reset: %0d accesses, %0d past the bound of %0d pclk cycles, latest end %0.1f pclk cycles after rst_n fell",
+             access_rounds, access_late, ACCESS_END_PCLK, access_end_worst);
+    drain(20000);
+    read_counters(0);
+  endtask
+
   task automatic apb_reset_pulse(int cycles);
     @(negedge pclk);
     #2;
@@ -1526,7 +1771,179 @@ module msd_tb;
     read_counters(0);
   endtask
 
+  // Hot-spot multicast toward order-restoring OMs. Every link offers a descriptor in every cycle, each IM on 16
+  // queues, and each queue keeps one fanout: an OM drawn at random and the hot OM, which is in every fanout.
+  localparam int STOP_CYCLES = 3000;
+  localparam int HOT_TRAFFIC_CYCLES = 8000;
+
+  function automatic void order_state(int hot);
+    int residue_copies;
+    int held_copies;
+    string credits;
+    string toward_hot;
+    string entries;
+    residue_copies = 0;
+    held_copies = 0;
+    credits = "";
+    toward_hot = "";
+    entries = "";
+    for (int m = 0; m < MMS; m++) begin
+      credits = {credits, $sformatf(" %0d", model.credit[8*m+hot])};
+      toward_hot = {toward_hot, $sformatf(" %0d", cell_waiting[8*m+hot].size())};
+      entries = {entries, $sformatf(" %0d", model.residue_count[m])};
+      for (int o = 0; o < OMS; o++)
+        residue_copies += cell_waiting[8*m+o].size();
+    end
+    for (int o = 0; o < OMS; o++)
+      held_copies += order_held_count[o];
+    $display("hot OM order: cycle %0d, last descriptor accepted at %0d, last copy delivered at %0d, last release at %0d, im_ready %h",
+             cycle_count, last_accept_cycle, last_delivery_cycle, last_release_cycle, im_ready);
+    $display("hot OM order: credit toward OM %0d per MM%s", hot, credits);
+    $display("hot OM order: OM %0d holds %0d copies waiting for earlier seqs, all OMs %0d", hot, order_held_count[hot],
+             held_copies);
+    $display("hot OM order: %0d copies wait in residue engines, toward OM %0d per MM%s; entries per MM%s",
+             residue_copies, hot, toward_hot, entries);
+    $display("hot OM order: %0d of %0d copies delivered", copies_delivered, copies_due);
+  endfunction
+
+  task automatic test_hot_om_order();
+    int hot;
+    int start_cycle;
+    int stop_cycle;
+    int idle;
+    bit drained;
+    logic [31:0] value;
+    environment_prompt();
+    hot = draw(0, OMS - 1);
+    for (int im = 0; im < IMS; im++) begin
+      for (int c = 0; c < 16; c++) begin
+        int other;
+        other = draw(0, OMS - 2);
+        if (other >= hot)
+          other++;
+        queue_fanout[im * 256 + c] = 8'(1 << hot) | 8'(1 << other);
+      end
+    end
+    for (int m = 0; m < MMS; m++) begin
+      mm_delay_min[m] = 1;
+      mm_delay_max[m] = 12;
+    end
+    om_delay_min = 2;
+    om_delay_max = 40;
+    for (int k = 0; k < OMS * IMS * 256; k++)
+      order_next[k] = 0;
+    copies_due = 0;
+    copies_delivered = 0;
+    residue_wait_peak = 0;
+    om_in_order = 1;
+    $display("hot OM order: hot OM %0d, %0d cycles of traffic", hot, HOT_TRAFFIC_CYCLES);
+
+    start_cycle = cycle_count;
+    last_delivery_cycle = cycle_count;
+    stop_cycle = -1;
+    for (int l = 0; l < LINKS; l++)
+      link_setup(l, 100, 0, 8, 8'h00, 8'hFF, 1, 1, 0);
+    for (int i = 0; i < HOT_TRAFFIC_CYCLES; i++) begin
+      step();
+      idle = cycle_count - (last_accept_cycle > last_delivery_cycle ? last_accept_cycle : last_delivery_cycle);
+      if (idle >= STOP_CYCLES) begin
+        stop_cycle = cycle_count - idle;
+        break;
+      end
+    end
+    $display("hot OM order: %0d descriptors accepted in %0d cycles", accepted_count, cycle_count - start_cycle);
+    if (stop_cycle >= 0) begin
+      order_state(hot);
+      tb_fail($sformatf("hot OM order: the switch stopped at cycle %0d, %0d cycles into the traffic: no descriptor accepted and no copy delivered for %0d cycles",
+                        stop_cycle, stop_cycle - start_cycle, STOP_CYCLES));
+      links_off();
+      return;
+    end
+
+    // the switch drains with the same MMs and OMs
+    links_off();
+    wait_links_idle(200);
+    drained = 0;
+    for (int i = 0; i < 20000 && !drained; i++) begin
+      step();
+      drained = model.quiet && copies_delivered == copies_due;
+      for (int o = 0; o < OMS; o++)
+        if (order_held_count[o] != 0)
+          drained = 0;
+      idle = cycle_count - last_delivery_cycle;
+      if (!drained && idle >= STOP_CYCLES)
+        break;
+    end
+    if (!drained) begin
+      order_state(hot);
+      tb_fail("hot OM order: the switch did not drain after the traffic ended");
+    end else begin
+      $display("hot OM order: drained at cycle %0d, %0d copies delivered, largest residue wait %0d cycles", cycle_count,
+               copies_delivered, residue_wait_peak);
+    end
+    om_in_order = 0;
+    for (int m = 0; m < MMS; m++) begin
+      apb_read(12'h100 + 12'(4 * m), value);
+      if (value !== 32'd0)
+        tb_fail($sformatf("hot OM order: OCCUPANCY[%0d] reads %0d after the drain", m, value));
+      apb_read(12'h300 + 12'(4 * m), value);
+      if (value !== 32'd0)
+        tb_fail($sformatf("hot OM order: RESIDUE[%0d] reads %h after the drain", m, value));
+    end
+    for (int i = 0; i < 64; i++) begin
+      apb_read(12'h200 + 12'(4 * i), value);
+      if (value !== 32'(CREDIT_POOL))
+        tb_fail($sformatf("hot OM order: CREDIT[%0d][%0d] reads %0d after the drain", i / 8, i % 8, value));
+    end
+    drain(4000);
+  endtask
+
   // top sequence
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "silent_om": test_silent_om();
+      "full_mm": test_full_mm();
+      "one_mm": test_one_mm();
+      "residue": test_residue();
+      "release": test_release();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "wrap": test_wrap();
+      "queue_ops": test_queue_ops();
+      "reset_during_access": test_reset_during_access();
+      "hot_om_order": test_hot_om_order();
+      default: tb_fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // The sign-off allows twelve runs, so some runs hold two tests. Each test after the first starts from a core
+  // reset of the drained switch, with the bench's tallies cleared and its own credit probe.
+  task automatic next_test();
+    int latency;
+    core_reset_pulse(40);
+    wait_core_ready();
+    for (int q = 0; q < IMS * 256; q++)
+      queue_fanout[q] = 0;
+    for (int i = 0; i < 64; i++) begin
+      copies_sent[i] = 0;
+      releases_seen[i] = 0;
+    end
+    for (int m = 0; m < MMS; m++) begin
+      dispatched_to[m] = 0;
+      occupancy_peak[m] = 0;
+    end
+    for (int l = 0; l < LINKS; l++)
+      accepted_by_link[l] = 0;
+    latency = credit_latency;
+    credit_probe();
+    if (latency > credit_latency)
+      credit_latency = latency;
+  endtask
+
+  string test_list [$];
 
   int watchdog_cycles;
 
@@ -1559,6 +1976,17 @@ module msd_tb;
     cell_serial = 0;
     apb_busy = 0;
     apb_abort = 0;
+    apb_end_count = 0;
+    apb_end_time = 0.0;
+    apb_end_error = 0;
+    apb_end_data = 0;
+    access_level_shift = LEVEL_SHIFT_DEFAULT;
+    residue_wait_peak = 0;
+    last_release_cycle = 0;
+    last_delivery_cycle = 0;
+    om_in_order = 0;
+    copies_due = 0;
+    copies_delivered = 0;
     phase_over = 0;
     probe_armed = 0;
     probe_credit_edge = -1;
@@ -1615,6 +2043,16 @@ module msd_tb;
     draw_state = 32'h85EBCA6B ^ (seed * 32'h27D4EB2F);
     if (draw_state == 0)
       draw_state = 1;
+    begin
+      int first;
+      first = 0;
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          test_list.push_back(test_name.substr(first, k - 1));
+          first = k + 1;
+        end
+      end
+    end
   end
 
   initial begin
@@ -1629,7 +2067,9 @@ module msd_tb;
 
   initial begin
     #0.2;
-    watchdog_cycles = test_name == "wrap" ? 90000 : 60000;
+    watchdog_cycles = 0;
+    foreach (test_list[k])
+      watchdog_cycles += test_list[k] == "wrap" ? 90000 : 60000;
     #(period_ns * watchdog_cycles);
     $display("ERROR watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles);
     $display("BENCH FAIL");
@@ -1647,20 +2087,11 @@ module msd_tb;
     wait_core_ready();
     credit_probe();
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "silent_om": test_silent_om();
-      "full_mm": test_full_mm();
-      "one_mm": test_one_mm();
-      "residue": test_residue();
-      "release": test_release();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "wrap": test_wrap();
-      "queue_ops": test_queue_ops();
-      default: tb_fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[k]) begin
+      if (k != 0)
+        next_test();
+      run_test(test_list[k]);
+    end
 
     run_cycles(40);
     if (model.open_reads != 0)
@@ -1669,6 +2100,8 @@ module msd_tb;
     $display("FIGURE credit_latency %0d", credit_latency);
     if (test_name == "workload")
       $display("FIGURE descriptors_per_cycle %0.3f", descriptors_per_cycle);
+    if (test_name == "hot_om_order")
+      $display("FIGURE residue_wait %0d", residue_wait_peak);
     $display("accepted %0d descriptors in %0d cycles, %0d core APB reads, %0d releases and %0d token counts checked, %0d clears seen in traffic",
              model.accepted, cycle_count, model.reads_checked, model.releases_checked, model.tokens_checked,
              model.clears_in_traffic);
