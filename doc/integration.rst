@@ -323,7 +323,8 @@ Resets
 ``rst_n`` resets the core (``clk``) and ``presetn`` the APB slave (``pclk``). Both are active low and may change at
 any time. Each is sampled by two flops of its own clock and drives its domain through a third, so assertion and
 release both take effect on clock edges, and the clock must run while the reset is low. The exact edges at the ports
-are in doc/interface.rst (Resets at the ports). The testbench holds ``rst_n`` low for 6 to 40 ``clk`` cycles and
+are in doc/interface.rst (Resets at the ports). A pulse that one rising edge of its clock samples low resets the
+domain in full, and a shorter one may be missed. The testbench holds ``rst_n`` low for 6 to 40 ``clk`` cycles and
 ``presetn`` for 5 to 8 ``pclk`` cycles in mid-traffic, and shorter pulses are not tested.
 
 A core reset is a reset of the whole switch. The chip must reset the IMs, the MMs and the OM credit logic together

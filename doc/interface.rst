@@ -140,7 +140,7 @@ Credits
 
 ``mm_credit`` and ``om_credit`` are pulses, each counted once per cycle in which it is high. They are sampled at E0 and
 counted at E1. The environment returns no more ``mm_credit`` pulses for MM ``m`` than cells dispatched to it, and no
-more ``om_credit`` pulses for ``(m, o)`` than copies sent to OM ``o`` from MM ``m`` plus the initial pool of 32.
+more ``om_credit`` pulses for ``(m, o)`` than copies sent to OM ``o`` from MM ``m``, port copies and releases together.
 Credits count only for cells dispatched since the last core reset. A pulse counts only if the core's ready flag was
 set at the edge that sampled it, so a pulse sampled while the core is not ready (in reset, or clearing its banks and
 loading its configuration after a reset) is dropped. No cell is then in the switch, so no credit can be owed.
@@ -175,7 +175,7 @@ Rules that the map alone does not give:
 
 * A write to LEVEL_SHIFT or CAPACITY completes at once, sets STATUS[1], and is sent to the core afterwards. The core
   uses a value from the cycle after it loads the transfer. STATUS[1] reads 0 again once every completed write has
-  been loaded.
+  been loaded. Until STATUS[0] reads 1 after a core reset, STATUS[1] is free.
 * Release 1.1: a read of LEVEL_SHIFT or CAPACITY[m] is a core access. It returns the value that the core uses at the
   cycle after it takes the access, and the core answers it as late as a counter read. A read that ends without
   ``apb_pslverr`` therefore never returns a value that the core does not use.
@@ -195,7 +195,8 @@ Rules that the map alone does not give:
   its own setting, this can be done in traffic. A write is in use once STATUS[1] reads 0.
 * A QUEUE_CMD write ends when the lane has read the word (and cleared it for a clear), and the old word is then in
   QUEUE_DATA. The word is registered in its IM and once more in the slave, so the core answers three clk cycles after
-  the bank returns it. Reading QUEUE_CMD returns 0 and does not reach the core. The queue word layout is valid [63], head
+  the bank returns it. QUEUE_DATA changes only when a QUEUE_CMD ends without ``apb_pslverr``. Reading QUEUE_CMD
+  returns 0 and does not reach the core. The queue word layout is valid [63], head
   [62:43], tail [42:23], seq [22:8] (the next sequence number) and fanout [7:0].
 * A counter read (OCCUPANCY, CREDIT, RESIDUE) returns the counter's value of the cycle after the core takes the
   access. The value is registered in its MM and once more in the slave, so the core answers three clk cycles later
@@ -207,8 +208,8 @@ Rules that the map alone does not give:
 * The configuration is sent to the core after every core reset, asked for by the core's own loaded flag, and never
   after an APB reset alone.
 * Writing 1 to an ERROR bit clears it. An error in the same cycle as its clear stays set.
-* Writes to read-only registers and accesses to unmapped addresses complete with no wait state and no error. Reads
-  of unmapped addresses return 0.
+* Writes to read-only registers and accesses to unmapped addresses complete with no wait state and no error, also
+  while the core is not ready, since such a write is not a core access. Reads of unmapped addresses return 0.
 * While the core is not ready, every core access ends with ``apb_pslverr`` and read data 0, and no command is carried
   out.
 * CAPACITY[m] must not exceed the cells that MM ``m`` can hold. Lowering it below the occupancy stops grants to that
@@ -236,8 +237,9 @@ mm_valid, mm_rel_valid   low from R+1 until the first dispatch or release after 
 mm_credit, om_credit     pulses sampled from R on are dropped until the core is ready again (banks cleared and
                          configuration loaded); a pulse counts if the core is ready in the cycle in which it is
                          sampled
-apb_pready, apb_pslverr  low from the cycle in which the pclk reset flop asserts; an access in progress is abandoned;
-                         an access whose setup phase falls inside the reset is taken in its access phase after it
+apb_pready, apb_pslverr  low from the cycle in which the pclk reset flop asserts; an access in progress is abandoned,
+                         its answer is dropped, and an abandoned QUEUE_CMD may still be carried out; an access whose
+                         setup phase falls inside the reset is taken in its access phase after it
 apb_prdata               0 after an APB reset until the first access
 core accesses            end with ``apb_pslverr`` while STATUS[0] reads 0, and when they reach the core while it is
                          not ready; an access that the core has not answered by R ends with ``apb_pslverr``; an
