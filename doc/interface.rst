@@ -141,6 +141,11 @@ Credits
 ``mm_credit`` and ``om_credit`` are pulses, each counted once per cycle in which it is high. They are sampled at E0 and
 counted at E1. The environment returns no more ``mm_credit`` pulses for MM ``m`` than cells dispatched to it, and no
 more ``om_credit`` pulses for ``(m, o)`` than copies sent to OM ``o`` from MM ``m``, port copies and releases together.
+An OM may keep a copy in its slot until every earlier cell of the copy's queue has been delivered, and return the slot
+when it delivers the copy, so it needs no reorder storage outside the pools. The dispatcher relies on one bound
+``D`` that the OM sets: a copy is delivered, and its slot returned, at most ``D`` cycles after it arrives with every
+earlier copy of its queue toward that OM delivered. With it every copy is delivered, and a release comes at most
+``(K + 1) x (16 + D)`` cycles after the dispatch, where ``K`` is the number of residue copies of older cells.
 Credits count only for cells dispatched since the last core reset. A pulse counts only if the core's ready flag was
 set at the edge that sampled it, so a pulse sampled while the core is not ready (in reset, or clearing its banks and
 loading its configuration after a reset) is dropped. No cell is then in the switch, so no credit can be owed.
@@ -242,10 +247,11 @@ apb_pready, apb_pslverr  low from the cycle in which the pclk reset flop asserts
                          setup phase falls inside the reset is taken in its access phase after it
 apb_prdata               0 after an APB reset until the first access
 core accesses            end with ``apb_pslverr`` while STATUS[0] reads 0, and when they reach the core while it is
-                         not ready; an access that the core has not answered by R ends with ``apb_pslverr``; an
-                         access that the slave holds and has not yet sent, for example behind a configuration
-                         transfer, ends with ``apb_pslverr`` and data 0 at the first pclk edge at which STATUS[0]
-                         reads 0
+                         not ready; an access that the core has not answered by R ends with ``apb_pslverr`` and
+                         data 0, whether the slave has sent it to the core or still holds it (for example behind a
+                         configuration transfer), at the first pclk edge at which STATUS[0] reads 0 and at the
+                         latest 5 ``pclk`` cycles after ``rst_n`` falls with ``clk`` running, however long the core
+                         reset lasts
 configuration registers  the slave's copies take their defaults and its written flags clear at an APB reset;
                          nothing is sent after an APB reset alone; each setting in the core keeps its value until
                          that setting is written or the core is reset (release 1.2); reads return the core's values

@@ -206,11 +206,12 @@ MM port and copy decision
 =========================
 
 In cycle 5 each MM port selects the bundles of its two granted lanes (16:1 each), and its counters decide the copies
-from the exact credit counters, port 0 first:
+from the exact credit counters, port 0 first. Port copies leave the last ``COPY_FLOOR`` = 1 credit of a pool to the
+residue engine:
 
-``copy0[o] = valid0 & fanout0[o] & (credit[m][o] >= 1)``
+``copy0[o] = valid0 & fanout0[o] & (credit[m][o] >= COPY_FLOOR + 1)``
 
-``copy1[o] = valid1 & fanout1[o] & (credit[m][o] >= 1 + copy0[o])``
+``copy1[o] = valid1 & fanout1[o] & (credit[m][o] >= COPY_FLOOR + 1 + copy0[o])``
 
 At E6 the port registers ``mm_valid``, ``mm_desc``, ``mm_src``, ``mm_copy``, ``mm_link`` and ``mm_link_valid``, and the
 counters take the copies. If ``fanout & ~copy`` is not empty the cell enters the insert queue of the MM's residue
@@ -249,15 +250,15 @@ counters at ``Es+6``. A later pick of cycle ``t`` sees that update only if ``t -
 ``s+1`` to ``s+6`` do not, so the lane keeps the mark of each pick for 6 cycles, and a mark count per MM runs from 0
 to 6.
 
-CREDIT_RESERVE = 18
+CREDIT_RESERVE = 19
 -------------------
 
 A pick of cycle 0 sees credit updates up to E-1, and its copies are taken at E6. The unseen updates are those at E0 to
 E6, seven edges. At each edge an MM takes at most two port copies toward one OM, and a residue engine releases at most
 once every second edge, so at most 4 times in 7 edges. The worst case is 2 x 7 + 4 = 18 copies, the pick's own
-included, so a covering pick that wins its first choice is copied in full while ``credit >= 18``. The reserve is a
-steering figure: with a smaller one a covered cell can only land in the residue engine and cannot drive a counter
-below zero. Each OM credit pool (32) must be larger than 18.
+included, and port copies stop at the floor of one credit, so a covering pick that wins its first choice is copied in
+full while ``credit >= 19``. The reserve is a steering figure: with a smaller one a covered cell can only land in the
+residue engine and cannot drive a counter below zero. Each OM credit pool (32) must be larger than 19.
 
 SPACE_RESERVE = 20
 ------------------
@@ -268,14 +269,43 @@ grant is counted at MM ``m``: its slot counted ``m`` from the counter at U-10, w
 at most 20 grants reach ``m`` at U-9 to U. Credits only lower the count, so the occupancy cannot exceed the capacity.
 The reserve is 2 x 10 = 20.
 
-RELEASE_MIN = 5
----------------
+RELEASE_MIN = 1 and COPY_FLOOR = 1
+----------------------------------
 
 A residue engine chooses its release in the cycle before its read turn, from the counter of that cycle (cycle T-1),
-and takes the credit at the edge that ends the read turn (T+1). The edge T in between can take two port copies, and
-the edge T+1 two port copies and the release. The engine's previous release was taken at T-1 and is in the counter.
-The choice therefore needs ``2 + 2 + 1 = 5`` credits, and with it the port copies, decided from the counter of cycle
-T (at least 3), do not lose the last credits to a release.
+and takes the credit at the edge that ends the read turn (T+1). The engine's previous release was taken at T-1 and is
+in the counter. The port copies taken at T and T+1 are decided from the counters of T-1 and T, which do not show the
+chosen release, and they never take the last credit. A counter of at least 1 at T-1 is therefore still at least 1
+after the port copies of T+1, and the release takes that credit. One credit is enough for the choice.
+
+The floor exists for OMs that restore queue order. Such an OM may keep a copy in its slot until every earlier cell of
+the queue has been delivered, so a pool can fill with copies that wait for a cell still held in a residue engine,
+which in turn waits for credit of that pool. With port copies allowed down to zero and releases needing more than one
+credit, this deadlocks the switch. The floor breaks the cycle:
+
+* Cells enter an engine in the order of dispatch, and an engine releases toward each OM oldest first. Take the oldest
+  copy toward OM ``o`` held in any residue engine, at MM ``m``. Every earlier cell of its queue was dispatched earlier,
+  so its copy toward ``o`` has been sent, and the OM can deliver the held copy as soon as it arrives.
+* Every release of MM ``m`` that OM ``o`` holds was chosen while it was the oldest entry toward ``o`` on ``m``, so it
+  is older than that copy and waits for no residue copy either. These releases are delivered and return their credits.
+* Port copies never hold the last credit, so ``credit[m][o]`` reaches 1 and the copy is released. By induction over the
+  age of the entries every residue copy is released and every copy delivered.
+
+The Murphi model of the credit and residue protocol checks this with OMs that restore order (doc/models.rst).
+
+Residue wait
+------------
+
+Let ``D`` be the longest time from the moment a copy can be delivered in order (every earlier copy of its queue toward
+that OM delivered) to the return of its slot, which the OM sets (doc/interface.rst, Credits). Take the oldest copy held
+in any residue engine. Its entry is in the ring, because a full ring holds only older entries, and the head passes
+empty ones at one a cycle. Every release that holds a credit of its pool is older and can be delivered once it
+arrives, so the pool reaches one credit within ``D`` plus the flight of the copy, and the engine, which reads every
+second cycle and serves the OMs with a pending entry round robin, releases the copy within 16 cycles after that. A
+residue copy with ``K`` copies of older cells ahead of it in all engines is therefore released within about
+``(K + 1) x (16 + D)`` cycles of its dispatch. The bound is loose (``K`` can reach several thousand), and the
+testbench reports the longest wait that it sees in the order-restoring run. Without a bound on ``D`` there is no
+bound on the wait.
 
 Residue space
 -------------
@@ -414,7 +444,9 @@ address, data and direction) is loaded before the request rises and held until t
 (status and 64 bits) is held while the acknowledge is high. Both are qualified by the handshake, and so are the
 written flags that a configuration transfer carries (release 1.2). The core acts on a
 rising synchronized request only. Its request synchronizer and previous-request flop reset to 1, so a request that is
-high across a core reset makes no event and is answered with an error once the synchronizer shows it. The pclk copy of
+high across a core reset makes no event and is answered with an error once the synchronizer shows it. The slave does
+not wait for that answer: when the synchronized ready flag falls it ends a core access that it holds or has sent with
+``apb_pslverr``, and a request already up stays up until the answer comes, which then completes nothing. The pclk copy of
 the acknowledge also resets to 1, so after an APB reset no transfer starts before the core has dropped an acknowledge
 that it may still hold. The held transfer data has no reset, so an APB reset does not change what the core may still
 load. A configuration write completes at once on the pclk side and is sent afterwards. Since release 1.1 a wanted
