@@ -151,6 +151,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 	cp $(FLOW_RESULTS)/6_final.gds $(DESIGN_DIR)/final.gds
 	cp $(FLOW_RESULTS)/6_final.v $(DESIGN_DIR)/final.v
 	python3 flow/layout_picture.py $(PLATFORM_DIR) $(DESIGN_DIR)/final.def none $(DESIGN_DIR)/layout.png
+	cp $(DESIGN_DIR)/layout.png doc/layout.png
 	touch $@
 
 # picture of the placement, drawn from the placed DEF with KLayout

@@ -1,9 +1,8 @@
 #!/bin/bash
-# CI steps in lanes that run side by side: the RTL's checks and then the 1.10 GHz grade's flow and early checks beside
-# the layout flow, and after detailed routing and the ECOs of releases 1.1 and 1.2 the sign-off checks of the 1.2
-# layout beside equivalence, scan, the own checks and the hand-off views. The RTL's checks and every check after the
-# ECOs read release 1.2, the patched copy. Each step's output is printed whole once the step ends, and the last line
-# counts the steps. A step whose input stage failed counts as failed.
+# CI steps in lanes that run side by side: the RTL's checks beside the layout flow, and after detailed routing the
+# sign-off checks of the routed layout beside equivalence, scan, the own checks and the hand-off views. Each step's
+# output is printed whole once the step ends, and the last line counts the steps. A step whose input stage failed
+# counts as failed.
 # Usage: mk/ci.sh FOLDER RTL_JOBS LAYOUT_JOBS
 set -u
 folder=$1
@@ -45,9 +44,8 @@ skip() {
     } 9> "$folder/print.lock"
 }
 
-# the kit's copy and the patched copy of the sources, which both lanes read, are made first
+# the kit's copy, which both lanes read, is made first
 step ci-platform platform || { echo "0 passed, 1 failed"; exit 1; }
-step ci-written-tree written-tree || { echo "1 passed, 1 failed"; exit 1; }
 
 rtl_lane() {
     step ci-design signoff-design SIGNOFF_JOBS=$rtl_jobs
@@ -55,19 +53,6 @@ rtl_lane() {
     step ci-fourstate fourstate
     step ci-fourstate-selftest fourstate-selftest
     step ci-mutants signoff-mutants SIGNOFF_JOBS=$rtl_jobs
-}
-
-# the 1.10 GHz grade: its bench and constraints in its own configuration, and its flow through detailed routing
-grade_lane() {
-    step ci-grade-design signoff-design LAYOUT=grade SIGNOFF_JOBS=$rtl_jobs SIGNOFF_OUT=$folder/grade-signoff
-    if step ci-grade-place grade-place; then
-        step ci-grade-early signoff-early LAYOUT=grade SIGNOFF_JOBS=$rtl_jobs SIGNOFF_OUT=$folder/grade-signoff &
-        step ci-grade-route grade-route
-        wait $!
-    else
-        skip ci-grade-early "there is no placement of the grade"
-        skip ci-grade-route "there is no placement of the grade"
-    fi
 }
 
 routed_checks() {
@@ -84,7 +69,7 @@ routed_checks() {
 layout_lane() {
     local early after
     if ! step ci-place place; then
-        for after in ci-early ci-floorplan ci-floorplan-selftest ci-final ci-eco ci-written ci-layout ci-equivalence \
+        for after in ci-early ci-floorplan ci-floorplan-selftest ci-final ci-layout ci-equivalence \
                 ci-equivalence-selftest ci-scan-sim ci-scan-sim-selftest ci-checks ci-checks-selftest ci-handoff \
                 ci-handoff-selftest; do
             skip $after "there is no placement"
@@ -95,22 +80,20 @@ layout_lane() {
     early=$!
     step ci-floorplan check-floorplan
     step ci-floorplan-selftest check-floorplan-selftest
-    if step ci-final final && step ci-eco eco && step ci-written written; then
+    if step ci-final final; then
         step ci-layout signoff-layout SIGNOFF_JOBS=$layout_jobs &
         routed_checks
         wait $!
     else
         for after in ci-layout ci-equivalence ci-equivalence-selftest ci-scan-sim ci-scan-sim-selftest ci-checks \
                 ci-checks-selftest ci-handoff ci-handoff-selftest; do
-            skip $after "there is no routed layout of release 1.2"
+            skip $after "there is no routed layout"
         done
-        [ -f "$folder/ci-eco.status" ] || skip ci-eco "there is no routed layout of release 1.0"
-        [ -f "$folder/ci-written.status" ] || skip ci-written "there is no routed layout of release 1.1"
     fi
     wait $early
 }
 
-{ rtl_lane; grade_lane; } &
+rtl_lane &
 rtl=$!
 layout_lane
 wait $rtl

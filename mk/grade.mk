@@ -1,6 +1,6 @@
-# Release 2.0, the 1.10 GHz grade: the RTL of release 1.2 (the patched copy of mk/eco.mk) built from synthesis to
-# GDS at 909 ps, with the settings of flow/config.mk and then the grade's own (flow/grade.mk), on the outline, pins
-# and grid of release 1.2. Its stages follow those of release 1.0 in the Makefile, in a folder of their own.
+# Release 2.0, the 1.10 GHz grade: the RTL of the tree built from synthesis to GDS at 909 ps, with the settings of
+# flow/config.mk and then the grade's own (flow/grade.mk), on the outline, pins and grid of the layout of the
+# Makefile. Its stages follow those of the Makefile, in a folder of their own.
 GRADE_DIR := $(BUILD)/msd_grade
 GRADE_STAMPS := $(GRADE_DIR)/stamps
 GRADE_SDC := constraints/grade_func.sdc
@@ -15,7 +15,7 @@ GRADE_FLOW := $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/grade.mk) WORK_HOME=$(GRA
 GRADE_ENV := FLOW_RESULTS=$(GRADE_RESULTS) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
 	CLOCKED_SDC_FILE=$(CURDIR)/$(GRADE_SDC)
 
-GRADE_SYNTH_HASH := $(call content_hash,$(WRITTEN_TREE_HASH) $(PLATFORM_HASH) $(LANES) $(SYNTH_TOOL),tools/synth.tcl \
+GRADE_SYNTH_HASH := $(call content_hash,$(PLATFORM_HASH) $(LANES) $(SYNTH_TOOL),$(RTL) tools/synth.tcl \
 	$(GRADE_CONSTRAINTS))
 GRADE_FLOORPLAN_HASH := $(call content_hash,$(GRADE_SYNTH_HASH) $(FLOW_TEXT) $(GRADE_DONT_USE),$(GRADE_SETTINGS) \
 	flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/grade_place.tcl \
@@ -28,7 +28,7 @@ GRADE_GRT_HASH := $(call content_hash,$(GRADE_CTS_HASH),flow/grt.tcl flow/grade_
 GRADE_ROUTE_HASH := $(call content_hash,$(GRADE_GRT_HASH),tools/route_reports.tcl)
 GRADE_HASH := $(call content_hash,$(GRADE_ROUTE_HASH),flow/eco.tcl tools/eco.tcl tools/eco_route.tcl \
 	flow/strap_ends.tcl)
-GRADE_DESIGN_HASH := $(call content_hash,$(WRITTEN_TREE_HASH),mk/grade.mk)
+GRADE_DESIGN_HASH := $(call content_hash,$(LANES),design.json mk/grade.mk)
 
 GRADE_SYNTH_STAMP := $(GRADE_STAMPS)/synth-$(GRADE_SYNTH_HASH)
 GRADE_FLOORPLAN_STAMP := $(GRADE_STAMPS)/floorplan-$(GRADE_FLOORPLAN_HASH)
@@ -49,8 +49,8 @@ grade-route: $(GRADE_ROUTE_STAMP)
 grade: $(GRADE_STAMP)
 grade-design: $(GRADE_DESIGN_STAMP)
 
-# the design description of sign-off: the patched copy's, with clk at 909 ps and the grade's constraints
-$(GRADE_DESIGN_STAMP): $(WRITTEN_TREE_STAMP)
+# the design description of sign-off, with clk at 909 ps and the grade's constraints
+$(GRADE_DESIGN_STAMP):
 	rm -f $(GRADE_STAMPS)/design-*
 	mkdir -p $(GRADE_STAMPS)
 	python3 -c 'import json, sys; \
@@ -59,13 +59,13 @@ $(GRADE_DESIGN_STAMP): $(WRITTEN_TREE_STAMP)
 		assert len(clocks) == 1, "one clk in " + sys.argv[1]; \
 		clocks[0].update(period_ns=0.909, target_ns=0.909); \
 		design["flow"] = {"config": "flow/grade.mk", "sdc": ["$(GRADE_SDC)"]}; \
-		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(WRITTEN_DIR)/design.json $(GRADE_DIR)/design.json
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' design.json $(GRADE_DIR)/design.json
 	touch $@
 
-$(GRADE_SYNTH_STAMP): $(WRITTEN_TREE_STAMP) $(PLATFORM_STAMP)
+$(GRADE_SYNTH_STAMP): $(PLATFORM_STAMP)
 	rm -f $(GRADE_STAMPS)/synth-*
 	mkdir -p $(GRADE_DIR)/synth $(GRADE_STAMPS)
-	PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) PROJECT_ROOT=$(abspath $(WRITTEN_TREE)) THREADS=$(THREADS) \
+	PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) PROJECT_ROOT=$(CURDIR) THREADS=$(THREADS) \
 		SYNTH_SDC=$(CURDIR)/$(GRADE_SDC) $(SYNTH_TOOL) tools/synth.tcl $(LANES) $(GRADE_DIR)/synth.v $(GRADE_DIR)/synth \
 		> $(GRADE_DIR)/synth/synth.log 2>&1 || { tail -30 $(GRADE_DIR)/synth/synth.log; exit 1; }
 	grep '^cells' $(GRADE_DIR)/synth/results.rpt
@@ -145,14 +145,14 @@ $(GRADE_STAMP): $(GRADE_ROUTE_STAMP)
 	python3 flow/layout_picture.py $(PLATFORM_DIR) $(GRADE_DIR)/final.def none $(GRADE_DIR)/layout.png
 	touch $@
 
-# worst setup path of each group at placement, the clock tree and global route, in the 1.0 flow at 952 ps and in the
-# grade at 909 ps, and on the final layouts of release 1.2 and of the grade, two sessions at a time
+
+
 GRADE_PATHS_DIR := $(GRADE_DIR)/paths
 .PHONY: grade-paths
-grade-paths: $(GRT_STAMP) $(WRITTEN_STAMP) $(GRADE_STAMP)
+grade-paths: $(FINAL_STAMP) $(GRADE_STAMP)
 	rm -rf $(GRADE_PATHS_DIR) && mkdir -p $(GRADE_PATHS_DIR)
 	for stage in place cts grt final; do \
-		results=$(FLOW_RESULTS); [ $$stage = final ] && results=$(WRITTEN_RESULTS); \
+		results=$(FLOW_RESULTS); \
 		(cd $(GRADE_PATHS_DIR) && REPORT_STAGE=$$stage FLOW_RESULTS=$$results PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
 			CLOCKED_SDC_FILE=$(CURDIR)/constraints/func.sdc $(PNR_RUN_SMALL) $(CURDIR)/flow/path_groups.tcl \
 			> base-$$stage.log 2>&1; echo $$? > base-$$stage.status) & \

@@ -1,21 +1,21 @@
 # The bench reaches three meeting cases only through its fixed phase of clk and pclk: a configuration transfer with
 # two or more written flags, a setting write at the edge at which a transfer starts, and the core's own error answer
-# after a short core reset. Probes on a copy of the 1.2 tree count each in every run, at the clock of release 1.2 and
-# at that of release 2.0.
+# after a short core reset. Probes on a copy of the tree count each in every run, at the clock of release 1.3 and at
+# that of release 2.0.
 PROBES_DIR := $(BUILD)/probes
 PROBES_PATCH := tests/cases/meeting_probes.patch
 PROBES_PERIODS := 0.952 0.909
 
 .PHONY: bench-probes
-bench-probes: $(WRITTEN_TREE_STAMP)
+bench-probes:
 	rm -rf $(PROBES_DIR) && mkdir -p $(PROBES_DIR)/runs
-	cp -r $(WRITTEN_TREE) $(PROBES_DIR)/tree
+	mkdir -p $(PROBES_DIR)/tree && cp -r rtl tb $(PROBES_DIR)/tree/
 	patch -d $(PROBES_DIR)/tree -p1 --no-backup-if-mismatch < $(PROBES_PATCH)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 		names = design["files"] + design["bench"]["files"]; \
-		print("\n".join(name.replace(sys.argv[2], sys.argv[3], 1) for name in names)); \
+		print("\n".join(sys.argv[3] + "/" + name for name in names)); \
 		print("\n".join(design["bench"]["plusargs"]), file=open(sys.argv[4], "w"))' \
-		$(WRITTEN_DIR)/design.json $(WRITTEN_TREE) $(PROBES_DIR)/tree $(PROBES_DIR)/plusargs.txt > $(PROBES_DIR)/files.f
+		design.json . $(PROBES_DIR)/tree $(PROBES_DIR)/plusargs.txt > $(PROBES_DIR)/files.f
 	verilator --binary --timing --top-module msd_tb -Wno-fatal -j 4 -Mdir $(PROBES_DIR)/obj -f $(PROBES_DIR)/files.f \
 		$(addprefix -v ,$(ICG_MODEL)) > $(PROBES_DIR)/build.log 2>&1 || { tail -20 $(PROBES_DIR)/build.log; exit 1; }
 	@cd $(PROBES_DIR) || exit 1; \

@@ -61,5 +61,11 @@ reason = "request and acknowledge of the four-phase handshake, the core's ready 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr.xfer_*", "u_csr.response_*"]
+from = ["u_csr.xfer_config", "u_csr.xfer_write", "u_csr.xfer_address*", "u_csr.xfer_data*", "u_csr.xfer_settings*",
+        "u_csr.response_*"]
 reason = "transfer and answer words are held stable while the request or the acknowledge is high, and are taken only after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.xfer_written*"]
+reason = "the written flags that a configuration transfer carries are loaded with its settings when the transfer starts and held until the acknowledge, so the core takes them only after the request's synchronizer, as it takes the settings"

@@ -8,10 +8,10 @@ synth = "build/msd_grade/synth.v"
 def = "build/msd_grade/final.def"
 gds = "build/msd_grade/final.gds"
 
-# Release 2.0 replaces release 1.2 in the chip's floorplan, so the ports, their pins, order and layers and the outline
-# are those of the 1.2 layout. Placement, the clock tree and the Vt mix are its own.
+# Release 2.0 replaces release 1.3 in the chip's floorplan, so the ports, their pins, order and layers and the outline
+# are those of the 1.3 layout. Placement, the clock tree and the Vt mix are its own.
 [frozen]
-start = "build/msd_written/final.def"
+start = "build/msd/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[goal]]

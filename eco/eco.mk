@@ -1,3 +1,5 @@
+# These rules made the ECOs of releases 1.1 and 1.2 on the tree of commit 14f6510, whose Makefile included them from
+# mk/. The tree now holds both changes in rtl/ and tb/, so its patches no longer apply, and nothing includes this file.
 # Release 1.1: the configuration read back from the core, made as an ECO on the routed layout of release 1.0. The
 # patches in eco/ go on a copy of the tree, whose RTL is synthesized for the equivalence checks, and eco/readback.tcl
 # adds the gates of the change to the 1.0 database. The stock final report and GDS merge then run on it as the
@@ -221,66 +223,6 @@ written-paths: $(WRITTEN_STAMP)
 		test "$$(cat $(WRITTEN_PATHS_DIR)/$$log.status)" = 0 || { tail -5 $(WRITTEN_PATHS_DIR)/$$log.log; exit 1; }; \
 	done
 
-# The own checks, the hand-off views and sign-off read one layout: release 1.2's (the default), release 1.1's with
-# LAYOUT=eco, or release 1.0's with LAYOUT=base. The floorplan and placement stages are those of 1.0 in all three.
-LAYOUT ?= written
-ifeq ($(LAYOUT),written)
-CHECKED_DIR := $(WRITTEN_DIR)
-CHECKED_STAMPS := $(WRITTEN_STAMPS)
-CHECKED_RESULTS := $(WRITTEN_RESULTS)
-CHECKED_HASH := $(WRITTEN_HASH)
-CHECKED_STAMP := $(WRITTEN_STAMP)
-CHECKED_SYNTH_STAMP := $(WRITTEN_SYNTH_STAMP)
-CHECKED_TREE := $(WRITTEN_TREE)
-CHECKED_SOURCES := $(WRITTEN_TREE_STAMP)
-SIGNOFF_CONFIG := signoff/msd_written.toml
-else ifeq ($(LAYOUT),eco)
-CHECKED_DIR := $(ECO_DIR)
-CHECKED_STAMPS := $(ECO_STAMPS)
-CHECKED_RESULTS := $(ECO_RESULTS)
-CHECKED_HASH := $(ECO_HASH)
-CHECKED_STAMP := $(ECO_STAMP)
-CHECKED_SYNTH_STAMP := $(ECO_SYNTH_STAMP)
-CHECKED_TREE := $(ECO_TREE)
-CHECKED_SOURCES := $(ECO_TREE_STAMP)
-SIGNOFF_CONFIG := signoff/msd_eco.toml
-else ifeq ($(LAYOUT),base)
-CHECKED_DIR := $(DESIGN_DIR)
-CHECKED_STAMPS := $(STAMPS)
-CHECKED_RESULTS := $(FLOW_RESULTS)
-CHECKED_HASH := $(FINAL_HASH)
-CHECKED_STAMP := $(FINAL_STAMP)
-CHECKED_SYNTH_STAMP := $(SYNTH_STAMP)
-CHECKED_TREE := .
-CHECKED_SOURCES :=
-SIGNOFF_CONFIG := signoff/msd.toml
-else ifeq ($(LAYOUT),grade)
-# the grade's stages, defined in mk/grade.mk, and the 1.2 layout that its frozen check starts from
-CHECKED_DIR = $(GRADE_DIR)
-CHECKED_STAMPS = $(GRADE_STAMPS)
-CHECKED_RESULTS = $(GRADE_RESULTS)
-CHECKED_HASH = $(GRADE_HASH)
-CHECKED_STAMP = $(GRADE_STAMP)
-CHECKED_SYNTH_STAMP = $(GRADE_SYNTH_STAMP)
-CHECKED_TREE := $(WRITTEN_TREE)
-CHECKED_SOURCES = $(WRITTEN_TREE_STAMP) $(GRADE_DESIGN_STAMP)
-CHECKED_START = $(WRITTEN_STAMP)
-CHECKED_SDC = $(GRADE_SDC)
-CHECKED_FLOORPLAN_STAMP = $(GRADE_FLOORPLAN_STAMP)
-CHECKED_PLACE_STAMP = $(GRADE_PLACE_STAMP)
-CHECKED_FLOORPLAN_RESULTS = $(GRADE_RESULTS)
-FLOORPLAN_DEF = $(GRADE_DIR)/floorplan.def
-PLACED_DEF = $(GRADE_DIR)/placed.def
-SIGNOFF_CONFIG := signoff/msd_grade.toml
-else
-$(error LAYOUT is written, eco, base or grade)
-endif
-CHECKED_START ?=
-CHECKED_SDC ?= constraints/func.sdc
-CHECKED_FLOORPLAN_STAMP ?= $(FLOORPLAN_STAMP)
-CHECKED_PLACE_STAMP ?= $(PLACE_STAMP)
-CHECKED_FLOORPLAN_RESULTS ?= $(FLOW_RESULTS)
-CHECKED_RTL := $(addprefix $(CHECKED_TREE)/,$(RTL))
 
 # the csr and its neighbours before and after the ECO, for runs/eco-readback.rst
 ECO_WINDOW := 150,30,185,75

@@ -1,0 +1,40 @@
+# The own checks, the hand-off views and sign-off read one layout: release 1.3's (the default), or with LAYOUT=grade
+# the 1.10 GHz grade of mk/grade.mk.
+LAYOUT ?= base
+ifeq ($(LAYOUT),base)
+CHECKED_DIR := $(DESIGN_DIR)
+CHECKED_STAMPS := $(STAMPS)
+CHECKED_RESULTS := $(FLOW_RESULTS)
+CHECKED_HASH := $(FINAL_HASH)
+CHECKED_STAMP := $(FINAL_STAMP)
+CHECKED_SYNTH_STAMP := $(SYNTH_STAMP)
+CHECKED_TREE := .
+CHECKED_SOURCES :=
+SIGNOFF_CONFIG := signoff/msd.toml
+else ifeq ($(LAYOUT),grade)
+# the grade's stages, and the layout of release 1.3 that its frozen check starts from
+CHECKED_DIR = $(GRADE_DIR)
+CHECKED_STAMPS = $(GRADE_STAMPS)
+CHECKED_RESULTS = $(GRADE_RESULTS)
+CHECKED_HASH = $(GRADE_HASH)
+CHECKED_STAMP = $(GRADE_STAMP)
+CHECKED_SYNTH_STAMP = $(GRADE_SYNTH_STAMP)
+CHECKED_TREE := .
+CHECKED_SOURCES = $(GRADE_DESIGN_STAMP)
+CHECKED_START = $(FINAL_STAMP)
+CHECKED_SDC = $(GRADE_SDC)
+CHECKED_FLOORPLAN_STAMP = $(GRADE_FLOORPLAN_STAMP)
+CHECKED_PLACE_STAMP = $(GRADE_PLACE_STAMP)
+CHECKED_FLOORPLAN_RESULTS = $(GRADE_RESULTS)
+FLOORPLAN_DEF = $(GRADE_DIR)/floorplan.def
+PLACED_DEF = $(GRADE_DIR)/placed.def
+SIGNOFF_CONFIG := signoff/msd_grade.toml
+else
+$(error LAYOUT is base or grade)
+endif
+CHECKED_START ?=
+CHECKED_SDC ?= constraints/func.sdc
+CHECKED_FLOORPLAN_STAMP ?= $(FLOORPLAN_STAMP)
+CHECKED_PLACE_STAMP ?= $(PLACE_STAMP)
+CHECKED_FLOORPLAN_RESULTS ?= $(FLOW_RESULTS)
+CHECKED_RTL := $(addprefix $(CHECKED_TREE)/,$(RTL))
