@@ -125,8 +125,16 @@ order.
 Copy and release
 ----------------
 
-``mm_copy[o]`` set means MM ``m`` sends a copy to OM ``o`` at once and one credit of ``(m, o)`` is used. Every OM in
-``fanout & ~mm_copy`` gets its copy later by a release. A release on ``mm_rel_*`` of MM ``m`` names the held cell by
+``mm_copy[o]`` set means MM ``m`` sends a copy to OM ``o`` at once and one credit of ``(m, o)`` is used. The MM's
+counters decide the copies of its two ports from the credit counter of the cycle before the dispatch, port ``2m``
+first, and leave the last credit of each pool to releases:
+
+* port ``2m`` copies to OM ``o`` if its fanout holds ``o`` and ``credit[m][o] >= 2``;
+* port ``2m+1`` copies to OM ``o`` if its fanout holds ``o`` and ``credit[m][o] >= 2``, or ``>= 3`` when port ``2m``
+  copies to ``o`` in the same cycle.
+
+Every OM in ``fanout & ~mm_copy`` gets its copy later by a release, which is chosen when ``credit[m][o] >= 1`` and
+takes one credit. A release on ``mm_rel_*`` of MM ``m`` names the held cell by
 ``(mm_rel_src, mm_rel_ptr)``, with its class, and the OM in ``mm_rel_om``. It uses one credit of ``(m, o)``. The MM sends
 that copy and frees the cell after all its copies are sent, returning a ``mm_credit`` pulse.
 
@@ -143,9 +151,11 @@ counted at E1. The environment returns no more ``mm_credit`` pulses for MM ``m``
 more ``om_credit`` pulses for ``(m, o)`` than copies sent to OM ``o`` from MM ``m``, port copies and releases together.
 An OM may keep a copy in its slot until every earlier cell of the copy's queue has been delivered, and return the slot
 when it delivers the copy, so it needs no reorder storage outside the pools. The dispatcher relies on one bound
-``D`` that the OM sets: a copy is delivered, and its slot returned, at most ``D`` cycles after it arrives with every
-earlier copy of its queue toward that OM delivered. With it every copy is delivered, and a release comes at most
-``(K + 1) x (16 + D)`` cycles after the dispatch, where ``K`` is the number of residue copies of older cells.
+``D`` that the OM and the MM set together: the slot of a copy returns on ``om_credit`` at most ``D`` cycles after
+the copy is sent (in ``mm_copy`` or by a release) once every earlier copy of its queue toward that OM has been sent.
+``D`` covers the MM's forwarding, the flight, the OM's wait for earlier copies in flight, its delivery and the return.
+With it every copy is delivered, and a release comes at most ``(K + 1) x (16 + D)`` cycles after the dispatch, where
+``K`` is the number of copies, toward any OM, that the residue engines hold for older cells at the dispatch.
 Credits count only for cells dispatched since the last core reset. A pulse counts only if the core's ready flag was
 set at the edge that sampled it, so a pulse sampled while the core is not ready (in reset, or clearing its banks and
 loading its configuration after a reset) is dropped. No cell is then in the switch, so no credit can be owed.
@@ -299,12 +309,13 @@ several lanes choose one MM in one cycle    at most two are placed on it, by a r
                                             after it was accepted
 which accept port of an MM a descriptor     free
 takes
-two descriptors on one MM, one credit       port ``2m`` takes the copy, port ``2m+1`` leaves that OM to the
-left toward an OM                           residue engine
+two descriptors on one MM, two credits      port ``2m`` takes the copy, port ``2m+1`` leaves that OM to the
+left toward an OM                           residue engine; with one credit left both leave it
 credit return and a grant on one counter    both apply at the same edge; a credit sampled at E0 is used by
 in one cycle                                copy decisions from cycle 1 and by flags from E2
-release and port copies on one credit       both apply at the same edge; a release is chosen only at a credit of
-counter                                     5 or more, so it never takes a credit that the ports need
+release and port copies on one credit       both apply at the same edge; port copies stop at one credit and a
+counter                                     release is chosen at one credit or more, so the release takes the
+                                            last credit and the counter never goes below zero
 the two MMs of one residue macro            alternate cycles, MM ``2k`` in the first cycle after X; they never
                                             release in the same cycle
 insert and release of one entry             ordered: an entry can be released from the cycle after its write,

@@ -250,15 +250,16 @@ counters at ``Es+6``. A later pick of cycle ``t`` sees that update only if ``t -
 ``s+1`` to ``s+6`` do not, so the lane keeps the mark of each pick for 6 cycles, and a mark count per MM runs from 0
 to 6.
 
-CREDIT_RESERVE = 19
+CREDIT_RESERVE = 18
 -------------------
 
 A pick of cycle 0 sees credit updates up to E-1, and its copies are taken at E6. The unseen updates are those at E0 to
 E6, seven edges. At each edge an MM takes at most two port copies toward one OM, and a residue engine releases at most
 once every second edge, so at most 4 times in 7 edges. The worst case is 2 x 7 + 4 = 18 copies, the pick's own
-included, and port copies stop at the floor of one credit, so a covering pick that wins its first choice is copied in
-full while ``credit >= 19``. The reserve is a steering figure: with a smaller one a covered cell can only land in the
-residue engine and cannot drive a counter below zero. Each OM credit pool (32) must be larger than 19.
+included. Port copies stop at the floor of one credit, but only a release can take that credit, and the releases are
+among the 18, so a covering pick that wins its first choice is copied in full while ``credit >= 18``. The reserve is
+a steering figure: with a smaller one a covered cell can only land in the residue engine and cannot drive a counter
+below zero. Each OM credit pool (32) must be larger than 18.
 
 SPACE_RESERVE = 20
 ------------------
@@ -284,8 +285,10 @@ which in turn waits for credit of that pool. With port copies allowed down to ze
 credit, this deadlocks the switch. The floor breaks the cycle:
 
 * Cells enter an engine in the order of dispatch, and an engine releases toward each OM oldest first. Take the oldest
-  copy toward OM ``o`` held in any residue engine, at MM ``m``. Every earlier cell of its queue was dispatched earlier,
-  so its copy toward ``o`` has been sent, and the OM can deliver the held copy as soon as it arrives.
+  copy held in any residue engine, toward any OM, say toward OM ``o`` at MM ``m``. Every older entry of its engine has
+  an empty mask, so the head passes them and its entry is in the ring. Every earlier cell of its queue was dispatched
+  earlier, so its copy toward ``o`` has been sent, and the OM can deliver the held copy once it and the copies before
+  it have arrived.
 * Every release of MM ``m`` that OM ``o`` holds was chosen while it was the oldest entry toward ``o`` on ``m``, so it
   is older than that copy and waits for no residue copy either. These releases are delivered and return their credits.
 * Port copies never hold the last credit, so ``credit[m][o]`` reaches 1 and the copy is released. By induction over the
@@ -296,16 +299,16 @@ The Murphi model of the credit and residue protocol checks this with OMs that re
 Residue wait
 ------------
 
-Let ``D`` be the longest time from the moment a copy can be delivered in order (every earlier copy of its queue toward
-that OM delivered) to the return of its slot, which the OM sets (doc/interface.rst, Credits). Take the oldest copy held
-in any residue engine. Its entry is in the ring, because a full ring holds only older entries, and the head passes
-empty ones at one a cycle. Every release that holds a credit of its pool is older and can be delivered once it
-arrives, so the pool reaches one credit within ``D`` plus the flight of the copy, and the engine, which reads every
-second cycle and serves the OMs with a pending entry round robin, releases the copy within 16 cycles after that. A
-residue copy with ``K`` copies of older cells ahead of it in all engines is therefore released within about
-``(K + 1) x (16 + D)`` cycles of its dispatch. The bound is loose (``K`` can reach several thousand), and the
-testbench reports the longest wait that it sees in the order-restoring run. Without a bound on ``D`` there is no
-bound on the wait.
+Let ``D`` be the longest time from sending a copy (in ``mm_copy`` or by a release) whose earlier copies of its queue
+toward that OM have all been sent, to the return of its slot on ``om_credit``. It covers the MM's forwarding, the
+flight, the OM's wait for earlier copies in flight, its delivery and the return, and the OM and the MM set it
+(doc/interface.rst, Credits). Take the oldest copy held in any residue engine. Its pool is held by at most 31 port
+copies and by releases that are older, so the pool reaches one credit within ``D`` of the last such release, and the
+engine, which reads every second cycle and serves the OMs with a pending entry round robin, releases the copy within
+16 cycles after that. A residue copy with ``K`` copies of older cells in all engines at its dispatch, toward any OM, is
+therefore released within ``(K + 1) x (16 + D)`` cycles of its dispatch. The bound is loose (``K`` can reach several
+thousand), and the testbench reports the longest wait that it sees in its run with OMs that restore order. Without a
+bound on ``D`` there is no bound on the wait.
 
 Residue space
 -------------
@@ -444,7 +447,8 @@ address, data and direction) is loaded before the request rises and held until t
 (status and 64 bits) is held while the acknowledge is high. Both are qualified by the handshake, and so are the
 written flags that a configuration transfer carries (release 1.2). The core acts on a
 rising synchronized request only. Its request synchronizer and previous-request flop reset to 1, so a request that is
-high across a core reset makes no event and is answered with an error once the synchronizer shows it. The slave does
+high across a core reset makes no event and is answered with an error from the second edge after the core's reset
+releases, once both flops of the synchronizer hold sampled values. The slave does
 not wait for that answer: when the synchronized ready flag falls it ends a core access that it holds or has sent with
 ``apb_pslverr``, and a request already up stays up until the answer comes, which then completes nothing. The pclk copy of
 the acknowledge also resets to 1, so after an APB reset no transfer starts before the core has dropped an acknowledge
