@@ -7,15 +7,21 @@ TIMEOUT ?= 300
 # constant changes, NAME=VALUE, applied to a copy of the model in $(BUILD)
 CREDIT_SET ?=
 PIPELINE_SET ?=
+ORDER_SET ?=
 
 # pipeline.m runs once per counter, the other counter returning at once
 SPACE_RUN = EXACT_CREDIT=0 PICKS=0
 CREDIT_RUN = EXACT_OCCUPANCY=0 PICKS=0
 PICKS_RUN = EXACT_OCCUPANCY=0 EXACT_CREDIT=0 PICKS=1
 
-.PHONY: all model credit pipeline-space pipeline-credit pipeline-picks faults clean
+# order.m runs one OM at pools of 3 and 2, then two OMs with any fanout behind a one-row ring
+SMALL_POOL_RUN = CREDIT_POOL=2
+FANOUT_RUN = OMS=2 FANOUT_KINDS=3 CELLS=2 CREDIT_POOL=2 RES_ENTRIES=2 RES_RING=1 CHANNEL=12
 
-all model: credit pipeline-space pipeline-credit pipeline-picks
+.PHONY: all model credit pipeline-space pipeline-credit pipeline-picks order order-small-pool \
+  order-fanout faults clean
+
+all model: credit pipeline-space pipeline-credit pipeline-picks order order-small-pool order-fanout
 
 # generate, compile, run; a time-out, a missing constant or any error fails
 define check
@@ -48,7 +54,16 @@ pipeline-credit:
 pipeline-picks:
 	$(call check,pipeline_picks,pipeline,$(PICKS_RUN) $(PIPELINE_SET))
 
-# every check fails once: target, constant change, expected message
+order:
+	$(call check,order,order,$(ORDER_SET))
+
+order-small-pool:
+	$(call check,order_small_pool,order,$(SMALL_POOL_RUN) $(ORDER_SET))
+
+order-fanout:
+	$(call check,order_fanout,order,$(FANOUT_RUN) $(ORDER_SET))
+
+# every check fails once: target, constant changes joined by commas, expected message
 FAULTS = \
   pipeline-space:SPACE_RESERVE=19:occupancy_above_capacity \
   pipeline-space:FLAG_STAGES=2:occupancy_above_capacity \
@@ -59,15 +74,19 @@ FAULTS = \
   credit:CLEAR_ON_RELEASE=0:release_for_a_cell_the_MM_does_not_hold \
   credit:COPY_MIN=0:om_credit_below_zero \
   credit:MM_BUFFER=1:MM_buffer_overflow \
-  credit:RELEASE_MIN=2:deadlock
+  credit:RELEASE_MIN=2:deadlock \
+  order:COPY_FLOOR=0,RELEASE_MIN=2:deadlock \
+  order-small-pool:COPY_FLOOR=0:deadlock \
+  order:RELEASE_MIN=2:deadlock
 
 faults:
 	@for fault in $(FAULTS); do \
 	  target=$${fault%%:*}; rest=$${fault#*:}; setting=$${rest%%:*}; message=$$(echo $${rest#*:} | tr _ ' '); \
-	  variable=PIPELINE_SET; case $$target in credit) variable=CREDIT_SET;; esac; \
-	  if $(MAKE) --no-print-directory $$target $$variable=$$setting BUILD=$(BUILD)/fault_$$setting > /dev/null 2>&1; then \
+	  variable=PIPELINE_SET; case $$target in credit) variable=CREDIT_SET;; order*) variable=ORDER_SET;; esac; \
+	  folder=$(BUILD)/fault_$${target}_$$(echo $$setting | tr , _); \
+	  if $(MAKE) --no-print-directory $$target "$$variable=$$(echo $$setting | tr , ' ')" BUILD=$$folder > /dev/null 2>&1; then \
 	    echo "$$target $$setting: passed, expected a failure"; exit 1; fi; \
-	  log=$$(ls $(BUILD)/fault_$$setting/*.log); \
+	  log=$$(ls $$folder/*.log); \
 	  grep -q "$$message" $$log || { echo "$$target $$setting: failed without '$$message'"; exit 1; }; \
 	  echo "$$target $$setting: fails as expected ($$message)"; \
 	done
