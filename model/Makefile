@@ -13,15 +13,16 @@ ORDER_SET ?=
 SPACE_RUN = EXACT_CREDIT=0 PICKS=0
 CREDIT_RUN = EXACT_OCCUPANCY=0 PICKS=0
 PICKS_RUN = EXACT_OCCUPANCY=0 EXACT_CREDIT=0 PICKS=1
+FLOOR_RUN = $(CREDIT_RUN) COPY_FLOOR=1 RELEASE_MIN=1 CREDIT_RESERVE=19
 
 # order.m runs one OM at pools of 3 and 2, then two OMs with any fanout behind a one-row ring
 SMALL_POOL_RUN = CREDIT_POOL=2
 FANOUT_RUN = OMS=2 FANOUT_KINDS=3 CELLS=2 CREDIT_POOL=2 RES_ENTRIES=2 RES_RING=1 CHANNEL=12
 
-.PHONY: all model credit pipeline-space pipeline-credit pipeline-picks order order-small-pool \
+.PHONY: all model credit pipeline-space pipeline-credit pipeline-picks pipeline-floor order order-small-pool \
   order-fanout faults clean
 
-all model: credit pipeline-space pipeline-credit pipeline-picks order order-small-pool order-fanout
+all model: credit pipeline-space pipeline-credit pipeline-picks pipeline-floor order order-small-pool order-fanout
 
 # generate, compile, run; a time-out, a missing constant or any error fails
 define check
@@ -54,6 +55,9 @@ pipeline-credit:
 pipeline-picks:
 	$(call check,pipeline_picks,pipeline,$(PICKS_RUN) $(PIPELINE_SET))
 
+pipeline-floor:
+	$(call check,pipeline_floor,pipeline,$(FLOOR_RUN) $(PIPELINE_SET))
+
 order:
 	$(call check,order,order,$(ORDER_SET))
 
@@ -75,6 +79,7 @@ FAULTS = \
   credit:COPY_MIN=0:om_credit_below_zero \
   credit:MM_BUFFER=1:MM_buffer_overflow \
   credit:RELEASE_MIN=2:deadlock \
+  pipeline-floor:COPY_FLOOR=0:om_credit_below_zero \
   order:COPY_FLOOR=0,RELEASE_MIN=2:deadlock \
   order-small-pool:COPY_FLOOR=0:deadlock \
   order:RELEASE_MIN=2:deadlock

@@ -9,6 +9,7 @@ const
   SPACE_RESERVE: 20;
   CREDIT_RESERVE: 18;
   RELEASE_MIN: 5;
+  COPY_FLOOR: 0;
   MARK_WINDOW: 6;
   RES_ENTRIES: 8;
   RES_QUEUE: 16;
@@ -307,8 +308,8 @@ ruleset idle: 0..IDLE_LINKS * 7; mm_return: 0..EXACT_OCCUPANCY * 2; om_return: 0
 
     -- cycle 5: copy decision at the port from the exact counter
     g := grant[5];
-    copy0 := g.count >= 1 & credit >= 1;
-    copy1 := g.count = 2 & credit >= 1 + (copy0 ? 1 : 0);
+    copy0 := g.count >= 1 & credit >= COPY_FLOOR + 1;
+    copy1 := g.count = 2 & credit >= COPY_FLOOR + 1 + (copy0 ? 1 : 0);
     copies := (copy0 ? 1 : 0) + (copy1 ? 1 : 0);
     inserts := g.count - copies;
     if g.count > 0 then
