@@ -60,22 +60,23 @@ entry in ring or queue.
 ================  ===  ===  ======================  ===============  ====  ====================  =======  ========
 Run               MMs  OMs  Fanout                  Cells per queue  Pool  Residue per MM        States   Time (s)
 ================  ===  ===  ======================  ===============  ====  ====================  =======  ========
-order             2    1    {0}                     3                3     6 ring rows           112,994  4
-order-small-pool  2    1    {0}                     3                2     6 ring rows           239,755  9
-order-fanout      2    2    any nonempty, per queue 2                2     1 ring row, 1 queued  312,510  16
+order             2    1    {0}                     3                3     6 ring rows           112,994  3
+order-small-pool  2    1    {0}                     3                2     6 ring rows           239,755  7
+order-fanout      2    2    any, per queue          2                2     1 ring row, 1 queued  312,510  13
 ================  ===  ===  ======================  ===============  ====  ====================  =======  ========
 
-Times are for one thread. All three run with ``COPY_FLOOR`` = 1 and ``RELEASE_MIN`` = 1. In ``order-fanout`` the
-oldest residue copy toward one OM can wait in the insert queue behind a ring row that waits for the other OM.
+Times are those of ``make model`` on two threads. All three run with ``COPY_FLOOR`` = 1 and ``RELEASE_MIN`` = 1. In
+``order-fanout`` the oldest residue copy toward one OM can wait in the insert queue behind a ring row that waits for
+the other OM.
 
 Progress rests on the oldest residue copy of all engines and OMs, Z toward OM ``h`` at MM ``m``. Rows ahead of Z in
 its ring are older and have empty masks, so the head passes them and Z is visible. Cells enter the engines in the
 order of dispatch and a queue is dispatched in ``seq`` order, so every earlier cell of Z's queue has sent its copy
-toward ``h``. Every copy older than Z waits only for older copies, so by induction on age all of them are delivered and
-return their credits. The pool of ``(m, h)`` then holds only port copies younger than Z. A port copy is taken only
-while another credit stays behind, so these hold at most ``CREDIT_POOL - 1`` credits, and Z is released on the last
-one. Taking the oldest copy toward one OM alone is not enough, because that copy can wait behind a ring row of
-another OM. The floor helps only if ``RELEASE_MIN <= COPY_FLOOR``.
+toward ``h``. Every copy older than Z waits only for older copies, so by induction on age all of them are delivered
+and return their credits. The pool of ``(m, h)`` then holds only port copies younger than Z. A port copy is taken only
+while ``COPY_FLOOR`` credits stay behind, so these hold at most ``CREDIT_POOL - COPY_FLOOR`` credits, and Z finds the
+rest, which no port copy can take. Taking the oldest copy toward one OM alone is not enough, because that copy can
+wait behind a ring row of another OM. The floor helps only if ``RELEASE_MIN <= COPY_FLOOR``.
 
 Decisions taken in the model:
 
@@ -89,7 +90,7 @@ Decisions taken in the model:
 
 The deadlock needs no second MM. Port copies of later cells of a queue take the credits that return while an earlier
 cell waits in the residue engine of the same MM, and the OM holds them behind that cell. Two MMs are kept so that the
-copies of one queue are spread over MMs when the mend is checked.
+copies of one queue are spread over MMs when the floor is checked.
 
 Left out: timing (``pipeline.m`` checks the thresholds cycle by cycle), the MM buffer and occupancy, cells dispatched
 with ``mm_link_valid`` low, ``seq`` wrap and queue clears, resets, and traffic without end. Larger sizes time out at
@@ -102,9 +103,9 @@ Pipeline model
 ``model/pipeline.m`` steps one clock edge per rule, with the edges and windows of the specification: allocator flag
 register, token, ``im_ready`` register, link register, pick register with marks, allocator request register,
 three allocation results, counter update with the exact copy decision at the port, residue insert, write and read
-turns on alternate cycles, release chosen one cycle ahead at ``RELEASE_MIN``, port copies above ``COPY_FLOOR``, head advance, and input registers for
-``mm_credit`` and ``om_credit``. It is scaled down as follows, with the same edge counts and per-edge rates, so the
-reserves keep their specified values.
+turns on alternate cycles, release chosen one cycle ahead at ``RELEASE_MIN``, port copies above ``COPY_FLOOR``, head
+advance, and input registers for ``mm_credit`` and ``om_credit``. It is scaled down as follows, with the same edge
+counts and per-edge rates, so the reserves keep their specified values.
 
 =====================  ===========  ==============
 Parameter              Design       Model
@@ -137,7 +138,8 @@ the counter not held, since its flag then never withholds a token. In both runs 
 free (any MM), which covers every pick that the view and the marks can give. ``pipeline-picks`` runs the picks with
 their marks from the view and the tie rotation, with both counters held; it is a single path, since it has no free
 input left. ``pipeline-floor`` is ``pipeline-credit`` with the copy floor (``COPY_FLOOR`` = 1, ``RELEASE_MIN`` = 1,
-``CREDIT_RESERVE`` = 19). It takes 204 s on two threads (2,353,861 states), the longest run.
+``CREDIT_RESERVE`` = 19). It takes about 207 s on two threads (2,353,861 states), the longest run and the closest to
+the limit.
 
 Decisions taken in the model:
 
@@ -184,10 +186,10 @@ order                             RELEASE_MIN=2        deadlock                 
 from the exact counter, so its margin costs residue entries and never safety. ``RELEASE_MIN`` = 5 and
 ``SPACE_RESERVE`` = 20 are the smallest values that pass with port copies down to the last credit.
 
-The first ``order`` fault is the copy rule of release 1.2 with its threshold scaled to the pool (5 of 32 there, 2 of
-3 here). Order-restoring OMs deadlock the switch under that rule: the OM fills the pool with copies that wait for a
-cell in the residue engine, and the credit left is below the threshold. Lowering the threshold to one credit without
-the floor still deadlocks at a pool of 2, where port copies take each returned credit before the release. A floor of
-one credit with a threshold of 2 is the same trace one credit higher. ``COPY_FLOOR`` = 1 with ``RELEASE_MIN`` = 1
-passes every run, and in ``pipeline-floor`` the release chosen a cycle early on one credit still finds that credit,
-since the ports leave it.
+The first ``order`` fault is the copy rule of release 1.2 with its threshold scaled to the pool (5 of 32 there, 2 of 3
+here). Order-restoring OMs deadlock the switch under that rule, because the OM fills the pool with copies that wait
+for a cell in the residue engine, and the credit left is below the threshold. Lowering the threshold to one credit
+without the floor still deadlocks at a pool of 2, where port copies take each returned credit before the release. A
+floor of one credit with a threshold of 2 is the same trace one credit higher. ``COPY_FLOOR`` = 1 with ``RELEASE_MIN``
+= 1 passes every run, and in ``pipeline-floor`` the release chosen a cycle early on one credit still finds that
+credit, since the ports leave it.
