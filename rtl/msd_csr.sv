@@ -230,6 +230,15 @@ module msd_csr
         prdata_reg <= '0;
       end
 
+      // Core lost after the access was sent. The request stays up until the core's answer to it, which only drops
+      // the request, since the core holds its side in reset for as long as rst_n is low.
+      if (access_active & !ready_sync & !answer) begin
+        access_active <= 1'b0;
+        pready_reg <= 1'b1;
+        pslverr_reg <= 1'b1;
+        prdata_reg <= '0;
+      end
+
       if (start_access) begin
         access_wait <= 1'b0;
         access_active <= 1'b1;
