@@ -70,12 +70,14 @@ module msd_mm_counters
 
   always_comb begin
     for (int o = 0; o < OMS; o++) begin
-      credit_one[o] = credit_count[o] != '0;
-      credit_two[o] = credit_count[o] >= CREDIT_W'(2);
+      credit_one[o] = credit_count[o] >= CREDIT_W'(COPY_FLOOR + 1);
+      credit_two[o] = credit_count[o] >= CREDIT_W'(COPY_FLOOR + 2);
     end
   end
 
-  // credit >= 1 + copy0 written without copy0, so port 1 waits on fanout0 only
+  // Port copies leave the last COPY_FLOOR credits of a pool to the residue engine, so that the oldest residue copy
+  // toward an OM always finds credit once the releases ahead of it return. credit >= COPY_FLOOR + 1 + copy0 is
+  // written without copy0, so port 1 waits on fanout0 only.
   assign copy0 = fanout0 & credit_one;
   assign copy1 = fanout1 & (credit_two | (credit_one & ~fanout0));
   assign copy = {copy1, copy0};

@@ -39,7 +39,8 @@ package msd_pkg;
   // reserves, derived in the specification
   localparam int SPACE_RESERVE = 20;
   localparam int CREDIT_RESERVE = 18;
-  localparam int RELEASE_MIN = 5;
+  localparam int RELEASE_MIN = 1;
+  localparam int COPY_FLOOR = 1;
   localparam int MARK_WINDOW = 6;
 
   // residue engine
