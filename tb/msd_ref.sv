@@ -73,6 +73,13 @@ module msd_ref
 );
 
   localparam int DISPATCH_LATENCY = 7;
+
+  // Copy rule of the specification, kept here and not taken from the RTL's package. Port copies leave the last
+  // SPEC_COPY_FLOOR credits of a pool to the residue engine, a release is chosen from SPEC_RELEASE_MIN credits, and a
+  // lane's credit flag is set from SPEC_CREDIT_RESERVE (the bench's credit probe holds an MM one below it).
+  localparam int SPEC_COPY_FLOOR = 1;
+  localparam int SPEC_RELEASE_MIN = 1;
+  localparam int SPEC_CREDIT_RESERVE = 19;
   localparam int SYNC_MARGIN = 45;
 
   // first access after an APB reset, from the first pclk edge that samples presetn high
@@ -718,14 +725,14 @@ module msd_ref
         release_now[i] = 0;
       for (m = 0; m < MMS; m++) begin
         // read turn in cycle n-3, chosen in cycle n-4 round robin over the OMs that have a copy in the ring and a
-        // credit of at least RELEASE_MIN
+        // credit of at least SPEC_RELEASE_MIN
         if (release_edges > 12) begin
           logic [7:0] eligible;
           int expect_om;
           eligible = 0;
           if (engine_turn(m, cycle - 3))
             for (o = 0; o < OMS; o++)
-              eligible[o] = pending_log[m][slot(cycle - 4)][o] && credit_back1[8*m+o] >= RELEASE_MIN;
+              eligible[o] = pending_log[m][slot(cycle - 4)][o] && credit_back1[8*m+o] >= SPEC_RELEASE_MIN;
           expect_om = -1;
           for (int k = 0; k < OMS; k++)
             if (expect_om < 0 && eligible[(release_rotation[m] + k) % OMS])
@@ -753,7 +760,7 @@ module msd_ref
             fail($sformatf("MM %0d released in two cycles running", m));
           if (mm_rel_valid[m ^ 1] === 1'b1 && (m & 1) == 0)
             fail($sformatf("MMs %0d and %0d released in the same cycle (shared read port)", m, m + 1));
-          if (credit_back1[8*m+o] < RELEASE_MIN)
+          if (credit_back1[8*m+o] < SPEC_RELEASE_MIN)
             fail($sformatf("MM %0d released a copy to OM %0d chosen at credit %0d", m, o, credit_back1[8*m+o]));
           if (residue_by_om[8*m+o].size() == 0) begin
             fail($sformatf("MM %0d released a copy to OM %0d (link %0d ptr %h) that no residue entry holds", m, o,
@@ -814,8 +821,8 @@ module msd_ref
         fanout0 = mm_valid[2*m] === 1'b1 ? mm_desc[48*(2*m) + 20 +: 8] : 8'd0;
         fanout1 = mm_valid[2*m+1] === 1'b1 ? mm_desc[48*(2*m+1) + 20 +: 8] : 8'd0;
         for (o = 0; o < OMS; o++) begin
-          expect0[o] = fanout0[o] && credit[8*m+o] >= 1;
-          expect1[o] = fanout1[o] && credit[8*m+o] >= 1 + int'(expect0[o]);
+          expect0[o] = fanout0[o] && credit[8*m+o] >= SPEC_COPY_FLOOR + 1;
+          expect1[o] = fanout1[o] && credit[8*m+o] >= SPEC_COPY_FLOOR + 1 + int'(expect0[o]);
         end
         if (mm_valid[2*m] === 1'b1 && copy_now[2*m] !== expect0)
           fail($sformatf("port %0d: mm_copy %b, expected %b (fanout %b, credits %0d %0d %0d %0d %0d %0d %0d %0d)",
@@ -934,7 +941,7 @@ module msd_ref
         bit waiting;
         m = i / 8;
         waiting = 0;
-        if (residue_by_om[i].size() != 0 && residue_list[m].size() != 0 && credit[i] >= RELEASE_MIN) begin
+        if (residue_by_om[i].size() != 0 && residue_list[m].size() != 0 && credit[i] >= SPEC_RELEASE_MIN) begin
           residue_entry first;
           residue_entry oldest;
           first = residue_by_om[i][0];

@@ -778,7 +778,7 @@ module msd_tb;
     run_cycles(24);
 
     for (int m = 0; m < MMS; m++)
-      om_hold[8*m+om_probe] = m == probe_mm ? CREDIT_POOL - CREDIT_RESERVE + 1 : 20;
+      om_hold[8*m+om_probe] = m == probe_mm ? CREDIT_POOL - model.SPEC_CREDIT_RESERVE + 1 : 20;
     for (int l = 0; l < LINKS; l++)
       link_setup(l, 100, 104, 2, 8'(1 << om_probe), 8'(1 << om_probe), 1, 1, 0);
     for (int i = 0; i < 300; i++) begin
@@ -1183,8 +1183,8 @@ module msd_tb;
   endtask
 
   // one OM at a time, and last OMs 1, 4 and 6 together, hold every credit of every MM: the rings fill, then the
-  // OMs give credits back to exactly RELEASE_MIN - 1 (no release may follow) and then to RELEASE_MIN (releases one
-  // at a time, round robin over the OMs); the counters are read at each quiet point
+  // OMs give credits back to exactly SPEC_RELEASE_MIN - 1 (no release may follow) and then to SPEC_RELEASE_MIN
+  // (releases one at a time, round robin over the OMs); the counters are read at each quiet point
   task automatic test_release();
     logic [31:0] value;
     for (int round = 0; round <= OMS; round++) begin
@@ -1220,7 +1220,7 @@ module msd_tb;
       for (int m = 0; m < MMS; m++)
         for (int o = 0; o < OMS; o++)
           if (held[o])
-            om_hold[8*m+o] = CREDIT_POOL - RELEASE_MIN + 1;
+            om_hold[8*m+o] = CREDIT_POOL - model.SPEC_RELEASE_MIN + 1;
       run_cycles(300);
       for (int m = 0; m < MMS; m++) begin
         for (int o = 0; o < OMS; o++)
@@ -1232,7 +1232,7 @@ module msd_tb;
       // the last round gives every credit back at once, so the release turns rotate over three OMs
       if (round < OMS) begin
         for (int m = 0; m < MMS; m++)
-          om_hold[8*m+round] = CREDIT_POOL - RELEASE_MIN;
+          om_hold[8*m+round] = CREDIT_POOL - model.SPEC_RELEASE_MIN;
         for (int k = 0; k < 8; k++)
           apb_read(12'h300 + 12'(4 * ((k + round) % MMS)), value);
       end
