@@ -1065,9 +1065,12 @@ module msd_tb;
     watch_allowed[6] = 8'h48;
     watch_total = 0;
     watch_outside = 0;
-    link_setup(0, 50, 20, 2, 8'h40, 8'h40, 1, 1, 0);
-    link_setup(9, 50, 20, 2, 8'h40, 8'h40, 1, 1, 0);
-    link_setup(6, 50, 20, 2, 8'h02, 8'h02, 1, 1, 0);
+    // MM 4 takes most of the OM 6 cells, since MM 3 is every lane's first choice, and an OM returns one credit per
+    // cycle. At 50% on links 0 and 9 its pool fell below the credit flag at times, which leaves only MM 3 in the
+    // cover and makes a placement outside it legal, so the watched links run at 30%.
+    link_setup(0, 30, 20, 2, 8'h40, 8'h40, 1, 1, 0);
+    link_setup(9, 30, 20, 2, 8'h40, 8'h40, 1, 1, 0);
+    link_setup(6, 30, 20, 2, 8'h02, 8'h02, 1, 1, 0);
     run_cycles(1500);
     watch_links = 0;
     $display("one MM: %0d watched descriptors, %0d placed outside their cover; dispatches per MM %0d %0d %0d %0d %0d %0d %0d %0d",
@@ -1160,12 +1163,13 @@ module msd_tb;
     wait_configuration();
   endtask
 
-  // every MM below the credit reserve toward OM 2, with slow returns
+  // Every MM below the credit reserve toward OM 2, with slow returns. The pool toward OM 2 is 2, because with the
+  // copy floor the residue engine takes the last credit and keeps pace with a larger pool, and the rings never fill.
   task automatic test_residue();
     int peak;
     environment_prompt();
     for (int m = 0; m < MMS; m++)
-      om_hold[8*m+2] = 26;
+      om_hold[8*m+2] = CREDIT_POOL - 2;
     om_delay_min = 5;
     om_delay_max = 20;
     for (int l = 0; l < LINKS; l++)
