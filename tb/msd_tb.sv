@@ -807,8 +807,8 @@ module msd_tb;
       step();
     probe_armed = 0;
     if (probe_early != 0)
-      tb_fail($sformatf("credit probe: MM %0d was picked %0d times before it covered the fanout", probe_mm,
-                        probe_early));
+      tb_fail($sformatf("credit probe: MM %0d was picked %0d times before it covered the fanout, at credit %0d toward OM %0d and a credit flag from %0d",
+                        probe_mm, probe_early, model.SPEC_CREDIT_RESERVE - 1, om_probe, model.SPEC_CREDIT_RESERVE));
     if (probe_seen_e0 < 0 || probe_credit_edge < 0) begin
       tb_fail("credit probe: the returned credit was never used by a pick");
       credit_latency = 99;
