@@ -827,36 +827,44 @@ that sends alone to the least-level pick (``one_mm``). It also checks the APB
 answers, the port behaviour in and after each reset, and every counter read against the values that the counter held
 during the access.
 
-The bench drives the IMs, MMs and OMs and an APB master, and takes ``+test=NAME`` and ``+seed=N``. Every run measures
-the credit latency with a credit probe first, then runs its case, drains the switch and reads the counters back. It
-prints ``FIGURE dispatch_latency`` and ``FIGURE credit_latency``, the largest seen in that run counted as in the pipeline
-section, and the workload run also prints ``FIGURE descriptors_per_cycle`` over 3,000 cycles at full load after 400
-cycles of warm-up.
+The bench drives the IMs, MMs and OMs and an APB master, and takes ``+test=NAME`` and ``+seed=N``. Sign-off allows
+twelve runs, so ``+test=full_mm,one_mm`` and ``+test=residue,release`` each run two tests, the second from a core reset
+of the drained switch and with its own credit probe. Every run measures the credit latency with a credit probe first,
+then runs its case, drains the switch and reads the counters back. It prints ``FIGURE dispatch_latency`` and
+``FIGURE credit_latency``, the largest seen in that run counted as in the pipeline section, and the workload run also
+prints ``FIGURE descriptors_per_cycle`` over 3,000 cycles at full load after 400 cycles of warm-up.
 
-============  ==========================================================================================
-Run           Case
-============  ==========================================================================================
-workload      every link at full load, fanouts of one to three OMs, counter reads during traffic
-random        seeds 1 and 2: five phases of random links, settings, delays, wrong classes, fanout
-              mismatches and APB accesses of every kind
-silent_om     OM 5 in every fanout returns no credit, then returns them
-full_mm       MM 7 at capacity 60 holds every cell and alone has credit to OM 4
-one_mm        every lane picks MM 3 first, links 0 and 9 carry fanout {6} that only MMs 3 and 4 cover; then
-              bursts of three from one link alone, with one MM empty and three cells in the others, must land
-              on an MM of least level
-residue       every MM below the credit reserve toward OM 2, with slow returns
-core_reset    two core resets in mid-traffic with a counter read and a queue clear in flight; since release
-              1.2 also a short core reset with a counter read that reaches the core before it is ready
-apb_reset     APB resets during a queue clear, after a configuration write and in mid-traffic during a
-              CAPACITY read; since release 1.1 every setting is read back after each reset and checked
-              against the core's values, and reads follow writes at once; since release 1.2 CAPACITY[7] at
-              128 with MM 7 filled, an APB reset alone in traffic, one write of CAPACITY[6], and a core
-              reset after an APB reset
-wrap          every link on one queue past the sequence wrap, then queue reads and a clear
-queue_ops     queue reads and clears in traffic, wrong classes, fanout mismatches, pointer reuse
-release       full residue rings with credits held at exactly 4, then 5, exact RESIDUE and CREDIT reads,
-              round-robin releases over three OMs
-============  ==========================================================================================
+===================  ===============================================================================================
+Run                  Case
+===================  ===============================================================================================
+workload             every link at full load, fanouts of one to three OMs, counter reads during traffic
+random               seeds 1 and 2: five phases of random links, settings, delays, wrong classes, fanout
+                     mismatches and APB accesses of every kind
+silent_om            OM 5 in every fanout returns no credit, then returns them
+full_mm              MM 7 at capacity 60 holds every cell and alone has credit to OM 4
+one_mm               every lane picks MM 3 first, links 0 and 9 carry fanout {6} that only MMs 3 and 4 cover; then
+                     bursts of three from one link alone, with one MM empty and three cells in the others, must land
+                     on an MM of least level
+residue              every MM at a pool of 2 credits toward OM 2, with slow returns
+core_reset           two core resets in mid-traffic with a counter read and a queue clear in flight; since release
+                     1.2 also a short core reset with a counter read that reaches the core before it is ready
+apb_reset            APB resets during a queue clear, after a configuration write and in mid-traffic during a
+                     CAPACITY read; since release 1.1 every setting is read back after each reset and checked
+                     against the core's values, and reads follow writes at once; since release 1.2 CAPACITY[7] at
+                     128 with MM 7 filled, an APB reset alone in traffic, one write of CAPACITY[6], and a core
+                     reset after an APB reset
+wrap                 every link on one queue past the sequence wrap, then queue reads and a clear
+queue_ops            queue reads and clears in traffic, wrong classes, fanout mismatches, pointer reuse
+release              full residue rings with credits held at exactly RELEASE_MIN - 1, then RELEASE_MIN, exact
+                     RESIDUE and CREDIT reads, round-robin releases over three OMs
+reset_during_access  core accesses (OCCUPANCY reads, QUEUE_CMD and ERROR writes, one read held behind a
+                     configuration transfer) cut by core resets of 2,000 cycles or more, 1 to 23 cycles after their
+                     setup phase; each ends with ``apb_pslverr`` and data 0 within 5 pclk cycles of ``rst_n``
+                     falling, and the next access after the reset is answered normally
+hot_om_order         seed 1: every link at full load, each queue with one random OM and a hot OM that every
+                     queue shares, OMs that deliver each queue in ``seq`` order and return credits only after
+                     delivery; the switch must not stop and must drain, and the run prints ``FIGURE residue_wait``
+===================  ===============================================================================================
 
 Of the 50 mutants that sign-off draws, 30 of 30 over all modules and 17 of 20 in control logic are caught, in release
 1.0 and in the patched copies of releases 1.1 and 1.2 alike. The three
