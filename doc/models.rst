@@ -138,8 +138,9 @@ the counter not held, since its flag then never withholds a token. In both runs 
 free (any MM), which covers every pick that the view and the marks can give. ``pipeline-picks`` runs the picks with
 their marks from the view and the tie rotation, with both counters held; it is a single path, since it has no free
 input left. ``pipeline-floor`` is ``pipeline-credit`` with the copy floor (``COPY_FLOOR`` = 1, ``RELEASE_MIN`` = 1,
-``CREDIT_RESERVE`` = 19). It takes about 207 s on two threads (2,353,861 states), the longest run and the closest to
-the limit.
+``CREDIT_RESERVE`` = 18). It takes about 210 s on two threads (2,363,165 states), the longest run and the closest to
+the limit. The reserve only steers the picks, and the run passes with 17 as well, so the model does not decide it;
+the specification derives it.
 
 Decisions taken in the model:
 

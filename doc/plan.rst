@@ -277,7 +277,9 @@ A residue engine chooses its release in the cycle before its read turn, from the
 and takes the credit at the edge that ends the read turn (T+1). The engine's previous release was taken at T-1 and is
 in the counter. The port copies taken at T and T+1 are decided from the counters of T-1 and T, which do not show the
 chosen release, and they never take the last credit. A counter of at least 1 at T-1 is therefore still at least 1
-after the port copies of T+1, and the release takes that credit. One credit is enough for the choice.
+after the port copies of T+1, and the release takes that credit. One credit is enough for the choice. The floor serves
+only while ``RELEASE_MIN <= COPY_FLOOR``, since the release must be able to take what the port copies leave, and the
+Murphi model deadlocks with a floor of 1 and a threshold of 2.
 
 The floor exists for OMs that restore queue order. Such an OM may keep a copy in its slot until every earlier cell of
 the queue has been delivered, so a pool can fill with copies that wait for a cell still held in a residue engine,

@@ -13,7 +13,7 @@ ORDER_SET ?=
 SPACE_RUN = EXACT_CREDIT=0 PICKS=0
 CREDIT_RUN = EXACT_OCCUPANCY=0 PICKS=0
 PICKS_RUN = EXACT_OCCUPANCY=0 EXACT_CREDIT=0 PICKS=1
-FLOOR_RUN = $(CREDIT_RUN) COPY_FLOOR=1 RELEASE_MIN=1 CREDIT_RESERVE=19
+FLOOR_RUN = $(CREDIT_RUN) COPY_FLOOR=1 RELEASE_MIN=1 CREDIT_RESERVE=18
 
 # order.m runs one OM at pools of 3 and 2, then two OMs with any fanout behind a one-row ring
 SMALL_POOL_RUN = CREDIT_POOL=2

@@ -79,7 +79,7 @@ module msd_ref
   // lane's credit flag is set from SPEC_CREDIT_RESERVE (the bench's credit probe holds an MM one below it).
   localparam int SPEC_COPY_FLOOR = 1;
   localparam int SPEC_RELEASE_MIN = 1;
-  localparam int SPEC_CREDIT_RESERVE = 19;
+  localparam int SPEC_CREDIT_RESERVE = 18;
   localparam int SYNC_MARGIN = 45;
 
   // first access after an APB reset, from the first pclk edge that samples presetn high
