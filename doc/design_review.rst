@@ -11,23 +11,23 @@ Release 1.1 fixes S8 by an ECO on the routed layout of release 1.0 (runs/eco-rea
 specification was reviewed from the requirements and the changed specification alone, and the RTL patch and the ECO
 take in the review's fixes. V1 to V5 come from that review, and T3 and T4 from the testbench of release 1.1.
 Release 1.2 fixes V1 by an ECO on the routed layout of release 1.1 (runs/eco-written.rst). Its change of the
-specification was reviewed in the same way before the ECO was run, and W1 to W5 come from that review. A serious
-finding breaks function, a bound or a limit. A minor one is a local error or an unstated behaviour.
+specification was reviewed in the same way before the ECO was run, and W1 to W5 come from that review. Release 1.3
+is a new layout of the RTL of 1.2 with three faults mended: T5 in the APB slave, T6 in the protocol of credits and
+releases, and T7 in the power grid and its IR check. The changed specification was reviewed from the requirements,
+the plan and the interface alone before the layout was run, and X1 to X6 come from that review. A serious finding
+breaks function, a bound or a limit. A minor one is a local error or an unstated behaviour.
 
 Coverage names testbench runs (``+test=NAME``): workload, random with seeds 1 and 2, silent_om, full_mm, one_mm,
-residue, release, core_reset, apb_reset, wrap and queue_ops. The reference model checks every run in full, so only the part of
-a run that aims at the finding is given. All twelve runs pass on the RTL of commit 6b42d1b, with dispatch latency 7 and
-credit latency 3 in every run and 16.000 descriptors per cycle in the workload run. The runs named for S8, V1 to V5,
-T3 and T4 are those of release 1.1, the 1.0 tree with eco/rtl.patch and eco/tests.patch. Those named for V1, T3
-and W1 to W5 are those of release 1.2, which adds eco/written/rtl.patch and eco/written/tests.patch. In the clean
-``make signoff`` of 7478b77, sign-off's ``bench`` passed all twelve runs of release 1.2 (runs/eco-written.rst). The Murphi models and their
-results are in doc/models.rst.
+residue, release, core_reset, apb_reset, wrap and queue_ops, and since release 1.3 reset_during_access and
+hot_om_order. Sign-off allows twelve runs, so full_mm with one_mm and residue with release share a run. The reference
+model checks every run in full, so only the part of a run that aims at the finding is given. Since release 1.3 the
+tree holds the RTL and bench of releases 1.1 and 1.2, whose ECO patches are applied in rtl/ and tb/. All twelve runs
+pass on the RTL of commit dfcc340, with dispatch latency 7 and credit latency 3 in every run and 16.000 descriptors
+per cycle in the workload run (runs/mends.rst). The Murphi models and their results are in doc/models.rst.
 
-Release 2.0 lays out the RTL of release 1.2 again with ``clk`` at 909 ps (runs/grade.rst), so every finding and its
-state carry over to it, W1, W2 and T4 open among them. Its sign-off runs the bench at 909 ps, where the core_reset
-run named for S6 fails its own check that MM 6 reaches its capacity again after each reset: MM 6 is already full
-when the run clears its count. The model still holds MM 6 to its capacity of 50 in that run and finds no error, so
-at 909 ps S6 rests on the model's check alone. The run passes in full at 952 ps.
+Release 2.0, the 1.10 GHz grade of the RTL of release 1.2 (runs/grade.rst), is deferred. At 909 ps the core_reset
+run named for S6 failed its own check that MM 6 reaches its capacity again after each reset, because MM 6 was
+already full when the run cleared its count, while the model held MM 6 to its capacity and found no error.
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +390,83 @@ at 909 ps S6 rests on the model's check alone. The run passes in full at 952 ps.
      - fixed
      - The row now holds until the next core reset.
      - apb_reset: as W1.
+   * - T5
+     - Found after release 1.2. A core access that the slave has sent to the core when ``rst_n`` falls waits for the
+       core's answer, which comes only from the stale-request path after the reset ends. With ``rst_n`` low for
+       2,000 cycles ``apb_pready`` stays low throughout, so the APB bus stalls, and a reset released over that bus
+       never ends.
+     - serious
+     - fixed
+     - The slave ends a sent or held access with ``apb_pslverr`` and data 0 when the synchronized ready flag falls,
+       at the latest 5 ``pclk`` cycles after ``rst_n`` falls. The request stays up until the core's stale answer,
+       which completes nothing (doc/interface.rst, Resets at the ports).
+     - reset_during_access: eleven accesses cut by core resets of 2,000 cycles or more; on the 1.2 RTL seven end up
+       to 252 ``pclk`` cycles late, with the mend all end within 3.9 (runs/mends.rst).
+   * - T6
+     - Found after release 1.2. OMs that keep a copy in its slot until every earlier cell of its queue is delivered
+       stop the switch under hot-spot multicast: port copies take every credit toward the hot OM for later cells,
+       the earlier cells wait in residue engines for a release that needs five credits, and the OM holds every
+       credit owed to it.
+     - serious
+     - fixed
+     - Port copies leave the last credit of each pool to the residue engine (COPY_FLOOR 1), and a release needs one
+       credit (RELEASE_MIN 1). The oldest residue copy then always gets credit, and every copy is delivered
+       (doc/plan.rst, RELEASE_MIN = 1 and COPY_FLOOR = 1). The interface states when an OM returns a slot and the
+       bound ``D`` that the dispatcher relies on.
+     - hot_om_order: stops 460 cycles into the traffic on the 1.2 RTL and drains with the mend (runs/mends.rst);
+       Murphi order model (order, order-small-pool, order-fanout) and its fault runs (doc/models.rst).
+   * - T7
+     - Found after release 1.2. The supply pins covered each M7 strap over the full die height, so sign-off's
+       ``ir`` held every strap at the ideal supply along its length, which the chip cannot give: no layer lies
+       above M7, and the chip's straps join the block's only at the north and south die edges.
+     - serious
+     - fixed in the check
+     - The supply pins are short pieces at the strap ends on the north and south die edges, so sign-off's ``ir``
+       and the own estimate feed the grid there, and the grid is designed for that feed (runs/ir-edge-feed.rst).
+     - sign-off ``ir``; ``make checks`` (``scripts/check_ir.tcl``).
+   * - X1
+     - The first bound on the residue wait, ``(K + 1) x (16 + D)`` with ``D`` counted from the moment a copy can be
+       delivered in order, is false: copies held by a pool can wait in turn behind older port copies of their queue,
+       each for up to ``D``, so a release waits about 2,900 cycles against a bound of 116.
+     - serious
+     - fixed
+     - ``D`` now counts from sending a copy whose earlier copies of its queue toward that OM have all been sent, to
+       the return of its slot, and covers the forwarding, the flight and the OM's wait, and ``K`` counts residue
+       copies toward any OM.
+     - hot_om_order reports the longest residue wait (38 cycles); the bound itself is not tested.
+   * - X2
+     - The interface still gave the copy to port ``2m`` with one credit left and said that a release is chosen only
+       at five credits, and it did not state the copy rule, so a checker written from it would fail the RTL.
+     - serious
+     - fixed
+     - The copy rule and the release threshold are stated in Copy and release, and both meeting rows follow them.
+     - full_mm,one_mm and residue,release, whose reference model takes the rule from the specification's figures.
+   * - X3
+     - The induction over the oldest residue copy toward one OM misses a copy that waits in the insert queue behind a
+       full ring whose rows wait for another OM.
+     - minor
+     - fixed
+     - The induction takes the oldest residue copy toward any OM, whose older entries are all empty, so the head
+       passes them.
+     - Murphi order-fanout (two OMs behind a one-row ring), which reaches that state.
+   * - X4
+     - CREDIT_RESERVE 19 counts the floor credit twice: the release in the window is the only taker of that credit,
+       so 18 credits copy a covering pick in full.
+     - minor
+     - fixed
+     - CREDIT_RESERVE stays 18.
+     - every run's credit probe, which holds an MM one below the flag of 18.
+   * - X5
+     - No run had OMs that restore order, the case for which the change was made.
+     - minor
+     - fixed
+     - The run hot_om_order was added.
+     - hot_om_order.
+   * - X6
+     - "answered with an error once the synchronizer shows it" left open whether the core answers a stale request
+       from the synchronizer's reset value, which would pulse the acknowledge after every core reset.
+     - minor
+     - fixed in the text
+     - The plan states that the core answers from the second edge after its reset releases, once both flops of the
+       synchronizer hold sampled values, as the RTL does.
+     - core_reset and reset_during_access (no stray answer completes a later access).
