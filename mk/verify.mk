@@ -8,7 +8,7 @@ ROUTED_DEF ?= $(CHECKED_DIR)/final.def
 ROUTED_GDS ?= $(CHECKED_DIR)/final.gds
 SELFTEST_DIR ?= $(CHECKED_DIR)/selftest
 
-.PHONY: ir-feed sim signoff-design signoff-mutants signoff-coverage signoff-layout signoff signoff-early check-floorplan \
+.PHONY: sim signoff-design signoff-mutants signoff-coverage signoff-layout signoff signoff-early check-floorplan \
 	check-floorplan-selftest check-routed checks-selftest checks
 
 # bench on the RTL
@@ -91,14 +91,6 @@ check-routed: $(CHECKED_STAMP)
 IR_DIR := $(CHECKED_DIR)/ir
 IR_CHECK = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) ROUTED_SPEF=$(CHECKED_RESULTS)/6_final.spef \
 	CLOCKED_SDC_FILE=$(CHECKED_SDC) REPORT_DIR=$(IR_DIR)
-
-# drop with the straps fed at a few points each, for the chip's grid (doc/integration.rst); outside sign-off
-FEED_POINTS ?= 2 3 5 9
-ir-feed: $(CHECKED_STAMP)
-	mkdir -p $(IR_DIR)/feed
-	$(IR_CHECK) REPORT_DIR=$(IR_DIR)/feed ROUTED_DB=$(CHECKED_RESULTS)/6_final.odb FEED_POINTS="$(FEED_POINTS)" \
-		$(PNR_RUN) scripts/ir_feed.tcl > $(IR_DIR)/feed/ir_feed.log 2>&1 || { tail -20 $(IR_DIR)/feed/ir_feed.log; exit 1; }
-	grep '^ir_feed_' $(IR_DIR)/feed/ir_feed.log
 
 # each of those checks fails on an input made bad on purpose
 checks-selftest: $(CHECKED_PLACE_STAMP) $(CHECKED_STAMP)

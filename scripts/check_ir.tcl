@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] layout_common.tcl]
 
 # a static estimate at the typical corner: 10% activity on the inputs, the register files at their Liberty power,
-# fed at the M7 straps that are the block's supply pins
+# fed over the supply pins on their highest layer, as sign-off feeds them
 foreach vt {LVT SLVT RVT} {
     foreach file [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA,SEQ}_${vt}_TT_nldm_2\[12\]*]] {
         read_liberty $file
@@ -21,8 +21,9 @@ read_spef $::env(ROUTED_SPEF)
 set_power_activity -input -activity 0.1
 set supply 0.7
 
-# A layer's share is the worst drop with only that layer resistive and every other layer and via at a millionth of
-# its resistance. The vias, with the landing pads of M3 and M4 in the via stacks, have one share together.
+# A layer's part is how far the worst drop falls with that layer at a millionth of its resistance. Fed at the strap
+# ends, M5 and M7 carry the supply along the straps side by side, so the parts overlap and do not add up to the drop.
+# The vias, with the landing pads of M3 and M4 in the via stacks, have one part together.
 source $platform_dir/setRC.tcl
 set rc [dict create]
 set handle [open $platform_dir/setRC.tcl]
@@ -35,10 +36,49 @@ if {[dict size $rc] < 13} {
     exit 1
 }
 
-proc drop_of {net} {
-    global supply
-    set file [file join $::env(REPORT_DIR) ir_$net.csv]
-    analyze_power_grid -net $net -voltage_file $file
+# one source square over each pin shape of the net's highest pin layer
+proc feed_of {net level} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set top 0
+    set boxes {}
+    foreach bpin [[$block findBTerm $net] getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} continue
+            lappend boxes [list [$layer getRoutingLevel] $box]
+            set top [expr {max($top, [$layer getRoutingLevel])}]
+        }
+    }
+    set file [file join $::env(REPORT_DIR) feed_$net.csv]
+    set handle [open $file w]
+    set count 0
+    foreach entry $boxes {
+        lassign $entry level_of box
+        if {$level_of != $top} continue
+        set size [expr {min([$box getDX], [$box getDY]) / double($units)}]
+        puts $handle [format "%.4f,%.4f,%.4f,%.2f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] $size $level]
+        incr count
+    }
+    close $handle
+    if {$count == 0} {
+        puts "FAIL no pin shapes on $net"
+        exit 1
+    }
+    puts [format "%-34s %-14s" "ir_${net}_feeds" $count]
+    return $file
+}
+
+proc drop_of {net label} {
+    global supply feeds
+    set file [file join $::env(REPORT_DIR) ir_$net$label.csv]
+    if {$label eq ""} {
+        analyze_power_grid -net $net -voltage_file $file -vsrc [dict get $feeds $net] -enable_em \
+            -em_outfile [file join $::env(REPORT_DIR) ir_${net}_current.csv]
+    } else {
+        analyze_power_grid -net $net -voltage_file $file -vsrc [dict get $feeds $net]
+    }
     set handle [open $file]
     gets $handle
     set worst 0.0
@@ -57,10 +97,10 @@ proc drop_of {net} {
     return $worst
 }
 
-proc set_scale {kept} {
+proc set_scale {ideal} {
     global rc
     dict for {name value} $rc {
-        set scale [expr {$kept eq "all" || $name in $kept ? 1.0 : 1e-6}]
+        set scale [expr {$name in $ideal ? 1e-6 : 1.0}]
         set kind [expr {[string match M* $name] ? "-layer" : "-via"}]
         set_layer_rc $kind $name -resistance [expr {$value * $scale}]
     }
@@ -68,13 +108,15 @@ proc set_scale {kept} {
 
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
+set feeds [dict create VDD [feed_of VDD $supply] VSS [feed_of VSS 0.0]]
+puts [format "%-34s %-14s" ir_power_mw [format %.1f [expr {1000 * [lindex [sta::design_power [sta::cmd_corner]] 3]}]]]
 foreach net {VDD VSS} {
-    set_scale all
-    set total [drop_of $net]
-    foreach {label kept} {M1 M1 M2 M2 M5 M5 M6 M6 M7 M7 vias {V1 V2 V3 V4 V5 V6 M3 M4}} {
-        set_scale $kept
-        set share [drop_of $net]
-        puts [format "%-34s %-14s" "ir_${net}_${label}_mv" [format %.2f [expr {1000 * $share}]]]
+    set_scale {}
+    set total [drop_of $net ""]
+    foreach {label ideal} {M1 M1 M2 M2 M5 M5 M6 M6 M7 M7 vias {V1 V2 V3 V4 V5 V6 M3 M4}} {
+        set_scale $ideal
+        set part [expr {$total - [drop_of $net _$label]}]
+        puts [format "%-34s %-14s" "ir_${net}_${label}_mv" [format %.2f [expr {1000 * $part}]]]
     }
     set percent [expr {100.0 * $total / $supply}]
     judge ir_drop_${net}_pct [format %.2f $percent] [expr {$percent <= 3.0}] "3 or less ([format %.1f [expr {1000 * $total}]] mV)"

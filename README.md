@@ -238,7 +238,7 @@ Other targets: `make` (synthesis to placement and a placement picture), `make ct
 `make final` (the layout of 1.0), `make eco` (the layout of 1.1), `make written` (the layout of 1.2),
 `make eco-pictures`, `make written-pictures`, `make written-paths`, `make handoff` and `make handoff-selftest`,
 `make signoff` (everything to the GDS of 1.2, the whole sign-off of release 1.2 and the own checks on its layout),
-`make ir-feed` (IR drop with the straps fed at a few points each), `make sim`, `make model` (Murphi, outside CI),
+`make sim`, `make model` (Murphi, outside CI),
 `make checks`, `make grade` (the 1.10 GHz grade to GDS, with `grade-synth`, `grade-place`, `grade-cts`,
 `grade-grt` and `grade-route` for its stages), `make grade-paths` (worst path of each interface and unit),
 `make bench-probes` (the bench's meeting cases at 952 and 909 ps). The checks, the hand-off views and sign-off's runs
