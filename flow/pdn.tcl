@@ -3,20 +3,20 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid, supply pins on the M7 straps where the chip grid lands
+# core grid; the M7 straps become the supply pins, which flow/strap_ends.tcl cuts down to the strap ends
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 
 # rails
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Straps alternate VDD and VSS at half their pitch. Each strap takes its width plus one spacing and one wire on
-# either side, so a pitch costs M5 8 of 56 tracks (14%), M6 12 of 90 (13%) and M7 22 of 169 (13%). At pitches of
-# 5.4 um on M5 and 8.64 um on M6 a static estimate (TT, 10% input activity) dropped 6.2% on VDD and 4.5% on VSS,
-# in the cell rails and at the register files; at 2.7 and 5.76 um it drops 1.8% and 2.0%.
+# Straps alternate VDD and VSS. The chip feeds the M7 straps only at their ends on the north and south die edges,
+# so the supply runs up to 52 um along them to the middle rows. M7 is drawn at the widest strap that the kit allows,
+# as densely as 30% of its tracks permits (a strap costs 10 tracks, 20 of the 67.5 in a 4.32 um pitch). At a pitch
+# of 10.8 um the drop from the strap ends was 5.1% on either rail.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.592 -pitch 5.76 -offset 2.16
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.08
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
