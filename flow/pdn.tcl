@@ -18,6 +18,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.592 -pitch 5.76 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.08
 
+# The register files at the north and south core edges draw two thirds of the power close to the feeds. One more M6
+# strap of the net whose regular strap lies farther from each edge (VDD at the south, VSS at the north) joins the M7
+# strap ends to the M5 straps over those macros.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 97.2 -offset 0.6 -nets VDD -number_of_straps 1
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 97.2 -offset 96.6 -nets VSS -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
