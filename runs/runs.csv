@@ -74,3 +74,8 @@ grade,ed7b69c,2,final,27.2,0.0,7.2,,0,23701,157042,make grade,0 router DRC and 0
 74:mends,9dbe1cb+flag18,2,sign-off,,,,,,,,signoff run signoff/msd.toml --only coverage -j 4,reference flag at 18 (as dfcc340); lines 100%; branches 99.68%
 75:mends,9dbe1cb+flag18,2,sign-off,,,,,,,,signoff run signoff/msd.toml --only mutants -j 4,reference flag at 18 (as dfcc340); 30 of 30 and 17 of 20 in control; three survivors as in 1.2
 mends,dfcc340,2,sign-off,,,,,,,,signoff run signoff/msd.toml --only lock/design/bench -j 6,bench 16 of 16 items in 64 s; residue wait 38 (runs/mends.rst)
+ir-edge-feed,64e6d35,2,global route,13.2,0.0,6.7,34,,23684,156234,make grt,grid of 1.2 (M7 at 10.8 um for each net) rebuilt as the baseline (runs/ir-edge-feed.rst)
+ir-edge-feed,66f896e,2,final,23.5,0.0,2.2,,0,23689,156304,make final,that grid with pins at the strap ends; sign-off ir from the strap ends 5.11% VDD and 5.15% VSS at 203.8 mW; own estimate 17.73% and 17.77% at 388.5 mW
+ir-edge-feed,bcbe4e4,2,global route,14.3,0.0,8.1,15,,23835,156994,make grt THREADS=6,attempt 1: M7 at 4.32 um (29.37%); IR estimate 3.00% VDD and 2.71% VSS with sign-off's solver
+ir-edge-feed,fc37162,2,global route,15.6,0.0,7.9,45,,23785,156542,make grt THREADS=6,attempt 2: and one M6 strap at each core edge (M6 11.19%); IR estimate 2.51% VDD and 2.64% VSS; overflow in the allocator's rows with free tracks
+ir-edge-feed,fc37162,2,final,15.9,0.0,3.0,,0,23791,156625,make final,attempt 2 kept; sign-off ir 2.50% VDD and 2.60% VSS at 204.75 mW; own estimate 9.61% and 9.62% at 381.9 mW
