@@ -15,7 +15,8 @@ every 1.0 cell and clock tree are those of 1.0, apart from the new registers' si
 figures of this document come from 1.0's runs unless the section Releases 1.1 and 1.2 below gives a new one. "Sign-off" stands for the whole sign-off run of the clean ``make signoff`` at
 7cb4ada (runs/signoff-clean.rst), whose report also gives the clock figures. "Flow" stands for the final report of
 ``make final`` in that run. The strap share and the project's own IR estimate come from
-``scripts/check_straps.tcl`` and ``scripts/check_ir.tcl`` on the same routed layout.
+``scripts/check_straps.tcl`` and ``scripts/check_ir.tcl`` on the same routed layout. The sections Supply pins, Layers
+for signals and Static IR drop describe the power grid that follows release 2.0 (runs/ir-edge-feed.rst).
 
 Releases 1.1 and 1.2
 ====================
@@ -52,7 +53,8 @@ Release 2.0, the 1.10 GHz grade
 Release 2.0 is the chip's 1.10 GHz grade. It takes the RTL of release 1.2 laid out again from synthesis with ``clk``
 at 909 ps (runs/grade.rst), and replaces 1.2 in the chip without a change there. Sign-off's ``frozen`` check holds
 its ports, pins, pin order and outline to those of the 1.2 layout, and the M5 to M7 straps come from the same grid
-script, so the sections Outline, Pins and Supply pins below hold for it unchanged. Placement, the clock tree and the
+script, so the sections Outline and Pins below hold for it unchanged, and it carries the earlier grid that Supply
+pins describes. Placement, the clock tree and the
 threshold mix are its own.
 
 What differs for the chip is timing and power. Port timing comes from the grade's Liberty views, written at 909 ps for
@@ -203,24 +205,28 @@ Supply
 Supply pins
 -----------
 
-The block's supply pins are its M7 straps. ``VDD`` and ``VSS`` have 45 straps each, 0.544 um wide and 10.8 um apart,
-so the two nets alternate every 5.4 um. The positions below are strap centres from the routed DEF, and they follow
-from the offset of 5.4 um to the first strap from the west core edge in ``flow/pdn.tcl``.
+The block's supply pins are the ends of its M7 straps. ``VDD`` has 112 straps and ``VSS`` 113, each 0.544 um wide and
+4.32 um from the next of its net, so the two nets alternate every 2.16 um. Every strap carries a pin square of
+0.544 by 0.544 um at the north and at the south die edge, and no other part of it is a pin. The positions below are
+strap centres from the routed DEF of runs/ir-edge-feed.rst, and they follow from the offset of 1.08 um to the first
+strap from the west core edge in ``flow/pdn.tcl``.
 
-=====  ===================================  ==========================================
-Net    Strap centres x (um), k = 0 to 44    Pin shapes
-=====  ===================================  ==========================================
-VSS    7.56 + 10.8k                         y = 0 to 103.68, the full height of the die
-VDD    12.96 + 10.8k                        y = 0 to 103.68, the full height of the die
-=====  ===================================  ==========================================
+=====  ===================================  ===============================================
+Net    Strap centres x (um)                 Pin squares
+=====  ===================================  ===============================================
+VSS    3.24 + 4.32k, k = 0 to 112           y = 0 to 0.544 and 103.136 to 103.68
+VDD    5.40 + 4.32k, k = 0 to 111           y = 0 to 0.544 and 103.136 to 103.68
+=====  ===================================  ===============================================
 
 The seven-metal stack has no layer above M7, so the chip grid joins these straps on M7 itself, with straps at the same
-x positions and width that meet them at the north and south edges. A chip grid with a period of 10.8 um per net and
-the block's origin on that period meets every strap. The straps end on the die edge (``flow/strap_ends.tcl``), and
-the abstract obstructs M7 everywhere else over the outline, so the chip's straps stop at the edge and no chip wire
-runs inside the block. Feeding at the edges alone is not enough for the IR limit (Static IR drop below).
+x positions and width that meet them at the north and south edges. A chip grid with a period of 4.32 um per net and
+the block's origin on that period meets every strap. The abstract obstructs M7 everywhere else over the outline, so
+the chip's straps stop at the pin squares and no chip wire runs inside the block. Releases 1.0 to 2.0 carry the
+earlier grid, 45 straps of each net at 10.8 um (``VSS`` at 7.56 + 10.8k, ``VDD`` at 12.96 + 10.8k), with pins over
+the full height of the die.
 
-Inside the block the straps feed M6 straps (0.288 um wide, 5.76 um pitch per net), M5 straps (0.12 um, 2.7 um pitch
+Inside the block the straps feed M6 straps (0.288 um wide, 5.76 um pitch per net, with one more ``VDD`` strap 0.6 um
+inside the south core edge and one more ``VSS`` strap 0.6 um inside the north edge), M5 straps (0.12 um, 2.7 um pitch
 per net) and the M1 and M2 cell rails. The register files take their supply from M4 pins that join the M5 straps
 crossing them.
 
@@ -228,58 +234,44 @@ Layers for signals
 ------------------
 
 The block routes its signals on M2 to M7 and leaves no layer over its outline free. The abstract obstructs M1 to M7
-over the whole outline, so the chip routes no wire across the block. Sign-off counts 51,343 um of the block's
-1,452,534 um of wire on M7.
+over the whole outline, so the chip routes no wire across the block. Sign-off counted 51,343 um of the block's
+1,452,534 um of wire on M7 in release 1.0.
 
 =====  ==========  ==================  ===========  ===========  =================
 Layer  Direction   Strap width, pitch  Strap share  Limit        Left for signals
 =====  ==========  ==================  ===========  ===========  =================
-M5     vertical    0.12 um, 2.7 um     13.61%       15%          86.39%
-M6     horizontal  0.288 um, 5.76 um   10.44%       15%          89.56%
-M7     vertical    0.544 um, 10.8 um   11.60%       30%          88.40%
+M5     vertical    0.12 um, 2.7 um     13.62%       15%          86.38%
+M6     horizontal  0.288 um, 5.76 um   11.19%       15%          88.81%
+M7     vertical    0.544 um, 4.32 um   29.37%       30%          70.63%
 =====  ==========  ==================  ===========  ===========  =================
 
 The share is the part of the layer's tracks over the core that a minimum-width wire cannot use beside a strap
-(``scripts/check_straps.tcl``, README).
+(``scripts/check_straps.tcl`` on the routed layout of runs/ir-edge-feed.rst).
 
 Static IR drop
 --------------
 
-The block's static drop is measured from its M7 pins to the cells and register files, at the typical corner and
-0.7 V. Sign-off holds every M7 pin shape at the ideal supply over its whole length, and its limits give 1.0 mW to
-each register file (``signoff/msd.limits.toml``). The project's own estimate (``scripts/check_ir.tcl``) takes 10%
-activity on the inputs and the register files at their Liberty power. Both rest on the register files' typical-only
-models and are estimates. Sign-off gives the block 203.3 mW at the typical corner for the workload run.
+The block's share of the IR-drop limit is the whole 3% per rail (21 mV at the typical 0.7 V), measured from the M7
+strap ends at the north and south die edges, which are the only points the chip grid can reach. The chip grid's own
+drop up to those ends is the chip's and adds to it.
 
-=====  ===========================================  =======================  ==============================
-Rail   Sign-off                                     Own estimate             Left for the chip grid
-=====  ===========================================  =======================  ==============================
-VDD    1.46% (10.2 mV, at a queue-state macro)      1.69% (11.9 mV)          1.31% (9.1 mV)
-VSS    1.14% (7.99 mV, at a residue macro)          1.53% (10.7 mV)          1.47% (10.3 mV)
-=====  ===========================================  =======================  ==============================
+Sign-off feeds each net over its pin squares, at the typical corner and at the power of the workload run, with
+1.0 mW added to each register file (``signoff/msd.limits.toml``). The project's own estimate
+(``scripts/check_ir.tcl``) feeds the same squares, with 10% activity on the inputs and the register files at their
+Liberty power. Both rest on the register files' typical-only models and are estimates. The figures come from the
+routed layout of runs/ir-edge-feed.rst:
 
-The drop of the chip grid up to the block's M7 pins and the block's own drop add. The limit of 3% per rail is 21 mV at
-0.7 V, so the last column is what remains for the chip after the larger of the two block figures.
+=====  ===========================================  ==============================
+Rail   Sign-off (204.75 mW)                         Own estimate (381.9 mW)
+=====  ===========================================  ==============================
+VDD    2.50% (17.5 mV, at a residue macro)          9.61% (67.3 mV)
+VSS    2.60% (18.2 mV, at a residue macro)          9.62% (67.3 mV)
+=====  ===========================================  ==============================
 
-Both figures hold the straps at the supply along their whole length. The M7 straps are resistive (0.4 ohm a square in
-the platform's RC table), so the drop along a strap between the points where the chip feeds it is large, and it belongs
-to the chip's share. ``make ir-feed`` repeats the own estimate with each of the 90 straps fed at a few points spread
-evenly from end to end (run at 1345588 on a rebuild of the clean run's layout, whose DEF and SPEF are identical to it):
-
-=====================  ========================  ====================  ====================
-Feed points a strap    Largest gap between them  VDD                   VSS
-=====================  ========================  ====================  ====================
-2 (die edges alone)    103.1 um                  17.30% (121.1 mV)     17.42% (122.0 mV)
-3                      51.5 um                   5.10% (35.7 mV)       4.79% (33.6 mV)
-5                      25.8 um                   3.06% (21.4 mV)       2.93% (20.5 mV)
-9                      12.9 um                   2.07% (14.5 mV)       1.99% (13.9 mV)
-along the whole strap  none                      1.69% (11.9 mV)       1.53% (10.7 mV)
-=====================  ========================  ====================  ====================
-
-The own estimate takes 387 mW, against the 203.3 mW that sign-off's workload gives, so it is pessimistic by nearly a
-factor of two. Even so, a chip grid that joins the straps only at the north and south edges cannot meet 3%. The chip
-must feed every strap along its length, with bumps or a redistribution layer landing on the straps. With feeds
-12.9 um apart, the own estimate leaves 0.9% of the 3% to the chip's grid up to those points.
+The own estimate takes nearly twice the workload's power and stays above the limit (``signoff/pending``). The
+release figures in the tables above hold every M7 strap at the supply along its whole length, which no chip grid can
+do. Measured from the strap ends, the grid of those releases drops 5.11% on ``VDD`` and 5.15% on ``VSS`` at 203.8 mW
+(rebuilt at 64e6d35, runs/ir-edge-feed.rst).
 
 Clocks
 ======

@@ -719,18 +719,28 @@ M2     horizontal   cell rails, local signals              rails         0.018 u
 M3     vertical     signals                                none
 M4     horizontal   signals, macro supply pins             none
 M5     vertical     straps over the core and the macros    15% at most   0.12 um, 2.7 um pitch for each net
-M6     horizontal   straps                                 15% at most   0.288 um, 5.76 um pitch for each net
-M7     vertical     straps, the block's supply pins        30% at most   0.544 um, 10.8 um pitch for each net
+M6     horizontal   straps                                 15% at most   0.288 um, 5.76 um pitch for each net, one
+                                                                         more at each core edge
+M7     vertical     straps, the block's supply pins        30% at most   0.544 um, 4.32 um pitch for each net
 =====  ===========  =====================================  ============  ==========================================
 
-The M5 and M6 pitches were halved and cut by a third after a static estimate of the first routed layout dropped
-6.2% on VDD, at the residue macros and along the cell rails (runs/first-route.rst).
+The block's supply pins are squares of strap width at both ends of every M7 strap, on the north and south die
+edges. The stack has no layer above M7 and the abstract obstructs M7 over the outline, so the chip grid joins the
+straps there by abutment and nowhere else, and the supply runs up to 52 um along the straps to the middle rows.
+Each macro connects its M4 supply pins to the M5 straps that cross it.
 
-The chip grid lands on the M7 straps, which are the block's supply pins. Each macro connects its M4 supply pins to M5
-straps that cross it. The static drop must stay at or below 3% of the supply on each rail (21 mV at the typical 0.7 V),
-with 1.0 mW for each of the 20 macros. This is the block's share of the chip's drop budget, since drops of the levels
-add. The project's script reports strap share per layer, and sign-off reports the drop. Both are recorded in
-runs/, and power and drop are estimates because the macros have typical-only models.
+The block's share of the IR-drop limit is the whole 3% per rail (21 mV at the typical 0.7 V), measured from the M7
+strap ends at the north and south die edges, which are the only points the chip grid can reach. The chip grid's own
+drop up to those ends is the chip's and adds to it.
+
+Sign-off judges the drop at the power of the workload run, with 1.0 mW added for each of the 20 macros, and the
+project's script reports the strap share per layer. Power and drop are estimates because the macros have
+typical-only models.
+
+The M5 and M6 pitches were halved and cut by a third after a static estimate of the first routed layout dropped
+6.2% on VDD, at the residue macros and along the cell rails (runs/first-route.rst). Measured from the strap ends,
+that grid dropped 5.1% on either rail, so the M7 pitch went from 10.8 to 4.32 um and an M6 strap was added at each
+core edge, which brought the drop to 2.50% on VDD and 2.60% on VSS (runs/ir-edge-feed.rst).
 
 Clock plan
 ==========
@@ -905,13 +915,15 @@ shift             clk and pclk at 5 ns             setup met, hold +20.8 ps beyo
 SLVT share        28% of cells                     5.30%                                ``scripts/check_vt.tcl``
 utilization       56% at floorplan                 56.14%                               ``scripts/check_floorplan.tcl``
 north band        60%                              61.8% routed, 54.5% placed           ``scripts/check_bands.tcl``
-IR drop           3% per rail                      VDD 1.46%, VSS 1.14%                 sign-off ``ir`` (estimate)
-strap share       M5, M6 15%, M7 30%               13.61%, 10.44%, 11.60%               ``scripts/check_straps.tcl``
+IR drop           3% per rail                      VDD 2.50%, VSS 2.60% from the        sign-off ``ir`` (estimate)
+                                                   strap ends
+strap share       M5, M6 15%, M7 30%               13.62%, 11.19%, 29.37%               ``scripts/check_straps.tcl``
 top layer         M7, no shape above               none above M7                        sign-off, the project's script
 ================  ===============================  ===================================  ===============================
 
 The layout figures are from ``make final`` at commit 345e83b and the whole sign-off run on that layout
-(runs/signoff.csv, runs/first-route.rst). The reset ports' hold in shift mode, the slew of the clock gates' test
+(runs/signoff.csv, runs/first-route.rst), except the IR drop and strap share, which come from the grid of
+runs/ir-edge-feed.rst. The reset ports' hold in shift mode, the slew of the clock gates' test
 enable and one input port without buffer were mended after that run (see the README).
 
 RTL freeze
@@ -920,8 +932,8 @@ RTL freeze
 The RTL is frozen at commit 33c428f. No report of the routed layout called for a change. A later change needs a
 reason from a report, a review or a failing test, which its commit message names.
 
-``msd`` is one flat level with no hardened block inside, so there is no flat timing across a hierarchy to run, and
-the IR-drop limit of 3% is the block's own.
+``msd`` is one flat level with no hardened block inside, so there is no flat timing across a hierarchy to run. Its
+share of the IR-drop limit is set out under Metal stack and power grid.
 
 Power and drop are estimates because the macros have typical-only models, and timing through the macros rests on the
 same models.
