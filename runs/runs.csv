@@ -68,11 +68,11 @@ grade,678347a,2,global route,21.8,0.0,7.7,3,,23711,157012,make grade-grt,attempt
 grade,ed7b69c,2,global route,14.7,0.0,7.7,1,,23696,156985,make grade-grt,attempt 3 (committed): and M2 reserve 20%; 7136 hold cells; SLVT 8.6%
 grade,ed7b69c,2,global route,11.2,0.0,7.9,15,,23681,156699,make grade-grt,attempt 3 with the half-density rows 16 um beyond the pin edges; not kept
 grade,ed7b69c,2,final,27.2,0.0,7.2,,0,23701,157042,make grade,0 router DRC and 0 wiring faults after the ECO stage; SLVT 8.6%
-71:mends,e9efd48,2,sign-off,,,,,,,,signoff run signoff/msd.toml --only bench -j 4,1.2 RTL; bench 14 of 16 items; reset_during_access and hot_om_order fail (runs/mends.rst)
-72:mends,9dbe1cb,2,sign-off,,,,,,,,signoff run signoff/msd.toml --only bench -j 4,mended RTL; bench 0 of 12 runs; every credit probe finds the credit flag at 18 against 19 (runs/mends.rst)
-73:mends,9dbe1cb+flag18,2,sign-off,,,,,,,,signoff run signoff/msd.toml --only bench -j 4,reference flag at 18 (as dfcc340); bench 16 of 16 items; 20.8 s of simulation
-74:mends,9dbe1cb+flag18,2,sign-off,,,,,,,,signoff run signoff/msd.toml --only coverage -j 4,reference flag at 18 (as dfcc340); lines 100%; branches 99.68%
-75:mends,9dbe1cb+flag18,2,sign-off,,,,,,,,signoff run signoff/msd.toml --only mutants -j 4,reference flag at 18 (as dfcc340); 30 of 30 and 17 of 20 in control; three survivors as in 1.2
+mends,e9efd48,2,sign-off,,,,,,,,signoff run signoff/msd.toml --only bench -j 4,1.2 RTL; bench 14 of 16 items; reset_during_access and hot_om_order fail (runs/mends.rst)
+mends,9dbe1cb,2,sign-off,,,,,,,,signoff run signoff/msd.toml --only bench -j 4,mended RTL; bench 0 of 12 runs; every credit probe finds the credit flag at 18 against 19 (runs/mends.rst)
+mends,9dbe1cb+flag18,2,sign-off,,,,,,,,signoff run signoff/msd.toml --only bench -j 4,reference flag at 18 (as dfcc340); bench 16 of 16 items; 20.8 s of simulation
+mends,9dbe1cb+flag18,2,sign-off,,,,,,,,signoff run signoff/msd.toml --only coverage -j 4,reference flag at 18 (as dfcc340); lines 100%; branches 99.68%
+mends,9dbe1cb+flag18,2,sign-off,,,,,,,,signoff run signoff/msd.toml --only mutants -j 4,reference flag at 18 (as dfcc340); 30 of 30 and 17 of 20 in control; three survivors as in 1.2
 mends,dfcc340,2,sign-off,,,,,,,,signoff run signoff/msd.toml --only lock/design/bench -j 6,bench 16 of 16 items in 64 s; residue wait 38 (runs/mends.rst)
 ir-edge-feed,64e6d35,2,global route,13.2,0.0,6.7,34,,23684,156234,make grt,grid of 1.2 (M7 at 10.8 um for each net) rebuilt as the baseline (runs/ir-edge-feed.rst)
 ir-edge-feed,66f896e,2,final,23.5,0.0,2.2,,0,23689,156304,make final,that grid with pins at the strap ends; sign-off ir from the strap ends 5.11% VDD and 5.15% VSS at 203.8 mW; own estimate 17.73% and 17.77% at 388.5 mW
