@@ -36,6 +36,10 @@ export PDN_TCL = $(MSD_ROOT)/flow/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.64
+# The M7 straps of the grid fed at its edges take 29% of the layer, and the global route of the timing-driven
+# placement then overflowed by 74 tracks, mostly on M2 in the allocator's region. Cells swell to 0.9 of the router's
+# capacity instead of the stock target, as in the 1.10 GHz grade.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MSD_ROOT)/flow/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 
