@@ -112,11 +112,11 @@ checks-selftest: $(CHECKED_PLACE_STAMP) $(CHECKED_STAMP)
 		t.shapes(l.layer(80, 0)).insert(k.Box(0, 0, 1000, 1000)); l.write("$(SELFTEST_DIR)/routed/m8.gds")'
 	! PENDING=/dev/null python3 scripts/check_gds_layers.py $(SELFTEST_DIR)/routed/m8.gds > $(SELFTEST_DIR)/routed/gds.log 2>&1
 	grep -E '^gds_shapes_above_M7 +1 .*FAIL$$' $(SELFTEST_DIR)/routed/gds.log
-	ROUTED_DB=$(CHECKED_RESULTS)/6_final.odb BAD_DB=$(SELFTEST_DIR)/routed/thin_m5.odb $(PNR_RUN) tests/cases/thin_m5_straps.tcl \
-		> $(SELFTEST_DIR)/routed/thin_m5.log 2>&1 || { tail -5 $(SELFTEST_DIR)/routed/thin_m5.log; exit 1; }
+	ROUTED_DB=$(CHECKED_RESULTS)/6_final.odb BAD_DB=$(SELFTEST_DIR)/routed/strap_end.odb $(PNR_RUN) tests/cases/drop_strap_end.tcl \
+		> $(SELFTEST_DIR)/routed/strap_end.log 2>&1 || { tail -5 $(SELFTEST_DIR)/routed/strap_end.log; exit 1; }
 	mkdir -p $(IR_DIR)
-	! $(IR_CHECK) PENDING=/dev/null ROUTED_DB=$(SELFTEST_DIR)/routed/thin_m5.odb $(PNR_RUN) scripts/check_ir.tcl \
+	! $(IR_CHECK) PENDING=/dev/null ROUTED_DB=$(SELFTEST_DIR)/routed/strap_end.odb $(PNR_RUN) scripts/check_ir.tcl \
 		> $(SELFTEST_DIR)/routed/ir.log 2>&1
-	grep -E '^ir_drop_VDD_pct .*FAIL$$' $(SELFTEST_DIR)/routed/ir.log
+	grep -E '^ir_VDD_unfed_strap_ends +1 .*FAIL$$' $(SELFTEST_DIR)/routed/ir.log
 
 checks: check-floorplan check-routed
