@@ -795,7 +795,8 @@ The 1.10 GHz grade
 ==================
 
 Release 2.0 is a faster grade of release 1.2: the same RTL, laid out again with ``clk`` at 909 ps (1.10 GHz) on the
-same outline, pins and power grid, so that it replaces 1.2 in the chip unchanged. At 909 ps the dispatcher's 16
+same outline, pins and power grid, so that it replaces 1.2 in the chip unchanged. It is deferred while release 1.3
+mends the faults of 1.2, and the figures of this section are those of its last run, at 43c2014, on the grid of 1.2. At 909 ps the dispatcher's 16
 descriptors per cycle are 17.6 G descriptors/s, a speedup of 16 x 1.10 / 6.25 = 2.82 over the line rate (2.69 at
 952 ps). Latencies stay at 7 cycles for dispatch and 3 for credits, so in time they shorten by 4.5%.
 
@@ -929,8 +930,10 @@ enable and one input port without buffer were mended after that run (see the REA
 RTL freeze
 ----------
 
-The RTL is frozen at commit 33c428f. No report of the routed layout called for a change. A later change needs a
-reason from a report, a review or a failing test, which its commit message names.
+The RTL was frozen at commit 33c428f for release 1.0. Releases 1.1 and 1.2 changed it through the patches of their
+ECOs, for review findings S8, V3 and V1, and release 1.3 holds those changes in ``rtl/`` and changes it for T5 and T6,
+each with a bench run that fails without the change. A later change needs a reason from a report, a review or a
+failing test, which its commit message names.
 
 ``msd`` is one flat level with no hardened block inside, so there is no flat timing across a hierarchy to run. Its
 share of the IR-drop limit is set out under Metal stack and power grid.
