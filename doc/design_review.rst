@@ -360,9 +360,8 @@ already full when the run cleared its count, while the model held MM 6 to its ca
      - The slave has ended a held, unsent access with ``apb_pslverr`` and data 0 at the first pclk edge at which
        STATUS[0] reads 0 since 1.0 (``access_wait`` with the ready flag clear). The interface and the plan now state
        it.
-     - Partly: sign-off ``coverage`` reaches the slave's branch that ends a held access when the ready flag falls
-       (every line of the csr is reached), but no run aims an access held behind a transfer at a core reset, so
-       that case is not tested.
+     - reset_during_access: a read held behind a configuration transfer and cut by a core reset of 2,000 cycles
+       ends with ``apb_pslverr`` and data 0 within the bound (since release 1.3).
    * - W3
      - At power-up, if ``rst_n`` rises while ``pclk`` is stopped and ``presetn`` has not yet acted, a request that
        rises from the slave's power-up state can load undefined settings and set the core's loaded flag. An APB reset
