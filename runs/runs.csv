@@ -79,3 +79,7 @@ ir-edge-feed,66f896e,2,final,23.5,0.0,2.2,,0,23689,156304,make final,that grid w
 ir-edge-feed,bcbe4e4,2,global route,14.3,0.0,8.1,15,,23835,156994,make grt THREADS=6,attempt 1: M7 at 4.32 um (29.37%); IR estimate 3.00% VDD and 2.71% VSS with sign-off's solver
 ir-edge-feed,fc37162,2,global route,15.6,0.0,7.9,45,,23785,156542,make grt THREADS=6,attempt 2: and one M6 strap at each core edge (M6 11.19%); IR estimate 2.51% VDD and 2.64% VSS; overflow in the allocator's rows with free tracks
 ir-edge-feed,fc37162,2,final,15.9,0.0,3.0,,0,23791,156625,make final,attempt 2 kept; sign-off ir 2.50% VDD and 2.60% VSS at 204.75 mW; own estimate 9.61% and 9.62% at 381.9 mW
+ci,7550b0b,2,sign-off,,,,,,,,.ci/run (clean clone),20 passed and 0 failed in 1579 s; routed layout +25.0 ps and hold +7.3 ps in the flow; own checks and hand-off pass
+release-1.3,4601879,2,global route,16.9,0.0,6.8,74,,,,make grt,the grid fed at its strap ends with the mended RTL and the stock placement; the route gate (50 tracks) stopped the flow
+release-1.3,aa51b96,2,global route,16.5,0.0,6.7,22,,23747,156895,make grt,cells swelled to 0.9 of the router's capacity in global placement; every overflowing edge has free tracks
+release-1.3,aa51b96,2,final,25.0,0.0,7.3,,0,23753,156967,make final,0 router DRC, 0 wiring faults, 0 antenna violations; SLVT 8.4%; 7135 hold cells
