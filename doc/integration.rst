@@ -8,80 +8,39 @@ modules, the east edge the output modules, whose credits enter there, and the we
 ports beside it. The block is built and signed off in orientation R0, and slice ``i`` (counted from the west) serves IM
 ``i`` on the north edge and MM ``i`` on the south edge, so IM ``i`` belongs above slice ``i`` and MM ``i`` below it.
 
-The block is delivered as release 1.2, an ECO on the routed layout of release 1.1 that adds 18 registers and 142
-gates beside the APB slave and moves nothing (runs/eco-written.rst). Release 1.1 was itself an ECO on the routed
-layout of release 1.0 that added 132 gates (runs/eco-readback.rst). The outline, pins, supply straps, placement of
-every 1.0 cell and clock tree are those of 1.0, apart from the new registers' sinks on three ``pclk`` leaves, so the
-figures of this document come from 1.0's runs unless the section Releases 1.1 and 1.2 below gives a new one. "Sign-off" stands for the whole sign-off run of the clean ``make signoff`` at
-7cb4ada (runs/signoff-clean.rst), whose report also gives the clock figures. "Flow" stands for the final report of
-``make final`` in that run. The strap share and the project's own IR estimate come from
-``scripts/check_straps.tcl`` and ``scripts/check_ir.tcl`` on the same routed layout. The sections Supply pins, Layers
-for signals and Static IR drop describe the power grid that follows release 2.0 (runs/ir-edge-feed.rst).
+The block is delivered as release 1.3, the RTL of release 1.2 with three faults mended and laid out again from
+synthesis (README, Release 1.3). Its outline and signal pins are those of releases 1.0 to 1.2, since the pin script
+is unchanged. Its supply pins and power grid are new (Supply below), and its placement, clock tree and scan chains
+are its own. "Sign-off" stands for the whole sign-off run of the clean ``make signoff`` at @@COMMIT@@, whose report
+also gives the clock figures, and "flow" for the final report of ``make final`` in that run. The strap share and the
+project's own IR estimate come from ``scripts/check_straps.tcl`` and ``scripts/check_ir.tcl`` on the same routed
+layout.
 
-Releases 1.1 and 1.2
-====================
+Release 1.3
+===========
 
-Neither ECO changes the ports. In release 1.1 LEVEL_SHIFT and CAPACITY are read from the core, and a wanted
-configuration transfer goes ahead of a waiting core access. In release 1.2 a write changes only its own setting in
-the core, so after an APB reset alone the core keeps every setting until software writes that setting
-(doc/interface.rst, Register map). Sign-off's ``frozen`` check holds each ECO's layout to the ports, pins, pin order,
-outline, placement and clock tree of the layout before it, with the 18 new sinks of release 1.2 excepted. The
-figures of release 1.1 come from the clean ``make signoff`` at acb07d2, which signed off release 1.1, and those of
-release 1.2 from the clean ``make signoff`` at 7478b77, which signed off release 1.2.
+Seen from the chip, release 1.3 differs from 1.2 in the following ways.
 
-Release 1.2 moves no cell. Seen from the chip, it changes three things. Each APB input port (``apb_psel``,
-``apb_penable``, ``apb_pwrite`` and ``apb_paddr[11:2]``) drives a second buffer (``BUFx4_ASAP7_75t_L``) beside its
-own, so its pin capacitance grows by one buffer input. Three ``pclk`` leaves take the 18 new registers, and their
-clock arrival rises by up to 6 ps at SS (runs/eco-written.rst). Chain 16 is 18 flops longer (Scan below).
+* The supply pins are squares at both ends of each M7 strap on the north and south die edges, and the straps of each
+  net are 4.32 um apart instead of 10.8 um (Supply pins below). The chip's straps must follow the new pitch.
+* A core access in progress when ``rst_n`` falls ends with ``apb_pslverr`` at the latest 5 ``pclk`` cycles after
+  ``rst_n`` falls, however long the core reset lasts (doc/interface.rst, Resets at the ports).
+* Port copies leave the last credit of each OM pool to the residue engine, so a cell with one credit left toward an
+  OM sends that copy by a release instead of in ``mm_copy``. OMs may keep a copy in its slot until every earlier
+  cell of its queue has been delivered, and the dispatcher relies on one bound that the OM and MM set
+  (doc/interface.rst, Credits).
+* The APB inputs drive no second buffer, since the netlist comes from synthesis of the whole RTL, and their pin
+  capacitance is that of the Liberty view. Port timing, clock arrival and the scan chains are those of the new
+  layout (Clocks and Scan below).
 
-================================  ==========================  ==========================  =================================
-Figure                            Release 1.0 (7cb4ada)       Release 1.1 (acb07d2)       Release 1.2 (7478b77)
-================================  ==========================  ==========================  =================================
-cells placed (sign-off)           157,636                     157,768                     157,944
-setup, func, SS (sign-off)        +48.1 ps                    +48.1 ps                    +49.2 ps
-hold, FF (sign-off)               +8.0 ps                     +8.0 ps                     +8.0 ps
-port registers against the mean   -18.4 to +18.9 ps at SS     -18.5 to +19.0 ps at SS     -18.5 to +19.0 ps at SS
-static IR drop (sign-off)         VDD 1.46%, VSS 1.14%        VDD 1.46%, VSS 1.14%        VDD 1.46%, VSS 1.14%
-static IR drop (own estimate)     VDD 1.69%, VSS 1.53%        VDD 1.69%, VSS 1.53%        VDD 1.69%, VSS 1.54%
-power at TT, workload run         203.3 mW                    203.3 mW                    203.3 mW
-scan chains                       17, 29,247 flops            the same                    17, 29,265 flops (chain 16: 341)
-================================  ==========================  ==========================  =================================
+================================  ==========================  ==========================
+Figure                            Release 1.2 (7478b77)       Release 1.3 (@@COMMIT@@)
+================================  ==========================  ==========================
+@@FIGURES@@
+================================  ==========================  ==========================
 
-Release 2.0, the 1.10 GHz grade
-===============================
-
-Release 2.0 is the chip's 1.10 GHz grade. It takes the RTL of release 1.2 laid out again from synthesis with ``clk``
-at 909 ps (runs/grade.rst), and replaces 1.2 in the chip without a change there. Sign-off's ``frozen`` check holds
-its ports, pins, pin order and outline to those of the 1.2 layout, and the M5 to M7 straps come from the same grid
-script, so the sections Outline and Pins below hold for it unchanged, and it carries the earlier grid that Supply
-pins describes. Placement, the clock tree and the
-threshold mix are its own.
-
-What differs for the chip is timing and power. Port timing comes from the grade's Liberty views, written at 909 ps for
-each mode and corner by ``make handoff LAYOUT=grade``. The port budgets are those of 1.2 in picoseconds, so the
-neighbours see the same input and output windows measured from the same mean clock arrival. The internal clock
-arrival differs slightly, because the tree is built anew, and power rises with the frequency. The figures of 2.0 come
-from the clean ``make signoff LAYOUT=grade`` of 43c2014:
-
-=================================  ==========================  ==========================
-Figure                             Release 1.2 (7478b77)       Release 2.0 (43c2014)
-=================================  ==========================  ==========================
-``clk`` period                     952 ps                      909 ps
-cells placed (sign-off)            157,944                     158,316
-setup, func, SS (sign-off)         +49.2 ps                    +42.4 ps
-hold, FF (sign-off)                +8.0 ps                     +7.2 ps
-port registers against the mean    17.6 ps at SS (1.0's tree)  13.9 ps at most at SS
-``clk`` mean arrival at SS         343.2 ps (1.0's tree)       341.2 ps
-static IR drop (sign-off)          VDD 1.46%, VSS 1.14%        VDD 1.52%, VSS 1.18%
-static IR drop (own estimate)      VDD 1.69%, VSS 1.54%        VDD 1.77%, VSS 1.87%
-power at TT, workload run          203.3 mW                    211.4 mW
-scan chains                        17, 29,265 flops            17, 29,265 flops (chain 16: 341)
-=================================  ==========================  ==========================
-
-The own estimate's drop of 2.0 is largest on the M5 straps of VDD (4.9 mV) and at the vias (2.2 mV), with 1.6 mV on
-M1 (``scripts/check_ir.tcl``). The APB inputs of 2.0 drive no second buffer, since the grade's netlist comes from
-synthesis of the whole 1.2 RTL, so their pin capacitance is that of the Liberty view. Release 2.0 is not signed off:
-four sign-off checks stay open for one run of the locked bench at 909 ps (README, Status).
+Release 2.0, the 1.10 GHz grade of the RTL of release 1.2, is deferred. Its last run, at 43c2014, is recorded in
+runs/grade.rst, on the grid and pins of release 1.2.
 
 Outline
 =======
@@ -246,7 +205,7 @@ M7     vertical    0.544 um, 4.32 um   29.37%       30%          70.63%
 =====  ==========  ==================  ===========  ===========  =================
 
 The share is the part of the layer's tracks over the core that a minimum-width wire cannot use beside a strap
-(``scripts/check_straps.tcl`` on the routed layout of runs/ir-edge-feed.rst).
+(``scripts/check_straps.tcl``).
 
 Static IR drop
 --------------
@@ -259,19 +218,17 @@ Sign-off feeds each net over its pin squares, at the typical corner and at the p
 1.0 mW added to each register file (``signoff/msd.limits.toml``). The project's own estimate
 (``scripts/check_ir.tcl``) feeds the same squares, with 10% activity on the inputs and the register files at their
 Liberty power. Both rest on the register files' typical-only models and are estimates. The figures come from the
-routed layout of runs/ir-edge-feed.rst:
+clean run at @@COMMIT@@:
 
 =====  ===========================================  ==============================
-Rail   Sign-off (204.75 mW)                         Own estimate (381.9 mW)
+Rail   Sign-off (@@POWER@@ mW)                         Own estimate (@@OWNPOWER@@ mW)
 =====  ===========================================  ==============================
-VDD    2.50% (17.5 mV, at a residue macro)          9.61% (67.3 mV)
-VSS    2.60% (18.2 mV, at a residue macro)          9.62% (67.3 mV)
+@@IRTABLE@@
 =====  ===========================================  ==============================
 
-The own estimate takes nearly twice the workload's power and stays above the limit (``signoff/pending``). The
-release figures in the tables above hold every M7 strap at the supply along its whole length, which no chip grid can
-do. Measured from the strap ends, the grid of those releases drops 5.11% on ``VDD`` and 5.15% on ``VSS`` at 203.8 mW
-(rebuilt at 64e6d35, runs/ir-edge-feed.rst).
+The own estimate takes nearly twice the workload's power and reads about three times sign-off's drop, so it is
+reported and not judged, and sign-off's ``ir`` judges the limit. The grid of releases 1.0 to 2.0, measured from the
+strap ends, drops 5.11% on ``VDD`` and 5.15% on ``VSS`` at 203.8 mW (rebuilt at 64e6d35, runs/ir-edge-feed.rst).
 
 Clocks
 ======
@@ -292,18 +249,13 @@ delay as clock tree paths of ``clk`` and ``pclk``.
 Clock  Corner  Mean arrival  Register arrivals   Port registers against the  Source
                              (ps)                mean
 =====  ======  ============  ==================  ==========================  ==========
-clk    SS      338.8 ps      315.9 to 366.7      -18.4 to +18.9 ps (2,641)   flow
-clk    FF      211.4 ps      194.8 to 225.6      -12.3 to +13.7 ps (2,641)   flow
-clk    SS      343.2 ps                          at most 17.6 ps (2,671)     sign-off
-clk    TT      262.1 ps                          at most 14.1 ps (2,671)     sign-off
-clk    FF      217.0 ps                          at most 12.2 ps (2,671)     sign-off
-pclk   SS      171.3 ps                          at most 2.6 ps (166)        sign-off
-pclk   TT      130.0 ps                          at most 3.6 ps (166)        sign-off
-pclk   FF      106.9 ps                          at most 4.1 ps (166)        sign-off
+clk    SS      332.5 ps      309.5 to 363.1      -13.2 to +19.0 ps (2,641)   flow
+clk    FF      207.8 ps      192.3 to 229.3      -10.6 to +18.8 ps (2,641)   flow
+@@CLOCKROWS@@
 =====  ======  ============  ==================  ==========================  ==========
 
-The flow counts 28,944 registers on ``clk``. Sign-off reports a clock skew of 35.0 ps and a worst clock slew of
-30.6 ps at the typical corner. The port registers stay within the 30 ps that the specification allows around the
+The flow counts 28,944 registers on ``clk``. Sign-off reports a clock skew of @@SKEW@@ and a worst clock slew of
+@@SLEW@@ at the typical corner. The port registers stay within the 30 ps that the specification allows around the
 mean (doc/plan.rst, Clock plan).
 
 ``clk`` and ``pclk`` need no phase relation. Every path between them passes a four-phase handshake with two-flop
@@ -316,8 +268,9 @@ Resets
 any time. Each is sampled by two flops of its own clock and drives its domain through a third, so assertion and
 release both take effect on clock edges, and the clock must run while the reset is low. The exact edges at the ports
 are in doc/interface.rst (Resets at the ports). A pulse that one rising edge of its clock samples low resets the
-domain in full, and a shorter one may be missed. The testbench holds ``rst_n`` low for 6 to 40 ``clk`` cycles and
-``presetn`` for 5 to 8 ``pclk`` cycles in mid-traffic, and shorter pulses are not tested.
+domain in full, and a shorter one may be missed. The testbench holds ``rst_n`` low for 6 to 40 ``clk`` cycles, and
+for 2,000 to 2,600 while a core access is in progress, and ``presetn`` for 5 to 8 ``pclk`` cycles in mid-traffic, and
+shorter pulses are not tested.
 
 A core reset is a reset of the whole switch. The chip must reset the IMs, the MMs and the OM credit logic together
 with ``rst_n``, because the counters restart empty with full credit pools and credits for cells dispatched before the

@@ -82,4 +82,4 @@ ir-edge-feed,fc37162,2,final,15.9,0.0,3.0,,0,23791,156625,make final,attempt 2 k
 ci,7550b0b,2,sign-off,,,,,,,,.ci/run (clean clone),20 passed and 0 failed in 1579 s; routed layout +25.0 ps and hold +7.3 ps in the flow; own checks and hand-off pass
 release-1.3,4601879,2,global route,16.9,0.0,6.8,74,,,,make grt,the grid fed at its strap ends with the mended RTL and the stock placement; the route gate (50 tracks) stopped the flow
 release-1.3,aa51b96,2,global route,16.5,0.0,6.7,22,,23747,156895,make grt,cells swelled to 0.9 of the router's capacity in global placement; every overflowing edge has free tracks
-release-1.3,aa51b96,2,final,25.0,0.0,7.3,,0,23753,156967,make final,0 router DRC, 0 wiring faults, 0 antenna violations; SLVT 8.4%; 7135 hold cells
+release-1.3,aa51b96,2,final,25.0,0.0,7.3,,0,23753,156967,make final,0 router DRC; 0 wiring faults; 0 antenna violations; SLVT 8.4%; 7135 hold cells
