@@ -133,9 +133,9 @@ first, and leave the last credit of each pool to releases:
 * port ``2m+1`` copies to OM ``o`` if its fanout holds ``o`` and ``credit[m][o] >= 2``, or ``>= 3`` when port ``2m``
   copies to ``o`` in the same cycle.
 
-Every OM in ``fanout & ~mm_copy`` gets its copy later by a release, which is chosen when ``credit[m][o] >= 1`` and
-takes one credit. A release on ``mm_rel_*`` of MM ``m`` names the held cell by
-``(mm_rel_src, mm_rel_ptr)``, with its class, and the OM in ``mm_rel_om``. It uses one credit of ``(m, o)``. The MM sends
+Every OM in ``fanout & ~mm_copy`` gets its copy later by a release, which is chosen when ``credit[m][o] >= 1``. A
+release on ``mm_rel_*`` of MM ``m`` names the held cell by ``(mm_rel_src, mm_rel_ptr)``, with its class, and the OM
+in ``mm_rel_om``. It uses one credit of ``(m, o)``. The MM sends
 that copy and frees the cell after all its copies are sent, returning a ``mm_credit`` pulse.
 
 Each OM of a cell's fanout gets exactly one copy, either in ``mm_copy`` or by one release, provided credits return.
