@@ -892,10 +892,10 @@ Survivor                                                    Reason
                                                             grant always finds a free slot; the queue does reach all 16
                                                             slots in ``silent_om`` and ``release``, so the limit of 16 in
                                                             the residue-space rule has no margin
-``msd_csr.sv:241``, ``answer & config_active`` at 1         sends one more configuration transfer, with the same
-(line 251 in release 1.2)                                   settings, right after the one that follows a core
-                                                            reset; in release 1.2 it carries no written flag, so
-                                                            the core loads nothing from it
+``msd_csr.sv:260``, ``answer & config_active`` at 1         sends one more configuration transfer, with the same
+(line 241 in release 1.0)                                   settings, right after the one that follows a core
+                                                            reset; since release 1.2 it carries no written flag,
+                                                            so the core loads nothing from it
 ==========================================================  ===============================================================
 
 The credit and residue protocol and the counter pipeline are model-checked in Murphi (``model/``). doc/models.rst
