@@ -419,10 +419,13 @@ already full when the run cleared its count, while the model held MM 6 to its ca
        ``ir`` held every strap at the ideal supply along its length, which the chip cannot give: no layer lies
        above M7, and the chip's straps join the block's only at the north and south die edges.
      - serious
-     - fixed in the check
-     - The supply pins are short pieces at the strap ends on the north and south die edges, so sign-off's ``ir``
-       and the own estimate feed the grid there, and the grid is designed for that feed (runs/ir-edge-feed.rst).
-     - sign-off ``ir``; ``make checks`` (``scripts/check_ir.tcl``).
+     - fixed
+     - The supply pins are squares at the strap ends on the north and south die edges, so sign-off's ``ir`` and
+       the own estimate feed the grid there, and the grid is designed for that feed: M7 straps at 4.32 um for each
+       net and one more M6 strap at each core edge (runs/ir-edge-feed.rst).
+     - sign-off ``ir``: 2.55% on VDD and 2.65% on VSS from the strap ends in the clean run of ff55c85
+       (runs/release-1.3.rst); ``make checks`` (``scripts/check_ir.tcl``) judges that every strap is fed at both
+       ends.
    * - X1
      - The first bound on the residue wait, ``(K + 1) x (16 + D)`` with ``D`` counted from the moment a copy can be
        delivered in order, is false: copies held by a pool can wait in turn behind older port copies of their queue,

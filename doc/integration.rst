@@ -11,7 +11,7 @@ ports beside it. The block is built and signed off in orientation R0, and slice 
 The block is delivered as release 1.3, the RTL of release 1.2 with three faults mended and laid out again from
 synthesis (README, Release 1.3). Its outline and signal pins are those of releases 1.0 to 1.2, since the pin script
 is unchanged. Its supply pins and power grid are new (Supply below), and its placement, clock tree and scan chains
-are its own. "Sign-off" stands for the whole sign-off run of the clean ``make signoff`` at @@COMMIT@@, whose report
+are its own. "Sign-off" stands for the whole sign-off run of the clean ``make signoff`` at ff55c85, whose report
 also gives the clock figures, and "flow" for the final report of ``make final`` in that run. The strap share and the
 project's own IR estimate come from ``scripts/check_straps.tcl`` and ``scripts/check_ir.tcl`` on the same routed
 layout.
@@ -34,10 +34,27 @@ Seen from the chip, release 1.3 differs from 1.2 in the following ways.
   layout (Clocks and Scan below).
 
 ================================  ==========================  ==========================
-Figure                            Release 1.2 (7478b77)       Release 1.3 (@@COMMIT@@)
+Figure                            Release 1.2 (7478b77)       Release 1.3 (ff55c85)
 ================================  ==========================  ==========================
-@@FIGURES@@
+cells placed (sign-off)           157,944                     158,241
+setup, func, SS (sign-off)        +49.2 ps                    +33.2 ps
+hold, FF (sign-off)               +8.0 ps                     +6.7 ps
+port registers against the mean   -18.5 to +19.0 ps at SS     -13.2 to +19.0 ps at SS
+static IR drop (sign-off)         VDD 1.46%, VSS 1.14% with   VDD 2.55%, VSS 2.65% from
+                                  the straps held at the      the strap ends
+                                  supply along their length;
+                                  5.11%, 5.15% from their
+                                  ends
+static IR drop (own estimate)     VDD 1.69%, VSS 1.54%        VDD 9.84%, VSS 9.94% at
+                                                              398.4 mW, reported
+power at TT, workload run         203.3 mW                    204.3 mW
+M7 straps of each net             10.8 um apart               4.32 um apart
+scan chains                       17, 29,265 flops            the same lengths
+                                  (chain 16: 341)
 ================================  ==========================  ==========================
+
+The figures of release 1.2 come from its clean run at 7478b77, apart from the drop from the strap ends, which comes
+from its grid rebuilt at 64e6d35 (runs/ir-edge-feed.rst). The port registers' figures come from the flow.
 
 Release 2.0, the 1.10 GHz grade of the RTL of release 1.2, is deferred. Its last run, at 43c2014, is recorded in
 runs/grade.rst, on the grid and pins of release 1.2.
@@ -54,7 +71,7 @@ core                   486.0 x 97.2 um, from (2.16, 4.32)   flow/config.mk
 margin, die to core    2.16 um north, east and west,        flow/config.mk
                        4.32 um south
 slices                 eight of 60.75 um                    flow/floorplan.tcl
-utilization            56.14% of the core at floorplan      README
+utilization            56.18% of the core at floorplan      README
 =====================  ===================================  =====================
 
 The 16 queue-state register files (8.36 x 33.6 um) stand on the north core edge at both edges of every slice, and
@@ -167,7 +184,7 @@ Supply pins
 The block's supply pins are the ends of its M7 straps. ``VDD`` has 112 straps and ``VSS`` 113, each 0.544 um wide and
 4.32 um from the next of its net, so the two nets alternate every 2.16 um. Every strap carries a pin square of
 0.544 by 0.544 um at the north and at the south die edge, and no other part of it is a pin. The positions below are
-strap centres from the routed DEF of runs/ir-edge-feed.rst, and they follow from the offset of 1.08 um to the first
+strap centres from the routed DEF, and they follow from the offset of 1.08 um to the first
 strap from the west core edge in ``flow/pdn.tcl``.
 
 =====  ===================================  ===============================================
@@ -193,8 +210,8 @@ Layers for signals
 ------------------
 
 The block routes its signals on M2 to M7 and leaves no layer over its outline free. The abstract obstructs M1 to M7
-over the whole outline, so the chip routes no wire across the block. Sign-off counted 51,343 um of the block's
-1,452,534 um of wire on M7 in release 1.0.
+over the whole outline, so the chip routes no wire across the block. Sign-off counts 54,541 um of the block's
+1,564,896 um of wire on M7.
 
 =====  ==========  ==================  ===========  ===========  =================
 Layer  Direction   Strap width, pitch  Strap share  Limit        Left for signals
@@ -218,12 +235,13 @@ Sign-off feeds each net over its pin squares, at the typical corner and at the p
 1.0 mW added to each register file (``signoff/msd.limits.toml``). The project's own estimate
 (``scripts/check_ir.tcl``) feeds the same squares, with 10% activity on the inputs and the register files at their
 Liberty power. Both rest on the register files' typical-only models and are estimates. The figures come from the
-clean run at @@COMMIT@@:
+clean run at ff55c85:
 
 =====  ===========================================  ==============================
-Rail   Sign-off (@@POWER@@ mW)                         Own estimate (@@OWNPOWER@@ mW)
+Rail   Sign-off (204.3 mW)                         Own estimate (398.4 mW)
 =====  ===========================================  ==============================
-@@IRTABLE@@
+VDD    2.55% (17.9 mV, at a residue macro)          9.84% (68.9 mV)
+VSS    2.65% (18.5 mV, at a residue macro)          9.94% (69.6 mV)
 =====  ===========================================  ==============================
 
 The own estimate takes nearly twice the workload's power and reads about three times sign-off's drop, so it is
@@ -251,11 +269,16 @@ Clock  Corner  Mean arrival  Register arrivals   Port registers against the  Sou
 =====  ======  ============  ==================  ==========================  ==========
 clk    SS      332.5 ps      309.5 to 363.1      -13.2 to +19.0 ps (2,641)   flow
 clk    FF      207.8 ps      192.3 to 229.3      -10.6 to +18.8 ps (2,641)   flow
-@@CLOCKROWS@@
+clk    SS      334.5 ps                          at most 21.3 ps (2,671)     sign-off
+clk    TT      255.2 ps                          at most 20.9 ps (2,671)     sign-off
+clk    FF      211.3 ps                          at most 21.1 ps (2,671)     sign-off
+pclk   SS      184.1 ps                          at most 2.3 ps (174)        sign-off
+pclk   TT      140.4 ps                          at most 2.9 ps (174)        sign-off
+pclk   FF      115.7 ps                          at most 2.9 ps (174)        sign-off
 =====  ======  ============  ==================  ==========================  ==========
 
-The flow counts 28,944 registers on ``clk``. Sign-off reports a clock skew of @@SKEW@@ and a worst clock slew of
-@@SLEW@@ at the typical corner. The port registers stay within the 30 ps that the specification allows around the
+The flow counts 28,944 registers on ``clk``. Sign-off reports a clock skew of 41.7 ps and a worst clock slew of
+29.5 ps at the typical corner. The port registers stay within the 30 ps that the specification allows around the
 mean (doc/plan.rst, Clock plan).
 
 ``clk`` and ``pclk`` need no phase relation. Every path between them passes a four-phase handshake with two-flop
@@ -374,25 +397,21 @@ Chains                              Clock  Flops  scan_out against scan_in
 16                                  pclk   341    inverted
 ==================================  =====  =====  ========================
 
-The 17 chains hold all 29,265 flops. The ECO of release 1.1 added no register. The ECO of release 1.2 adds 18 scan
-flops on ``pclk`` (the written flags and their held copy in the transfer), stitched into chain 16 ahead of
-``u_csr.xfer_address[6]``, which lengthens it from 323 to 341 flops. Each adds one inversion, so the chain's
-inversion is unchanged. The other chains are those of 1.0, and the scan shift simulation runs through every chain
-of the 1.2 final netlist with no mismatch. "Inverted" means that
+The 17 chains hold all 29,265 flops, stitched by location in the placement of release 1.3, with the same lengths
+and inversions as the chains of release 1.2. The scan shift simulation runs through every chain of the final netlist
+with no mismatch. "Inverted" means that
 the chain has an odd number of inversions, so
 ``scan_out[k]`` shows the complement of the bit shifted in at ``scan_in[k]``. The lengths, inversions and a shift of
 walking and random patterns through every chain come from the scan shift simulation (``make scan-sim``) of the final
-netlist, with no mismatch. Sign-off closes shift mode with +201.5 ps of setup at the slow corner and +8.0 ps of hold
-at the fast corner.
+netlist, with no mismatch. Sign-off closes shift mode with +278.5 ps of setup at the slow corner and +6.7 ps of hold at the fast corner.
 
 Hand-off files
 ==============
 
-``make handoff`` writes the views into ``build/msd_written/handoff`` from the routed layout of release 1.2 that
-``make written`` builds, and reads each view back before it finishes. ``make handoff LAYOUT=eco`` writes those of
-release 1.1 into ``build/msd_eco/handoff``, and ``make handoff LAYOUT=base`` those of release 1.0 into
-``build/msd/handoff``. runs/handoff-views.rst gives the read-backs and their figures, and
-``make handoff-selftest`` shows each read-back failing on a damaged view.
+``make handoff`` writes the views into ``build/msd/handoff`` from the routed layout of release 1.3 that
+``make final`` builds, and reads each view back before it finishes (``LAYOUT=grade`` for the 1.10 GHz grade).
+runs/handoff-views.rst describes the read-backs, with the figures of release 1.0, and ``make handoff-selftest``
+shows each read-back failing on a damaged view.
 
 .. list-table::
    :header-rows: 1
