@@ -168,5 +168,5 @@ clean:
 
 -include mk/*.mk
 
-# the tools' own rules for the layout that mk/eco.mk chooses
+# the tools' own rules for the layout that mk/checked.mk chooses
 include $(TOOL_RULES)
