@@ -25,7 +25,7 @@ export TOOL_REPORTS_TCL := $(abspath tools/reports.tcl)
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 PNR_RUN_SMALL = $(PNR_TOOL) -threads 2 -no_init -no_splash -exit
 
-# equivalence of the checked layout's netlist, included by the Makefile once mk/eco.mk has chosen that layout
+# equivalence of the checked layout's netlist, included by the Makefile once mk/checked.mk has chosen that layout
 TOOL_RULES := tools/eqcheck.mk
 
 # the router's own checks of a routed stage, and its repair loop for the ECO stage
