@@ -909,23 +909,20 @@ Target            Limit                            Result                       
 throughput        16 descriptors per cycle         16.000                               workload run
 dispatch latency  7 cycles                         7 in each of the twelve runs         every run
 credit latency    3 cycles                         3 in each of the twelve runs         every run
-clk               952 ps at SS, 0.63 V, 100 C      +64.7 ps in the routed layout        sign-off ``slack``
-hold              0 ps at FF                       +2.5 ps in the routed layout         sign-off ``slack``
-shift             clk and pclk at 5 ns             setup met, hold +20.8 ps beyond the  sign-off ``slack``
-                                                   reset ports
-SLVT share        28% of cells                     5.30%                                ``scripts/check_vt.tcl``
-utilization       56% at floorplan                 56.14%                               ``scripts/check_floorplan.tcl``
-north band        60%                              61.8% routed, 54.5% placed           ``scripts/check_bands.tcl``
-IR drop           3% per rail                      VDD 2.50%, VSS 2.60% from the        sign-off ``ir`` (estimate)
+clk               952 ps at SS, 0.63 V, 100 C      +33.2 ps in the routed layout        sign-off ``slack``
+hold              0 ps at FF                       +6.7 ps in the routed layout         sign-off ``slack``
+shift             clk and pclk at 5 ns             setup +278.5 ps, hold +6.7 ps        sign-off ``slack``
+SLVT share        28% of cells                     8.32%                                ``scripts/check_vt.tcl``
+utilization       56% at floorplan                 56.18%                               ``scripts/check_floorplan.tcl``
+north band        60%                              56.63% placed, 62.40% routed         ``scripts/check_bands.tcl``
+IR drop           3% per rail                      VDD 2.55%, VSS 2.65% from the        sign-off ``ir`` (estimate)
                                                    strap ends
 strap share       M5, M6 15%, M7 30%               13.62%, 11.19%, 29.37%               ``scripts/check_straps.tcl``
 top layer         M7, no shape above               none above M7                        sign-off, the project's script
 ================  ===============================  ===================================  ===============================
 
-The layout figures are from ``make final`` at commit 345e83b and the whole sign-off run on that layout
-(runs/signoff.csv, runs/first-route.rst), except the IR drop and strap share, which come from the grid of
-runs/ir-edge-feed.rst. The reset ports' hold in shift mode, the slew of the clock gates' test
-enable and one input port without buffer were mended after that run (see the README).
+The layout figures come from the clean ``make signoff`` of release 1.3 at ff55c85 and its own checks
+(runs/release-1.3.rst).
 
 RTL freeze
 ----------
