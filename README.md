@@ -111,14 +111,15 @@ Open, with its figure in `signoff/pending`:
 
 - the global route that detailed routing starts from ends 22 tracks over the adjusted capacity, on edges west of the
   allocator, at two queue macros' corners and beside the residue macro of slice 1, each with free tracks; detailed
-  routing ends with no violation (runs/ir-edge-feed.rst, runs/global-route-zero.rst).
+  routing ends with no violation (runs/release-1.3.rst, runs/global-route-zero.rst).
 - release 2.0 is deferred; its configuration's rows hold the figures of its last run at 43c2014 (the locked bench's
   `core_reset` run at 909 ps, and the grade's global route of 1 track).
+
 Open findings (`doc/design_review.rst`), documented rather than fixed: after an APB reset the slave's copies hold
 defaults and the next core reset loads them, so software writes back the settings that differ from their defaults
 before a core reset can occur (W1, serious); during a write to a setting the slave still drives its own copy on
-`apb_prdata` (T4). The residue-wait bound of the specification is
-not tested, only the longest wait in `hot_om_order` (38 cycles). Three meeting cases of the bench (two flags in one
+`apb_prdata` (T4). The residue-wait bound of the specification is not tested, only the longest wait in
+`hot_om_order` (38 cycles). Three meeting cases of the bench (two flags in one
 transfer, a write at the edge at which a transfer starts, and a short core reset's own error answer) rest on the
 bench's fixed clock phase and were seen reached only with probes; `make bench-probes` counts them.
 
