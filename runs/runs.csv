@@ -84,3 +84,4 @@ release-1.3,4601879,2,global route,16.9,0.0,6.8,74,,,,make grt,the grid fed at i
 release-1.3,aa51b96,2,global route,16.5,0.0,6.7,22,,23747,156895,make grt,cells swelled to 0.9 of the router's capacity in global placement; every overflowing edge has free tracks
 release-1.3,aa51b96,2,final,25.0,0.0,7.3,,0,23753,156967,make final,0 router DRC; 0 wiring faults; 0 antenna violations; SLVT 8.4%; 7135 hold cells
 release-1.3,ff55c85,2,sign-off,33.2,0.0,6.7,22,0,23809,158241,make signoff (clean clone),SIGNOFF PASS (28 checks); 12 of 12 own checks; IR 2.55% VDD and 2.65% VSS from the strap ends; 204.3 mW; 7546 s (runs/release-1.3.rst)
+ci,aee6b3c,2,sign-off,,,,,,,,.ci/run (clean clone),20 passed and 0 failed in 1467 s

@@ -140,8 +140,8 @@ checks and to the goals (throughput, latencies, outline), proves its final netli
 through every scan chain of that netlist, runs the project's own checks on it, builds and reads back its hand-off
 views, and shows each own check failing on a bad input. It prints `N passed, M failed` last. The RTL's checks run
 beside the layout flow, and once the layout is routed the sign-off checks (8 cores) run beside the rest
-(`mk/ci.sh`). On a clean clone of 7550b0b, `.ci/run` passed all 20 steps in 1,579 s (26 minutes); the
-commits after it change records and documents only.
+(`mk/ci.sh`). On a clean clone of aee6b3c, `.ci/run` passed all 20 steps in 1,467 s (24 minutes), as it did
+on 7550b0b in 1,579 s; the commits after aee6b3c change the README only.
 
 Other targets: `make` (synthesis to placement and a placement picture), `make synth`, `make floorplan`,
 `make place`, `make cts`, `make grt`, `make route`, `make final` (the routed layout and GDS), `make checks` and
