@@ -141,7 +141,7 @@ through every scan chain of that netlist, runs the project's own checks on it, b
 views, and shows each own check failing on a bad input. It prints `N passed, M failed` last. The RTL's checks run
 beside the layout flow, and once the layout is routed the sign-off checks (8 cores) run beside the rest
 (`mk/ci.sh`). On a clean clone of aee6b3c, `.ci/run` passed all 20 steps in 1,467 s (24 minutes), as it did
-on 7550b0b in 1,579 s; the commits after aee6b3c change the README only.
+on 7550b0b in 1,579 s; the commits after aee6b3c change the README and the run table only.
 
 Other targets: `make` (synthesis to placement and a placement picture), `make synth`, `make floorplan`,
 `make place`, `make cts`, `make grt`, `make route`, `make final` (the routed layout and GDS), `make checks` and
